@@ -1,0 +1,646 @@
+Specification
+=============
+
+Vaportrail-EVT tracks the four strongest eigenvectors of a 32-port channel
+covariance across the subbands of one report and sends them as a compressed
+precoder report. The channel estimator streams one Hermitian covariance per
+subband. For each layer we seed two Rayleigh-quotient iterations (RQI) with
+the vector that the previous subband gave, deflate, align the phase and store
+the vector. When the last subband of a report is done, the compressor projects
+every port's coefficients across the subbands onto a DFT basis, keeps the
+strongest bins, quantizes them and sends the report.
+
+The block is one flat level, ``vaportrail``, in ASAP7. It closes on aged
+timing at 1105.92 MHz (SS, 0.63 V, 100 C) with about 78,000 standard-cell
+instances and 34 SRAM macros at the planned 8 lanes. What is seen at the
+ports and registers is specified in *Interface*. The arithmetic is fixed
+bit-exactly in *Numerics* and the report coding in *Compression*. The RTL's
+own structure is described in *Microarchitecture*.
+
+Data flow and units
+-------------------
+
+A subband enters on the west edge as 67 beats of 256 bits. Ingest checks the
+header and writes every upper-triangle entry into its row and its conjugate
+into the mirrored row, so each lane ends up with its own rows of the full
+matrix in a covariance buffer. The lanes then run the RQI steps in lockstep
+under the sequencer. The hub broadcasts pivots, vector elements and twiddles
+to every lane and reduces the lanes' partial sums through an adder tree. The
+scalar unit forms the quotient, reciprocals and inverse square roots, and the
+aligner rotates each finished vector. After the last subband the lanes compute
+the DFT across subbands, the compressor picks and quantizes the coefficients,
+and the report output sends them on the east edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 52 14
+
+   * - unit
+     - instance
+     - job
+     - cells (plan)
+   * - ingest
+     - ``u_ingest``
+     - skid buffer, header check, expansion of each entry into its row and
+       its conjugate into the mirrored row, at most one write per lane per
+       cycle from the held beat
+     - 3,000
+   * - lane k
+     - ``g_lane[k].u_lane``
+     - its rows in zigzag order, one complex MAC, four row accumulators, its
+       four memories
+     - 6,500 each
+   * - hub
+     - ``u_hub``
+     - broadcast to every lane, gather, adder-tree and maximum reduction
+     - 3,500
+   * - scalar unit
+     - ``u_scalar``
+     - quotient, Newton reciprocal and inverse square root
+     - 4,500
+   * - aligner
+     - ``u_aligner``
+     - rotation that makes the reference port's entry real and positive
+     - 1,000
+   * - compressor
+     - ``u_compressor``
+     - bin selection, 3-bit amplitude and 16-PSK phase quantizer, report
+       packing
+     - 6,000
+   * - report output
+     - ``u_report``
+     - two report buffers in ping-pong, 64-bit link
+     - 800
+   * - sequencer
+     - ``u_sequencer``
+     - schedule of ingest, RQI, deflation, alignment and compression,
+       performance counters
+     - 2,500
+   * - register file
+     - ``u_registers``
+     - AHB-Lite slave, registers, interrupt, both crossings
+     - 1,500
+
+At 8 lanes the units add up to 74,800 cells before placement. Hold, clock-tree
+and repeater cells bring the placed count to about 78,000, which is checked at
+the first placement.
+
+Rows are dealt to lanes in zigzag order. Row i lies in block i / LANES at
+position i mod LANES, and goes to lane i mod LANES in even blocks and to lane
+LANES - 1 - (i mod LANES) in odd blocks. At 8 lanes, lane 0 owns rows 0, 15,
+16 and 31, and lane 7 owns rows 7, 8, 23 and 24. The right-looking
+factorization does the most work on low rows, and a plain i mod 8 order gives
+lane 7 (rows 7, 15, 23, 31) 996 of the 5,952 MACs of one factorization against
+a mean of 744. The zigzag order brings the largest lane down to 814.
+
+The complex MAC in each lane takes a 22-bit matrix operand and an 18-bit
+broadcast operand for each real part and forms 40-bit products. Each lane's
+40-bit accumulator adds and saturates in one cycle. SRAM outputs are
+registered at the macro before any logic, because the read alone takes about
+250 ps at SS with the aging derate.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 18 40
+
+   * - clock
+     - frequency
+     - uncertainty (setup, hold)
+     - domain
+   * - ``clk``
+     - 1105.92 MHz (904.224 ps), nine times the 122.88 MHz sample rate
+     - 27 ps, 8 ps
+     - both stream links, lanes, hub, scalar unit, aligner, compressor,
+       report output, sequencer
+   * - ``hclk``
+     - 400 MHz (2.5 ns), asynchronous to ``clk``
+     - 75 ps, 8 ps
+     - AHB-Lite slave, registers, interrupt
+
+Each domain has its own active-low reset, ``rst_n`` for ``clk`` and
+``hresetn`` for ``hclk``. A reset is asserted asynchronously and released
+through a two-stage synchronizer in its own domain. Below the synchronizer
+every flip-flop that has a reset uses it synchronously, because no ASAP7 scan
+flip-flop has an asynchronous reset. Every clock-gate wrapper ORs the
+synchronized reset into its enable, so that gated registers see a clock edge
+during reset. ``cov_ready`` and ``rpt_valid`` are ANDed after their flip-flops
+with the output of a reset synchronizer of their own, placed next to their
+pins, so neither link takes or offers a transfer from the moment ``rst_n``
+falls. What a reset of one domain
+alone does is given in *Interface*, section Resets.
+
+Configuration crosses from ``hclk`` to ``clk`` by one scheme, a held transfer
+copy with a synchronized request and acknowledge. Status and counters cross
+back as held words with their own request, and the report-done and malformed
+events as toggles. The bus side learns of a core reset
+through a flag that ``rst_n`` sets asynchronously and that passes two ``hclk``
+flip-flops before use, and the core side learns of a bus reset the same way
+from ``hresetn``. These are the only crossings.
+
+There are two sign-off modes. In ``func`` both clocks run at their own
+frequency. In ``shift`` both clock ports carry the 10 ns (100 MHz) test clock
+with ``scan_en`` held high, and the uncertainty is 75 ps setup and 8 ps hold on
+both. The corners are the kit's SS, TT and FF. The 15-year mission profile is
+applied as derates in the constraints, added to the 5% OCV:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 12 14 30
+
+   * - corner
+     - late cell
+     - early cell
+     - nets (late, early)
+     - macros, typical view only (late, early)
+   * - SS
+     - 1.09 (OCV and 4% aging)
+     - 0.95
+     - 1.05, 0.95
+     - 1.14, 0.90
+   * - FF
+     - data 1.05, clock cells 1.08 (OCV and 3% aging)
+     - 0.95
+     - 1.05, 0.95
+     - 1.10, 0.90
+   * - TT
+     - 1.05
+     - 0.95
+     - 1.05, 0.95
+     - 1.10, 0.90
+
+The maximum transition at SS is 120 ps on data and 80 ps on clock nets. SLVT
+cells may make up at most 32% of the instances, and LVT is unrestricted.
+
+Memories
+--------
+
+Each lane owns four macros and the report output two, so there are 34 macros
+at 8 lanes. All are single-ported except the working matrix, which has one
+read and one write port. A read returns its data two cycles after the address,
+since every macro output is registered before use. In the covariance buffers
+and the working matrix a word holds one complex entry, with a 32-bit in-phase
+part in the low half and a 32-bit quadrature part in the high half.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 10 14 30
+
+   * - use
+     - macro
+     - per lane
+     - size (um)
+     - contents
+   * - covariance buffers 0 and 1
+     - ``fakeram_256x64``
+     - 2
+     - 16.72 x 42.0
+     - one subband's rows and one deflated matrix
+   * - working matrix
+     - ``fakeregfile_128x64``
+     - 1
+     - 8.36 x 33.6
+     - LDL^H factors of the shifted matrix, in place, write mask tied high
+   * - tracked-vector store
+     - ``fakeram_256x64``
+     - 1
+     - 16.72 x 42.0
+     - every subband's and layer's vector entries and the seed copy
+   * - report buffers
+     - ``fakeram7_256x32``
+     - 2 in ``u_report``
+     - 8.36 x 42.0
+     - one report each, ping-pong
+
+Memory maps
+~~~~~~~~~~~
+
+At 8 lanes a lane owns four rows, which we call its slots 0 to 3 (slot s holds
+row block s of the zigzag order). The maps below are for one bank. Below 8
+lanes a lane owns up to eight slots, and slots 4 to 7 go to a second bank of
+each macro at the same addresses, slot s - 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - memory
+     - words
+     - contents
+   * - covariance buffer
+     - 0 to 127
+     - the subband's rows as ingest wrote them, entry (slot s, column j) at
+       word 32s + j
+   * - covariance buffer
+     - 128 to 255
+     - the deflated matrix of the current layer for the other buffer's
+       subband, entry (s, j) at word 128 + 32s + j
+   * - working matrix
+     - 0 to 127
+     - L and D of the shifted matrix, entry (s, j) at word 32s + j
+   * - vector store
+     - 0 to 151
+     - vectors of the current report, two complex entries (16-bit I and Q) a
+       word, subband n, layer l, slots 2h and 2h+1 at word 8n + 2l + h
+   * - vector store
+     - 152 to 159
+     - copy of subband 0's vectors that seeds the next report, layer l at
+       words 152 + 2l and 153 + 2l
+   * - report buffer
+     - 0 to W-1
+     - report words in link order, W at most 234
+
+A report of 19 subbands and 4 layers fills 19 x 4 x 2 = 152 words of the
+vector store and the seed copy 8 more, so 96 words stay free. The longest
+report (L = 4, M = 8) has 2 + 8 + 224 = 234 words.
+
+No pass reads and writes the same single-port macro. Ingest chooses a
+covariance buffer by a pointer that toggles on every subband taken, with an
+owner bit per buffer, and waits until the buffer it needs is released. A
+choice by subband index would put subband 0 of the next report into the buffer
+that subband 18 is still using, and a report of one subband would use one
+buffer only. The deflated matrix of layer l is written into the other buffer's
+upper half while ingest waits for that port. The first pivot step of each
+factorization reads the covariance buffer and writes the working matrix, and
+the later steps stay inside the working matrix. The compressor writes one
+report buffer while the output reads the other, and a 64-bit beat takes two
+reads.
+
+Computation
+-----------
+
+For layer l we deflate, R_l = R_(l-1) - lambda_(l-1) v_(l-1) v_(l-1)^H, and
+compute y = R_l v and the quotient mu = v^H y. Each of the two iterations
+then factors R_l - sigma I = L D L^H with the shift sigma = mu + rho, solves,
+normalizes and updates mu from w^H v. The margin rho is a bound on the
+distance from mu to the top eigenvalue, ||y - mu v|| in the first iteration
+and 1 / ||w|| of the first solve in the second, plus a small fixed margin.
+The shifted matrix is then normally negative semidefinite and every pivot
+negative. A layer whose remaining trace has fallen below 2^-12 of the
+subband's trace is empty. It stores a zero vector and runs no iteration. A pivot whose
+magnitude falls below a floor keeps its sign and takes the floor's magnitude,
+and the solve returns the large vector that RQI wants. A positive pivot
+means that two eigenvalues have crossed, and it is counted and flagged in the
+report.
+
+Solve vectors grow by up to about 2^22 in the second iteration, so they are
+kept in block floating point, with 18-bit mantissas and one exponent per
+vector renormalized from a maximum-magnitude reduction in the hub after the
+forward solve and after the diagonal scaling. The floor is relative to the
+matrix's scale and bounds L so that it fits the working-matrix word and the
+22-bit operand. *Numerics* fixes every width, rounding, threshold and the
+floor bit-exactly, and the model is the reference for the RTL.
+
+Each layer of subband 0 is seeded from the previous report's subband 0 and
+every later subband from the one before it. Subband 0 has its own seed-valid
+flag per layer, written only when the seed copy is stored and tested only when
+it seeds subband 0. Later subbands use a running flag per layer. Both are
+cleared by ``rst_n``, by a stored vector whose squared norm is under a
+threshold, and by a positive pivot in the layer's second factorization, so a
+layer that tracked across an eigenvalue crossing starts afresh in the next
+subband. An invalid seed is replaced by the normalized column of R_l with
+the largest diagonal, so nothing depends on what the memories held at
+power-up. The aligner rotates the vector so that its port-0 entry is real and
+positive, and leaves a vector unrotated when that entry is below a threshold.
+
+After the last subband the lanes compute, for every port and layer, the DFT
+c(b) = sum over n of v_n W^(bn) with W = exp(-j 2 pi / N3), for bins b = 0 to
+N3 - 1, with twiddles broadcast from the compressor. A first pass sums the
+energy per layer and bin over the ports, the compressor keeps the M strongest
+bins, and a second pass computes the kept coefficients for the quantizer
+(*Compression*).
+
+Pivot loop
+~~~~~~~~~~
+
+The factorization is right-looking with look-ahead. The pivot lane updates
+the next diagonal first and holds it in a register, so the loop never waits
+for a working-matrix read, and the first diagonal is captured during the
+matrix-vector pass. The scalar unit's reciprocal is real, so each lane's four
+real multipliers scale two complex entries a cycle. The requirement is at most
+15 cycles from the diagonal read until the reciprocal has scaled the last
+column entry in every lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - step
+     - cycles
+   * - diagonal register to the hub
+     - 2
+   * - normalize, seed table, one Newton step with two multiplies, pack
+     - 6
+   * - hub to the multiplier's operand register in every lane
+     - 2
+   * - scaling multiply, first two entries of the column
+     - 2
+   * - each further two entries of a lane's rows
+     - 1
+   * - total at 8 lanes (four rows a lane)
+     - 13
+
+With fewer lanes a lane owns more rows, and the loop takes 14 cycles at 6 or
+7 lanes and 15 at 4 or 5. An assertion in the RTL measures the loop to the
+last entry in every lane, on every pivot.
+
+Cycle budget
+~~~~~~~~~~~~
+
+The cycle model (``model/cycles.py``) schedules every phase from the
+pipeline latencies of the units, and gives these figures for 8 lanes, 4
+layers, N3 = 19 and M = 8. They are estimates until the workload run
+measures them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - phase, one subband of four layers
+     - cycles
+   * - deflation (layers 1 to 3)
+     - 411
+   * - matrix-vector pass
+     - 544
+   * - quotient and shift
+     - 176
+   * - factorizations (two a layer)
+     - 8,616
+   * - forward solves
+     - 1,536
+   * - block-exponent renormalizations
+     - 176
+   * - diagonal scalings
+     - 56
+   * - back solves
+     - 2,560
+   * - normalizations and quotient updates
+     - 360
+   * - alignment and store
+     - 152
+   * - subband
+     - 14,587
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - phase, one report
+     - cycles
+   * - ingest of the first subband
+     - 526
+   * - 19 subbands
+     - 277,153
+   * - DFT energy pass
+     - 6,087
+   * - bin selection
+     - 64
+   * - DFT coefficient pass
+     - 2,435
+   * - coefficient hand-off to the quantizer
+     - 1,024
+   * - report drain
+     - 242
+   * - report
+     - 287,531
+
+The factorizations take 59% of a subband. The subband limit is 16,000
+cycles, and the report limit of 0.28 ms is 309,657 cycles, which the model
+meets with 7.1% to spare. Everything but the subbands adds up to 10,378
+cycles, so solving 19 S + 10,378 = 309,657 gives S = 15,751. The design
+ceiling is therefore about 15,700 cycles a subband, not 16,000. A full report
+uses 0.26 ms of the 0.5 ms slot. Ingest's own testbench measured 600 cycles
+from a header to the subband being taken at 8 lanes, 74 more than the model,
+which still leaves 7.1%.
+
+Ingest holds a new report's subband 0 header until the previous report has
+left the core, that is, until its DFT tail has ended, so the report time
+starts when the core can start the report. The core then waits for one
+subband's ingest (about 600 cycles) at the start of every report, which costs
+nothing at the system rate of one report per 0.5 ms slot. Without that hold, a report offered back to back would
+count the previous report's last subband and tail as its own.
+
+The workload run measures both figures. The sequencer's SUBBAND_CYCLES gives
+the longest subband and REPORT_CYCLES the report time (*Interface*, section
+Core registers), and the limits hold them to 16,000 and 309,657.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle, fixed at RTL freeze from a utilization of 62%,
+which we define as standard cells plus macros over the core less the keep-out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - area (um2)
+   * - 24 ``fakeram_256x64`` at 16.72 x 42.0
+     - 16,854
+   * - 8 ``fakeregfile_128x64`` at 8.36 x 33.6
+     - 2,247
+   * - 2 ``fakeram7_256x32`` at 8.36 x 42.0
+     - 702
+   * - macros
+     - 19,803
+   * - standard cells, about 78,000 instances
+     - 11,000
+   * - needed area at 62%
+     - 49,683
+   * - core with the keep-out (3.75% of it) added back
+     - 51,618
+
+A 2:1 rectangle of 51,618 um2 is 321.3 x 160.7 um, so the die is 322 x 161 um
+(51,842 um2, 61.7% with the keep-out taken out). The keep-out for the aging
+monitor and thermal sensor is 15% of the width by 25% of the height, 48.3 x
+40.3 um, centered at 60% across and 45% up. It spans x 169 to 217 um and
+y 52 to 93 um, and carries placement and routing blockages on M1 to M7.
+
+The macros stand in two rows along the north edge (lanes 0 to 3, west to east)
+and the south edge (lanes 4 to 7), in R0 or MY only, because their M4 pins lie
+on one vertical edge. In each lane two pairs of macros face each other across a
+channel, where the interface flip-flops and hold buffers stand, and
+neighbouring pairs stand back to back. From west to east a lane holds
+covariance buffer 0 (MY), a channel, covariance buffer 1 (R0), the working
+matrix (MY), a channel and the vector store (R0). The report buffer ends each
+row at the east in R0, facing a ninth channel. A row holds 4 x 58.52 + 8.36 =
+242.4 um of macros, and the channels share what is left of the core width up
+to 8 um each, so a row takes 242.4 + 9 x 8 = 314.4 um. The core is the die
+less 1.08 um (four rows) on every side. The band between the rows is
+161 - 2 x 42 = 77 um high and holds each lane's logic next to its macros.
+Ingest sits at the west end. The hub, scalar unit, aligner and sequencer sit at
+the center of the lane field just west of the keep-out, and the compressor,
+report output and register file at the east end. The keep-out falls in the
+band between lanes 2 and 6, leaving about 10 um below it and 26 um above it,
+which those lanes' logic fills. Broadcast and reduction wires go around the
+keep-out or over the macro rows on M5 to M7, with a register stage at the hub
+and at each lane.
+
+The covariance link, ``clk``, ``rst_n``, ``scan_en`` and ``scan_in`` enter on
+the west edge (278 pins). The report link, the AHB-Lite slave, ``irq``,
+``hclk``, ``hresetn`` and ``scan_out`` leave on the east edge (172 pins). The
+pins stand on M4, evenly spaced along the band between the macro rows, which
+gives 278 pins about 0.28 um apart on the west edge.
+
+Power grid
+~~~~~~~~~~
+
+The grid has rails on M1 and M2, straps on M5 over the macros that reach
+their M4 supply pins, straps on M6 and M7, and a mesh on M8 and M9. The M9
+straps are the block's supply pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - layer
+     - width (um)
+     - pitch (um)
+     - use
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - rails along the rows
+   * - M5
+     - 0.12
+     - 2.16
+     - straps over each macro, picking up its M4 pins
+   * - M6
+     - 0.288
+     - 4.32
+     - straps
+   * - M7
+     - 0.544
+     - 8.64
+     - straps
+   * - M8, M9
+     - 1.6
+     - 17.28
+     - mesh, M9 straps are the supply pins
+
+The mesh on M8 and M9 passes over the keep-out, which is closed only on M1 to
+M7. The rows inside the keep-out, and one row above and below it along its
+width, are removed. Signals are routed on M1 to M7 only, and
+M8 and M9 carry power only. The static IR drop must stay within 2% of the
+supply on each rail, with the macros estimated at 3.0 mW per
+``fakeram_256x64``, 2.5 mW per ``fakeregfile_128x64`` and 1.5 mW per
+``fakeram7_256x32``, which is 95 mW for the 34 macros at 8 lanes. These power
+figures and every macro timing figure rest on the kit's typical-only macro
+views and are estimates.
+
+Clock tree
+~~~~~~~~~~
+
+The ``clk`` tree has its trunks on M6 and M7 down to the leaf buffers, and at
+least 95% of its wire above the leaf buffers must lie on those layers, as the
+project's trunk report measures. The SRAM clock pins hang on the tree one
+buffer stage above the leaves, so they are clocked about 35 ps early. The
+macro inputs need 50 ps of hold in the typical view, about 58 ps at FF with
+the derate, against about 28 ps of flip-flop clock-to-output. Clocked at the
+leaves, the 2,500 macro inputs (302 a lane and 42 a report buffer, with the
+write mask tied off) would each take two or three hold buffers.
+With the early clock the need falls to about 23 ps, which the clock-to-output
+covers.
+
+Scan
+----
+
+Scan uses 16 chains, stitched by location after the first global placement.
+Chains are domain-pure. The ``clk`` flip-flops are split into 15 horizontal
+bands of equal count, south to north, and each band is chain 0 to 14 in
+order, stitched west to east. Chain 15 holds every ``hclk`` flip-flop, also
+west to east. The reset synchronizers and the bus slave's address-phase
+capture flip-flop, which are the only flip-flops with an asynchronous reset,
+stay off the chains. Every other
+flip-flop becomes a scan flip-flop after the floorplan, and since the kit's
+scan flip-flop has only an inverted output, a chain inverts its data at every
+stage. A bit shifted through a chain of n flip-flops therefore comes out
+inverted when n is odd, and the shift simulation must allow for it.
+Clock gates are ``ICGx*_ASAP7_75t_*`` cells behind a wrapper, with ``SE`` on
+``scan_en``. Shift runs at 100 MHz, and every scan port has a quarter of the
+period, 2.5 ns, each way.
+
+Lane count
+----------
+
+The lane count ``LANES`` is the sizing parameter, 8 planned and 4 to 10
+accepted. A lane owns ceil(32 / LANES) rows and needs one bank of each of its
+four macros for every four rows. The cycles come from the cycle model at 4
+layers, N3 = 19 and M = 8, and the cells from the plan's unit estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 12 10 14 14 14 14
+
+   * - LANES
+     - rows a lane
+     - banks a macro
+     - macros
+     - cells (plan)
+     - pivot loop
+     - subband cycles
+     - report cycles
+   * - 4
+     - 8
+     - 2
+     - 34
+     - 48,800
+     - 15
+     - 20,907
+     - 416,195
+   * - 5
+     - 7
+     - 2
+     - 42
+     - 55,300
+     - 15
+     - 19,699
+     - 391,089
+   * - 6
+     - 6
+     - 2
+     - 50
+     - 61,800
+     - 14
+     - 18,127
+     - 359,068
+   * - 7
+     - 5
+     - 2
+     - 58
+     - 68,300
+     - 14
+     - 16,431
+     - 324,707
+   * - 8
+     - 4
+     - 1
+     - 34
+     - 74,800
+     - 13
+     - 14,587
+     - 287,531
+   * - 9
+     - 4
+     - 1
+     - 38
+     - 81,300
+     - 13
+     - 14,891
+     - 293,300
+   * - 10
+     - 4
+     - 1
+     - 42
+     - 87,800
+     - 13
+     - 15,275
+     - 300,592
+
+Only 8 to 10 lanes meet the throughput limits, and 8 is the smallest of them.
+Dropping to 4 lanes would remove about a third of the cells and keep the
+macro count, but the subband would take 43% longer. The outline is sized for
+8 lanes, and every lane count from 4 to 10 must elaborate.
