@@ -1,0 +1,210 @@
+#!/usr/bin/env python3
+"""Writes the testbench's stream cases from the bit-exact model."""
+
+import argparse
+import os
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
+
+import channels  # noqa: E402
+import engine  # noqa: E402
+
+DEFAULT_CONFIG = 0x137
+
+
+def config_word(keep, layers):
+    return (keep - 1) | ((layers - 1) << 4) | 0x100
+
+
+class Segment:
+    def __init__(self, cold, config):
+        self.cold = cold
+        self.config = config
+        self.beats = []
+
+    def report(self, matrices):
+        count = len(matrices)
+        for n, r in enumerate(matrices):
+            self.subband(r, n, count)
+
+    def subband(self, r, n, count):
+        mre, mim, exponent = channels.quantize(r)
+        self.beats += channels.subband_beats(mre, mim, exponent, n, count)
+
+    def raw(self, beats):
+        self.beats += beats
+
+
+def slow_report(channel, report, count):
+    return [channel.covariance(report, n) for n in range(count)]
+
+
+def workload():
+    channel = channels.Multipath(101)
+    segment = Segment(True, DEFAULT_CONFIG)
+    segment.report(slow_report(channel, 0, 19))
+    segment.report(slow_report(channel, 1, 19))
+    return [segment]
+
+
+def gaps():
+    channel = channels.Multipath(102)
+    segment = Segment(True, DEFAULT_CONFIG)
+    segment.report(slow_report(channel, 0, 2))
+    segment.report(slow_report(channel, 1, 2))
+    return [segment]
+
+
+def restart():
+    channel = channels.Multipath(103)
+    first = Segment(True, DEFAULT_CONFIG)
+    first.report(slow_report(channel, 0, 3))
+    first.report(slow_report(channel, 1, 3))
+    second = Segment(True, config_word(5, 3))
+    second.report(slow_report(channel, 2, 2))
+    third = Segment(False, config_word(5, 3))
+    third.report(slow_report(channel, 3, 2))
+    return [first, second, third]
+
+
+def short():
+    channel = channels.Multipath(104)
+    first = Segment(True, config_word(2, 1))
+    for report in range(4):
+        first.report(slow_report(channel, report, 1))
+    second = Segment(False, config_word(3, 4))
+    for report, count in zip(range(4, 7), (2, 3, 2)):
+        second.report(slow_report(channel, report, count))
+    return [first, second]
+
+
+def malformed():
+    """Every kind of malformed subband, each followed by a good one-subband report."""
+    channel = channels.Multipath(105)
+    r = channel.covariance(0, 0)
+    mre, mim, exponent = channels.quantize(r)
+    data = channels.data_beats(mre, mim)
+    body = [(int(b == channels.DATA_BEATS - 1), word) for b, word in enumerate(data)]
+
+    def bad_header(**fields):
+        index = fields.pop("index", 0)
+        count = fields.pop("count", 1)
+        return [(0, channels.header(index, count, exponent, **fields))] + body
+
+    good_open = channels.subband_beats(mre, mim, exponent, 0, 2)
+    kinds = [
+        bad_header(code=0xC4),
+        bad_header(count=0, last=0),
+        bad_header(count=20, last=0),
+        bad_header(index=2, count=2, first=0, last=0),
+        bad_header(index=0, count=2, first=0, last=0),
+        bad_header(index=0, count=1, first=1, last=0),
+        bad_header(index=1, count=2, first=0, last=1),
+        good_open + bad_header(index=0, count=2, first=1, last=0),
+        good_open + bad_header(index=1, count=3, first=0, last=0),
+        [(1, channels.header(0, 1, exponent))],
+        [(0, channels.header(0, 1, exponent))] + [(int(b == 10), w) for b, (_, w) in enumerate(body[:11])],
+        [(0, channels.header(0, 1, exponent))] + [(0, w) for _, w in body] + [(1, data[0])],
+    ]
+    segment = Segment(True, config_word(2, 1))
+    segment.report([channel.covariance(0, 1)])
+    for k, beats in enumerate(kinds):
+        segment.raw(beats)
+        segment.report([channel.covariance(k + 1, 0)])
+    return [segment]
+
+
+def crossing():
+    segment = Segment(True, config_word(4, 4))
+    segment.report([channels.crossing(n, 4) for n in range(4)])
+    return [segment]
+
+
+def zero_reference():
+    segment = Segment(True, config_word(2, 4))
+    segment.report([channels.zero_reference()] * 2)
+    return [segment]
+
+
+def review_silent():
+    segment = Segment(True, config_word(2, 4))
+    segment.report([channels.silent_last_port()] * 2)
+    return [segment]
+
+
+def review_rank():
+    segment = Segment(True, config_word(2, 4))
+    segment.report([channels.full_rank()] * 2)
+    segment.report([channels.rank_three(), channels.full_rank()])
+    segment.report([channels.full_rank()] * 2)
+    return [segment]
+
+
+CASES = {
+    "workload": workload,
+    "gaps": gaps,
+    "restart": restart,
+    "short": short,
+    "malformed": malformed,
+    "crossing": crossing,
+    "zero_ref": zero_reference,
+    "review_silent": review_silent,
+    "review_rank": review_rank,
+}
+
+META_FIELDS = ("start (0 cold, 1 warm)", "CONFIG", "first input line", "input lines",
+               "first report line", "report lines", "reports", "REPORT_COUNT",
+               "CROSSING_COUNT", "MALFORMED_COUNT", "WEAK_REF_COUNT", "COLD_SEED_COUNT")
+
+
+def build(name, segments, verbose):
+    model = engine.Engine(verbose=verbose)
+    inputs = []
+    reports = []
+    meta = [f"{len(segments):08x} // segments"]
+    for number, segment in enumerate(segments):
+        if segment.cold:
+            model.reset()
+        model.configure(segment.config & 0x7, (segment.config >> 4) & 0x3)
+        before = len(model.reports)
+        out = model.run(segment.beats)
+        if model.trace.range_events:
+            raise SystemExit(f"{name}: a sum could leave the accumulator range")
+        counters = model.counters
+        words = [0 if segment.cold else 1, segment.config, len(inputs), len(segment.beats),
+                 len(reports), len(out), len(model.reports) - before, counters["report"],
+                 counters["crossing"], counters["malformed"], counters["weak"], counters["cold"]]
+        meta += [f"{w:08x} // segment {number} {label}" for w, label in zip(words, META_FIELDS)]
+        inputs += [f"{(last << 256) | data:065x}" for last, data in segment.beats]
+        reports += [f"{(last << 64) | data:017x}" for last, data in out]
+    return inputs, reports, meta
+
+
+def write(path, lines):
+    with open(path, "w", newline="\n") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default=HERE, help="folder that receives one folder per case")
+    parser.add_argument("--case", action="append", help="only this case (repeatable)")
+    parser.add_argument("--verbose", action="store_true",
+                        help="print the model's intermediate values")
+    arguments = parser.parse_args()
+    for name, make in CASES.items():
+        if arguments.case and name not in arguments.case:
+            continue
+        inputs, reports, meta = build(name, make(), arguments.verbose)
+        folder = os.path.join(arguments.out, name)
+        os.makedirs(folder, exist_ok=True)
+        write(os.path.join(folder, "input.hex"), inputs)
+        write(os.path.join(folder, "report.hex"), reports)
+        write(os.path.join(folder, "meta.hex"), meta)
+        print(f"{name}: {len(inputs)} input beats, {len(reports)} report beats")
+
+
+if __name__ == "__main__":
+    main()
