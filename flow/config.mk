@@ -1,0 +1,47 @@
+# Layout settings of vaportrail for OpenROAD-flow-scripts
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
+
+export DESIGN_NAME = vaportrail
+export DESIGN_NICKNAME = vaportrail
+export PLATFORM = asap7
+
+# Netlist and constraints
+# Synthesis runs ahead of the flow (tools/tools.mk) and leaves the netlist here. The flow times the
+# functional mode with scan_en left free, so that shift paths are repaired too.
+export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/results/synth.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/vaportrail_func.sdc
+export SCAN_EN_FREE = 1
+export SIGNOFF_CORNER = SS
+
+# Libraries
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+    $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+    $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+    $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+    $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Floorplan
+# The outline follows from the netlist's area at 62% utilization (flow/outline.tcl).
+-include $(FLOW_BUILD)/outline.mk
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Routing layers
+# Signals stay on M2 to M7, and M8 and M9 carry the grid alone.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_chains.tcl
+export PLACE_DENSITY = 0.68
