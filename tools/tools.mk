@@ -1,0 +1,99 @@
+# Flow targets of vaportrail: synthesis with gatesyn, layout with laypnr in OpenROAD-flow-scripts
+
+FLOW_BUILD := build/flow
+FLOW_RESULTS := $(FLOW_BUILD)/results
+FLOW_REPORTS := $(FLOW_BUILD)/reports
+ORFS_WORK := $(FLOW_BUILD)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/vaportrail/base
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+FLOW_THREADS ?= 4
+
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+OPENROAD ?= openroad
+
+# The platform overwrites DONT_USE_CELLS, so the list goes on make's command line. DFFHQx4 has no
+# scan twin, and falling-edge flops, latches and the asynchronous flop are never inferred.
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* SDFL* DFFASRHQN* ICGx*DC*
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(abspath flow/config.mk) FLOW_BUILD=$(abspath $(FLOW_BUILD)) \
+    WORK_HOME=$(abspath $(ORFS_WORK)) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
+    DONT_USE_CELLS="$(LAYOUT_DONT_USE)"
+
+RTL_FILES = $(shell grep -v '^\s*\(//\|#\|+\|$$\)' rtl/files.f 2>/dev/null)
+SDC_FILES = $(wildcard constraints/*.sdc)
+
+.PHONY: synth floorplan place picture check-floorplan signoff-early place-timing
+
+# Synthesis
+synth: $(FLOW_RESULTS)/synth.v $(FLOW_REPORTS)/cells_by_unit.txt
+
+$(FLOW_RESULTS)/synth.v: tools/synth.tcl rtl/files.f $(RTL_FILES) $(SDC_FILES)
+	mkdir -p $(FLOW_RESULTS) $(FLOW_REPORTS)
+	PLATFORM_DIR=$(PLATFORM_DIR) $(if $(LANES),LANES=$(LANES)) $(GATESYN) tools/synth.tcl rtl/files.f $@ $(FLOW_REPORTS) \
+	    2>&1 | tee $(FLOW_REPORTS)/synth.log
+	test -s $@
+
+$(FLOW_BUILD)/outline.mk: $(FLOW_RESULTS)/synth.v flow/outline.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$< OUTLINE_MK=$@ $(OPENROAD) -exit -no_init flow/outline.tcl
+
+$(FLOW_REPORTS)/cells_by_unit.txt: $(FLOW_RESULTS)/synth.v scripts/cell_count.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$< $(OPENROAD) -exit -no_init scripts/cell_count.tcl | tee $@
+
+# The flow takes the netlist as given, so its own synthesis steps are skipped; the constraints
+# are read from the project through a one-line file.
+$(ORFS_RESULTS)/1_2_yosys.v: $(FLOW_RESULTS)/synth.v
+	mkdir -p $(ORFS_RESULTS)
+	cp $< $@
+	echo "source $(abspath constraints/vaportrail_func.sdc)" > $(ORFS_RESULTS)/1_2_yosys.sdc
+
+# Each stage saves its database, and a stage runs again only when its inputs or our settings for it
+# change.
+ORFS_STEP = $(ORFS) -o $(abspath $(ORFS_RESULTS)/1_2_yosys.v) -o $(abspath $(ORFS_RESULTS)/1_2_yosys.sdc)
+
+$(ORFS_RESULTS)/1_synth.odb: $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/outline.mk flow/config.mk
+	$(ORFS_STEP) do-1_synth
+$(ORFS_RESULTS)/2_1_floorplan.odb: $(ORFS_RESULTS)/1_synth.odb flow/floorplan.tcl flow/pins.tcl
+	$(ORFS_STEP) do-2_1_floorplan
+$(ORFS_RESULTS)/2_2_floorplan_macro.odb: $(ORFS_RESULTS)/2_1_floorplan.odb flow/macros.tcl
+	$(ORFS_STEP) do-2_2_floorplan_macro
+$(ORFS_RESULTS)/2_3_floorplan_tapcell.odb: $(ORFS_RESULTS)/2_2_floorplan_macro.odb
+	$(ORFS_STEP) do-2_3_floorplan_tapcell
+$(ORFS_RESULTS)/2_floorplan.odb: $(ORFS_RESULTS)/2_3_floorplan_tapcell.odb flow/pdn.tcl
+	$(ORFS_STEP) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+$(ORFS_RESULTS)/3_1_place_gp_skip_io.odb: $(ORFS_RESULTS)/2_floorplan.odb flow/scan_chains.tcl
+	$(ORFS_STEP) do-3_1_place_gp_skip_io do-3_2_place_iop
+$(ORFS_RESULTS)/3_place.odb: $(ORFS_RESULTS)/3_1_place_gp_skip_io.odb
+	$(ORFS_STEP) do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+floorplan: $(ORFS_RESULTS)/2_floorplan.odb
+
+# Placed design as DEF, for sign-off's early run and for the pictures
+place: $(FLOW_RESULTS)/placed.def
+
+$(FLOW_RESULTS)/placed.def: $(ORFS_RESULTS)/3_place.odb tools/write_def.tcl
+	DB=$< DEF=$@ $(LAYPNR) -exit tools/write_def.tcl
+
+# Layout picture
+picture: runs/vaportrail_placed.png
+
+# The viewer leaves out cells under a pixel, so the picture is drawn large and then scaled down.
+runs/vaportrail_placed.png: $(FLOW_RESULTS)/placed.def flow/picture.tcl
+	mkdir -p $(FLOW_REPORTS)
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< IMAGE=$(abspath $(FLOW_REPORTS))/placed_full.png \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/picture.tcl
+	convert $(FLOW_REPORTS)/placed_full.png -resize 1200x -colors 32 $@
+
+# Floorplan and scan check
+check-floorplan: $(FLOW_RESULTS)/placed.def
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< CONFIG=flow/config.mk OUTLINE=$(FLOW_BUILD)/outline.mk \
+	    $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
+signoff-early: $(FLOW_RESULTS)/placed.def
+	signoff run signoff/vaportrail.toml --early $< --out build/signoff-early
+
+# Placed timing, functional mode at SS
+place-timing: $(ORFS_RESULTS)/3_place.odb flow/timing.tcl
+	mkdir -p $(FLOW_REPORTS)
+	PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_DIR=$(CURDIR) DB=$< REPORTS=$(FLOW_REPORTS) \
+	    $(LAYPNR) -exit flow/timing.tcl
