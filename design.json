@@ -1,28 +1,30 @@
 {
   "top": "vaportrail",
   "files": [
-    "rtl/vt_aligner.v",
-    "rtl/vt_bin_select.v",
+    "rtl/vt_reset_sync.v",
+    "rtl/vt_sync.v",
     "rtl/vt_clock_gate.v",
-    "rtl/vt_code_packer.v",
-    "rtl/vt_coefficient_pipe.v",
-    "rtl/vt_compressor.v",
-    "rtl/vt_hub.v",
-    "rtl/vt_ingest.v",
-    "rtl/vt_lane.v",
+    "rtl/vt_ram_256x64.v",
+    "rtl/vt_ram_256x32.v",
+    "rtl/vt_regfile_128x64.v",
+    "rtl/vt_round.v",
+    "rtl/vt_saturate.v",
+    "rtl/vt_operand.v",
     "rtl/vt_magnitude.v",
     "rtl/vt_multiplier.v",
-    "rtl/vt_ram_256x32.v",
-    "rtl/vt_ram_256x64.v",
-    "rtl/vt_regfile_128x64.v",
-    "rtl/vt_registers.v",
-    "rtl/vt_report.v",
-    "rtl/vt_reset_sync.v",
-    "rtl/vt_round.v",
+    "rtl/vt_lane.v",
+    "rtl/vt_hub.v",
     "rtl/vt_scalar.v",
     "rtl/vt_sequencer.v",
-    "rtl/vt_sync.v",
+    "rtl/vt_ingest.v",
+    "rtl/vt_registers.v",
+    "rtl/vt_report.v",
+    "rtl/vt_aligner.v",
     "rtl/vt_twiddle_table.v",
+    "rtl/vt_bin_select.v",
+    "rtl/vt_coefficient_pipe.v",
+    "rtl/vt_code_packer.v",
+    "rtl/vt_compressor.v",
     "rtl/vaportrail.v"
   ],
   "inc": [],
@@ -64,7 +66,14 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=gaps +seed=1",
+      "+test=reset_core",
+      "+test=reset_bus",
+      "+test=buffers",
+      "+test=malformed",
+      "+test=registers",
+      "+test=crossing"
     ]
   },
   "spec": "doc/specification.rst",

@@ -5,6 +5,8 @@ rtl/vt_ram_256x64.v
 rtl/vt_ram_256x32.v
 rtl/vt_regfile_128x64.v
 rtl/vt_round.v
+rtl/vt_saturate.v
+rtl/vt_operand.v
 rtl/vt_magnitude.v
 rtl/vt_multiplier.v
 rtl/vt_lane.v

@@ -38,7 +38,7 @@ module vaportrail #(
   output [15:0]  scan_out
 );
 
-  localparam COMMAND_WIDTH = 90;
+  localparam COMMAND_WIDTH = 84;
 
   assign scan_out = 16'd0;
 
@@ -136,6 +136,7 @@ module vaportrail #(
   vt_ingest #(.LANES(LANES)) u_ingest (
     .clk               (clk),
     .reset_n           (rst_sync_n),
+    .scan_en           (scan_en),
     .port_reset_in_n   (rst_n),
     .cov_valid         (cov_valid),
     .cov_ready         (cov_ready),
@@ -234,7 +235,6 @@ module vaportrail #(
     .subband_buffer       (subband_buffer),
     .subband_index        (subband_index),
     .subband_count        (subband_count),
-    .subband_exponent     (subband_exponent),
     .subband_first        (subband_first),
     .subband_last         (subband_last),
     .subband_layers_m1    (subband_layers_m1),
@@ -252,7 +252,7 @@ module vaportrail #(
     .sum_shift            (sum_shift),
     .sequencer_value      (sequencer_value),
     .sum                  (sum_real),
-    .maximum              (maximum),
+    .maximum_row          (maximum[4:0]),
     .pivot_valid          (pivot_valid),
     .reciprocal_valid     (reciprocal_valid),
     .reciprocal_positive  (reciprocal_positive),
@@ -322,6 +322,7 @@ module vaportrail #(
   vt_scalar u_scalar (
     .clk                 (clk),
     .reset_n             (rst_sync_n),
+    .scan_en             (scan_en),
     .pivot_valid         (pivot_valid),
     .pivot_value         (gathered[21:0]),
     .reciprocal_valid    (reciprocal_valid),
@@ -374,6 +375,7 @@ module vaportrail #(
   vt_aligner u_aligner (
     .clk             (clk),
     .reset_n         (rst_sync_n),
+    .scan_en         (scan_en),
     .align_request   (align_request),
     .align_reference (gathered),
     .align_valid     (align_valid),
@@ -391,6 +393,7 @@ module vaportrail #(
   vt_compressor u_compressor (
     .clk               (clk),
     .reset_n           (rst_sync_n),
+    .scan_en           (scan_en),
     .report_begin      (report_begin),
     .report_count_n3   (report_count_n3),
     .report_keep_m1    (report_keep_m1),

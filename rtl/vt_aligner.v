@@ -1,11 +1,12 @@
 // Phase aligner. A CORDIC in vectoring mode turns the reference entry onto the
 // positive real axis while the same micro-rotations turn 1/K into the factor
-// exp(-j angle). A reference whose CORDIC magnitude is under about 2^-8 gives
-// the factor 1 and the weak flag instead. One iteration a cycle, so the factor
-// is ready 19 cycles after the request.
+// exp(-j angle), one micro-rotation a cycle, so the factor is ready 19 cycles
+// after the request. A reference whose CORDIC magnitude is under about 2^-8
+// gives the factor 1 and the weak flag instead.
 module vt_aligner (
   input             clk,
   input             reset_n,
+  input             scan_en,
   input             align_request,
   input      [35:0] align_reference,
   output reg        align_valid,
@@ -71,19 +72,37 @@ module vt_aligner (
   wire signed [21:0] u_next = u + (w_step ^ {22{unit_counterclockwise}}) + {21'd0, unit_counterclockwise};
   wire signed [21:0] w_next = w + (u_step ^ {22{!unit_counterclockwise}}) + {21'd0, !unit_counterclockwise};
 
-  always @(posedge clk) begin
+  wire rotation_clk;
+
+  vt_clock_gate u_rotation_gate (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .enable    (align_request | rotating),
+    .scan_en   (scan_en),
+    .gated_clk (rotation_clk)
+  );
+
+  always @(posedge rotation_clk) begin
     if (align_request) begin
       x <= start_x;
       y <= start_y;
       u <= start_u;
       w <= start_w;
       unit_counterclockwise <= start_y[23];
-    end else if (rotating) begin
+      shift_x <= 5'd0;
+      shift_y <= 5'd0;
+      shift_u <= 5'd0;
+      shift_w <= 5'd0;
+    end else begin
       x <= x_next;
       y <= y_next;
       u <= u_next;
       w <= w_next;
       unit_counterclockwise <= y_next[23];
+      shift_x <= shift_x + 5'd1;
+      shift_y <= shift_y + 5'd1;
+      shift_u <= shift_u + 5'd1;
+      shift_w <= shift_w + 5'd1;
     end
   end
 
@@ -94,25 +113,9 @@ module vt_aligner (
     if (!reset_n) begin
       rotating <= 1'b0;
       finishing <= 1'b0;
-      shift_x <= 5'd0;
-      shift_y <= 5'd0;
-      shift_u <= 5'd0;
-      shift_w <= 5'd0;
     end else begin
-      if (align_request) begin
-        rotating <= 1'b1;
-        shift_x <= 5'd0;
-        shift_y <= 5'd0;
-        shift_u <= 5'd0;
-        shift_w <= 5'd0;
-      end else if (rotating) begin
-        rotating <= shift_x != LAST_ITERATION;
-        shift_x <= shift_x + 5'd1;
-        shift_y <= shift_y + 5'd1;
-        shift_u <= shift_u + 5'd1;
-        shift_w <= shift_w + 5'd1;
-      end
-      finishing <= rotating & (shift_x == LAST_ITERATION);
+      rotating <= align_request | (rotating & (shift_x != LAST_ITERATION));
+      finishing <= rotating & !align_request & (shift_x == LAST_ITERATION);
     end
   end
 
@@ -121,17 +124,30 @@ module vt_aligner (
   wire [17:0] rounded_real = u[21:4] + {17'd0, u[3]};
   wire [17:0] rounded_imag = w[21:4] + {17'd0, w[3]};
 
+  wire result_clk;
+
+  vt_clock_gate u_result_gate (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .enable    (finishing),
+    .scan_en   (scan_en),
+    .gated_clk (result_clk)
+  );
+
+  always @(posedge result_clk) begin
+    if (!reset_n | below_limit) begin
+      align_factor <= {18'd0, 18'd65536};
+    end else begin
+      align_factor <= {rounded_imag, rounded_real};
+    end
+    align_weak <= reset_n & below_limit;
+  end
+
   always @(posedge clk) begin
     if (!reset_n) begin
       align_valid <= 1'b0;
-      align_factor <= {18'd0, 18'd65536};
-      align_weak <= 1'b0;
     end else begin
       align_valid <= finishing;
-      if (finishing) begin
-        align_factor <= below_limit ? {18'd0, 18'd65536} : {rounded_imag, rounded_real};
-        align_weak <= below_limit;
-      end
     end
   end
 

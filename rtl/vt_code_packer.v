@@ -1,8 +1,9 @@
-// Packs 7-bit port codes into 32-bit report words, lowest bits first
+// Packs 7-bit port codes into 32-bit report words, lowest bits first. A slot
+// of 32 codes fills seven words exactly, so a finished report leaves it empty.
 module vt_code_packer (
   input             clk,
   input             reset_n,
-  input             clear,
+  input             scan_en,
   input             code_valid,
   input      [6:0]  code,
   output reg        word_valid,
@@ -15,11 +16,21 @@ module vt_code_packer (
   wire [38:0] merged = {7'd0, held} | ({32'd0, code} << count);
   wire [5:0]  filled = {1'b0, count} + 6'd7;
 
-  always @(posedge clk) begin
-    if (!reset_n | clear) begin
+  wire held_clk;
+
+  vt_clock_gate u_held_gate (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .enable    (code_valid),
+    .scan_en   (scan_en),
+    .gated_clk (held_clk)
+  );
+
+  always @(posedge held_clk) begin
+    if (!reset_n) begin
       held <= 32'd0;
       count <= 5'd0;
-    end else if (code_valid) begin
+    end else begin
       held <= filled[5] ? {25'd0, merged[38:32]} : merged[31:0];
       count <= filled[4:0];
     end

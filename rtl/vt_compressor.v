@@ -1,11 +1,12 @@
 // Report compressor. In the first pass the lanes deliver every DFT coefficient
-// of every layer and bin; we sum their energies per bin, keep the strongest bins
-// and the peak of each layer. Once a report buffer is free we write the header
+// of every layer and bin, and we sum their energies per bin and keep the
+// strongest bins and the peak of each layer. Once a report buffer is free we write the header
 // words and raise bins_ready, and the second pass then delivers the kept
 // coefficients, which are quantized and packed straight into the buffer.
 module vt_compressor (
   input              clk,
   input              reset_n,
+  input              scan_en,
 
   input              report_begin,
   input      [4:0]   report_count_n3,
@@ -16,7 +17,7 @@ module vt_compressor (
   output reg [3:0]   kept_count,
   output reg         bins_ready,
   output     [159:0] kept_bins,
-  output reg         report_written,
+  output             report_written,
 
   input              twiddle_request,
   input      [4:0]   twiddle_index,
@@ -57,14 +58,29 @@ module vt_compressor (
 
   wire starting = report_begin & (state == IDLE);
 
-  always @(posedge clk) begin
-    if (starting) begin
+  wire parameter_clk;
+
+  vt_clock_gate u_parameter_gate (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .enable    (starting),
+    .scan_en   (scan_en),
+    .gated_clk (parameter_clk)
+  );
+
+  // The sizes are reset so that kept_count is defined before the first report
+  always @(posedge parameter_clk) begin
+    if (!reset_n) begin
+      subband_count <= 5'd1;
+      keep_m1 <= 3'd0;
+      layers_m1 <= 2'd0;
+    end else begin
       subband_count <= report_count_n3;
       keep_m1 <= report_keep_m1;
       layers_m1 <= report_layers_m1;
-      flags <= report_flags;
-      strength <= report_strength;
     end
+    flags <= report_flags;
+    strength <= report_strength;
   end
 
   // Sizes settle a few cycles after the capture
@@ -83,7 +99,9 @@ module vt_compressor (
   vt_twiddle_table u_twiddle_table (
     .clk           (clk),
     .reset_n       (reset_n),
-    .subband_count (subband_count),
+    .scan_en       (scan_en),
+    .start         (starting),
+    .start_count   (report_count_n3),
     .request       (twiddle_request),
     .index         (twiddle_index),
     .twiddle       (twiddle)
@@ -97,6 +115,7 @@ module vt_compressor (
   vt_coefficient_pipe u_coefficient_pipe (
     .clk            (clk),
     .reset_n        (reset_n),
+    .scan_en        (scan_en),
     .in_valid       (coefficient_valid),
     .in_coefficient (coefficient),
     .out_valid      (measured_valid),
@@ -114,12 +133,22 @@ module vt_compressor (
   wire       last_group = group == group_limit;
   wire       last_layer = layer == layers_m1;
 
-  always @(posedge clk) begin
+  wire position_clk;
+
+  vt_clock_gate u_position_gate (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .enable    (starting | measured_valid),
+    .scan_en   (scan_en),
+    .gated_clk (position_clk)
+  );
+
+  always @(posedge position_clk) begin
     if (!reset_n | starting) begin
       port <= 5'd0;
       group <= 5'd0;
       layer <= 2'd0;
-    end else if (measured_valid) begin
+    end else begin
       port <= port + 5'd1;
       if (last_port) begin
         group <= last_group ? 5'd0 : group + 5'd1;
@@ -137,7 +166,7 @@ module vt_compressor (
   vt_bin_select u_bin_select (
     .clk           (clk),
     .reset_n       (reset_n),
-    .clear         (starting),
+    .scan_en       (scan_en),
     .in_valid      (measured_valid & !bins_ready),
     .in_energy     (measured_energy),
     .in_first_port (port == 5'd0),
@@ -194,7 +223,7 @@ module vt_compressor (
   vt_code_packer u_code_packer (
     .clk        (clk),
     .reset_n    (reset_n),
-    .clear      (starting),
+    .scan_en    (scan_en),
     .code_valid (code_valid),
     .code       (code),
     .word_valid (packed_valid),
@@ -213,19 +242,19 @@ module vt_compressor (
   end
 
   // Header words
-  reg [7:0]  header_index;
+  reg [3:0]  header_index;
   wire [2:0] header_layer_index = header_index[2:0] - 3'd2;
   wire [1:0] header_layer = header_layer_index[2:1];
   wire [39:0] header_bins = kept_bins[40*header_layer +: 40];
   wire [7:0] header_strength = strength[8*header_layer +: 8];
-  wire       header_last = header_index == slot_base - 8'd1;
+  wire       header_last = {4'd0, header_index} == slot_base - 8'd1;
 
   reg [31:0] header_word;
 
   always @(*) begin
-    if (header_index == 8'd0) begin
+    if (header_index == 4'd0) begin
       header_word = {5'd0, sequence_number, layers_m1, kept_count, subband_count, 8'h5C};
-    end else if (header_index == 8'd1) begin
+    end else if (header_index == 4'd1) begin
       header_word = {20'd0, flags};
     end else if (header_layer_index[0]) begin
       header_word = {14'd0, header_strength, header_bins[39:30]};
@@ -236,9 +265,9 @@ module vt_compressor (
 
   always @(posedge clk) begin
     if (!reset_n | starting) begin
-      header_index <= 8'd0;
+      header_index <= 4'd0;
     end else if (state == HEADER) begin
-      header_index <= header_index + 8'd1;
+      header_index <= header_index + 4'd1;
     end
   end
 
@@ -298,17 +327,17 @@ module vt_compressor (
     if (!reset_n) begin
       report_write <= 1'b0;
       report_commit <= 1'b0;
-      report_written <= 1'b0;
     end else begin
       report_write <= (state == HEADER) | (state == PAD) | ((state == SECOND) & packed_valid);
       report_commit <= state == COMMIT;
-      report_written <= state == COMMIT;
     end
   end
 
+  assign report_written = report_commit;
+
   always @(posedge clk) begin
     if (state == HEADER) begin
-      report_address <= header_index;
+      report_address <= {4'd0, header_index};
       report_data <= header_word;
     end else if (state == PAD) begin
       report_address <= total_words;

@@ -45,7 +45,6 @@ module vt_hub #(
 
   localparam GROUPS = (LANES + 3) / 4;
 
-  localparam SELECT_HOLD = 3'd0;
   localparam SELECT_GATHER = 3'd1;
   localparam SELECT_SCALAR = 3'd2;
   localparam SELECT_ALIGNER = 3'd3;
@@ -200,6 +199,17 @@ module vt_hub #(
   always @(posedge clk) begin
     if (reset_n & pivot_open & (&lane_scaled_last) & (pivot_age > 5'd15)) begin
       $error("pivot loop took %0d cycles", pivot_age);
+    end
+  end
+
+  // Longest pivot loop seen, for the simulation's report
+  reg [4:0] pivot_longest;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      pivot_longest <= 5'd0;
+    end else if (pivot_open & (&lane_scaled_last) & (pivot_age > pivot_longest)) begin
+      pivot_longest <= pivot_age;
     end
   end
 

@@ -1,5 +1,5 @@
-// Ingest takes subbands from the covariance link through a two-entry skid buffer and checks
-// each header in one cycle. A data beat is held while its entries are written one per cycle, each
+// Ingest takes subbands from the covariance link through an input register that acts as a skid
+// buffer in front of the held beat, and checks each header in one cycle. A data beat is held while its entries are written one per cycle, each
 // into its own row and its conjugate into the mirrored row, both in the same cycle unless one lane
 // owns both rows. The lanes' two covariance buffers alternate by a pointer with an owner bit each,
 // so a subband waits until the sequencer has released the buffer it needs.
@@ -9,6 +9,7 @@ module vt_ingest #(
   input                     clk,
   input                     reset_n,
   input                     port_reset_in_n,
+  input                     scan_en,
 
   input                     cov_valid,
   output                    cov_ready,
@@ -93,6 +94,7 @@ module vt_ingest #(
   reg         ready_q;
   reg         header_next;
   reg         skid_valid;
+  reg         skid_header;
   reg [255:0] skid_data;
   reg         skid_last;
 
@@ -205,24 +207,18 @@ module vt_ingest #(
 
   // loading the held register
   wire held_free;
+  wire held_load;
   wire header_load;
-  wire link_data_load;
-  wire skid_data_load;
-  wire data_load;
-  wire skid_load;
   assign held_free = !held_valid | held_release;
-  assign header_load = transfer & header_next;
-  assign link_data_load = transfer & !header_next & held_free & !skid_valid;
-  assign skid_data_load = skid_valid & held_free;
-  assign data_load = link_data_load | skid_data_load;
-  assign skid_load = transfer & !header_next & !link_data_load;
+  assign held_load = skid_valid & held_free;
+  assign header_load = held_load & skid_header;
 
   // link input and skid buffer
   wire skid_valid_next;
   wire data_mode_next;
   wire header_accept;
   wire ready_next;
-  assign skid_valid_next = skid_load | (skid_valid & !skid_data_load);
+  assign skid_valid_next = transfer | (skid_valid & !held_load);
   assign data_mode_next = transfer ? !cov_last : !header_next;
   assign header_accept = !skid_valid & !held_valid & !transfer
                        & (report_active | (cfg_landed & cfg_enable & report_start_allowed))
@@ -244,34 +240,48 @@ module vt_ingest #(
     end
   end
 
-  always @(posedge clk) begin
-    if (skid_load) begin
-      skid_data <= cov_data;
-      skid_last <= cov_last;
-    end
+  // The two beat registers load on gated clocks, which saves a hold multiplexer per bit.
+  wire skid_clock;
+
+  vt_clock_gate u_skid_gate (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .enable    (transfer),
+    .scan_en   (scan_en),
+    .gated_clk (skid_clock)
+  );
+
+  always @(posedge skid_clock) begin
+    skid_header <= header_next;
+    skid_data <= cov_data;
+    skid_last <= cov_last;
   end
 
   // held beat
   always @(posedge clk) begin
     if (!reset_n) begin
       held_valid <= 1'b0;
-    end else if (header_load | data_load) begin
+    end else if (held_load) begin
       held_valid <= 1'b1;
     end else if (held_release) begin
       held_valid <= 1'b0;
     end
   end
 
-  always @(posedge clk) begin
-    if (header_load | link_data_load) begin
-      held_header <= header_next;
-      held_last <= cov_last;
-      held_data <= cov_data;
-    end else if (skid_data_load) begin
-      held_header <= 1'b0;
-      held_last <= skid_last;
-      held_data <= skid_data;
-    end
+  wire held_clock;
+
+  vt_clock_gate u_held_gate (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .enable    (held_load),
+    .scan_en   (scan_en),
+    .gated_clk (held_clock)
+  );
+
+  always @(posedge held_clock) begin
+    held_header <= skid_header;
+    held_last <= skid_last;
+    held_data <= skid_data;
   end
 
   // entry walk: row-major through the upper triangle, eight entries a beat
@@ -422,7 +432,7 @@ module vt_ingest #(
     if (!reset_n) begin
       report_first_beat <= 1'b0;
     end else begin
-      report_first_beat <= header_load & (cov_data[20:16] == 5'd0);
+      report_first_beat <= transfer & header_next & (cov_data[20:16] == 5'd0);
     end
   end
 

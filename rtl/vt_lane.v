@@ -4,12 +4,13 @@
 // matrix and the vector store, one bank of each per four slots. Every lane runs the same command
 // stream from the hub. A command names one slot and moves through a fixed pipeline: C0 command
 // register and SRAM read, C2 SRAM data and operand select, C3 first multiply stage, C4 products,
-// C5 accumulate and saturate, C6 conversion and write back. A lane whose row does not meet the
-// command's condition lets the command pass without effect.
+// C5 accumulate and saturate, C6 rounding shift, C7 saturation and write back. A command that
+// starts its accumulator from a memory word reads that word at C2 instead, so it arrives at C4.
+// A lane whose row does not meet the command's condition lets the command pass without effect.
 module vt_lane #(
   parameter LANES = 8,
   parameter LANE = 0,
-  parameter COMMAND_WIDTH = 112
+  parameter COMMAND_WIDTH = 84
 ) (
   input                          clk,
   input                          reset_n,
@@ -19,7 +20,7 @@ module vt_lane #(
   input      [COMMAND_WIDTH-1:0] command,
   input      [35:0]              broadcast,
 
-  // Covariance writes from ingest
+  // Covariance writes from ingest, already registered there
   input                          ingest_valid,
   input                          ingest_buffer,
   input      [2:0]               ingest_slot,
@@ -65,36 +66,28 @@ module vt_lane #(
   localparam F_SHIFT_A = 58;
   localparam F_SHIFT_R = 64;
   localparam F_GATHER = 70;
-  localparam F_GATHER_SHIFT = 73;
-  localparam F_REAL = 79;
-  localparam F_STEP = 80;
-  localparam F_EMIT = 81;
-  localparam F_LAST = 82;
-  localparam F_SIGMA = 83;
-  localparam F_CAPTURE = 84;
-  localparam F_CAPTURE_NEXT = 87;
-  localparam F_MAXIMUM_CLEAR = 88;
-  localparam F_DIAGONAL_READ = 89;
+  localparam F_REAL = 73;
+  localparam F_STEP = 74;
+  localparam F_EMIT = 75;
+  localparam F_LAST = 76;
+  localparam F_SIGMA = 77;
+  localparam F_CAPTURE = 78;
+  localparam F_CAPTURE_NEXT = 81;
+  localparam F_MAXIMUM_CLEAR = 82;
+  localparam F_DIAGONAL_READ = 83;
 
-  // Conditions on the slot's row
-  localparam CONDITION_ALL = 2'd0;
   localparam CONDITION_AT_OR_BELOW = 2'd1;
   localparam CONDITION_BELOW = 2'd2;
   localparam CONDITION_EQUAL = 2'd3;
 
-  // Memories
   localparam MEMORY_NONE = 2'd0;
   localparam MEMORY_COVARIANCE = 2'd1;
   localparam MEMORY_WORKING = 2'd2;
   localparam MEMORY_VECTOR = 2'd3;
 
-  // Written data
-  localparam DATA_WORD = 2'd0;
   localparam DATA_OPERAND = 2'd1;
-  localparam DATA_DEFLATED = 2'd2;
   localparam DATA_MULTIPLIER = 2'd3;
 
-  // Matrix operand
   localparam A_MEMORY = 3'd0;
   localparam A_VECTOR = 3'd1;
   localparam A_ROW = 3'd2;
@@ -102,25 +95,19 @@ module vt_lane #(
   localparam A_MULTIPLIER = 3'd4;
   localparam A_STORED = 3'd5;
   localparam A_HELD = 3'd6;
-  localparam A_BROADCAST = 3'd7;
 
-  // Broadcast operand
-  localparam B_BROADCAST = 3'd0;
   localparam B_VECTOR = 3'd1;
   localparam B_HELD = 3'd2;
   localparam B_RECIPROCAL = 3'd3;
   localparam B_ROW = 3'd4;
   localparam B_FORWARD = 3'd5;
 
-  // Accumulator start
-  localparam ACC_ZERO = 3'd0;
   localparam ACC_RUNNING = 3'd1;
   localparam ACC_ROW = 3'd2;
   localparam ACC_MEMORY = 3'd3;
   localparam ACC_OWNER_ROW = 3'd4;
+  localparam ACC_BUFFER = 3'd5;
 
-  // Destinations
-  localparam DEST_NONE = 4'd0;
   localparam DEST_ROW = 4'd1;
   localparam DEST_COLUMN = 4'd2;
   localparam DEST_MULTIPLIER = 4'd3;
@@ -132,15 +119,10 @@ module vt_lane #(
   localparam DEST_MAXIMUM = 4'd9;
   localparam DEST_DIAGONAL_KEY = 4'd10;
 
-  // Gather sources
-  localparam GATHER_NONE = 3'd0;
   localparam GATHER_ROW = 3'd1;
-  localparam GATHER_HELD = 3'd2;
   localparam GATHER_VECTOR = 3'd3;
   localparam GATHER_DIAGONAL = 3'd4;
 
-  // Broadcast captures
-  localparam CAPTURE_NONE = 3'd0;
   localparam CAPTURE_SIGMA = 3'd1;
   localparam CAPTURE_RECIPROCAL = 3'd2;
   localparam CAPTURE_HELD = 3'd3;
@@ -151,44 +133,29 @@ module vt_lane #(
   // The factorization's accumulator holds the working-matrix entry twelve bits up
   localparam UPDATE_SHIFT = 12;
 
-  // Column entries are broadcast four bits down
-  localparam COLUMN_BROADCAST_SHIFT = 6'd4;
-
   integer index;
+  genvar slot_index;
   genvar bank;
 
-  // Row of a slot
-  function [5:0] slot_row;
-    input integer slot;
-    begin
-      slot_row = slot * LANES + ((slot % 2 == 0) ? LANE : LANES - 1 - LANE);
-    end
-  endfunction
-
+  // Row of a slot, 63 for a slot past row 31
   function [5:0] row_of;
     input [2:0] slot;
+    integer block;
+    integer candidate;
     begin
       row_of = 6'd63;
-      for (index = 0; index < SLOTS; index = index + 1) begin
-        if (slot == index) begin
-          row_of = slot_row(index);
+      for (block = 0; block < SLOTS; block = block + 1) begin
+        candidate = block * LANES + ((block % 2 == 0) ? LANE : LANES - 1 - LANE);
+        if ((slot == block) & (candidate < 32)) begin
+          row_of = candidate;
         end
       end
     end
   endfunction
 
-  // Slot registers
-  reg [35:0] vector_entry [0:SLOTS-1];
-  reg [79:0] row_sum [0:SLOTS-1];
-  reg [43:0] column_next [0:SLOTS-1];
-  reg [35:0] column_held [0:SLOTS-1];
-  reg [43:0] multiplier_next [0:SLOTS-1];
-  reg [43:0] multiplier [0:SLOTS-1];
-  reg [23:0] reciprocal [0:SLOTS-1];
-  reg [21:0] diagonal;
-  reg [21:0] sigma;
+  // ---------------------------------------------------------------------------------------------
+  // C0: command register, row test, early reads and the gather register
 
-  // C0: command register and its row test
   reg [COMMAND_WIDTH-1:0] command_0;
 
   always @(posedge clk) begin
@@ -199,34 +166,32 @@ module vt_lane #(
     end
   end
 
-  wire [2:0] slot_0;
-  wire [2:0] other_slot_0;
-  wire [4:0] element_0;
-  wire [5:0] row_0;
-  wire [5:0] partner_row_0;
-  reg        meets_0;
-  reg        partner_meets_0;
-  reg        active_0;
-
-  assign slot_0 = command_0[F_SLOT +: 3];
-  assign other_slot_0 = command_0[F_OTHER_SLOT +: 3];
-  assign element_0 = command_0[F_ELEMENT +: 5];
-  assign row_0 = row_of(slot_0);
-  assign partner_row_0 = row_of(slot_0 | 3'd1);
+  wire       valid_0 = command_0[F_VALID];
+  wire [2:0] slot_0 = command_0[F_SLOT +: 3];
+  wire [2:0] other_slot_0 = command_0[F_OTHER_SLOT +: 3];
+  wire [5:0] element_0 = {1'b0, command_0[F_ELEMENT +: 5]};
+  wire [5:0] row_0 = row_of(slot_0);
+  wire [5:0] partner_row_0 = row_of(slot_0 | 3'd1);
+  wire [4:0] column_0 = command_0[F_DIAGONAL_READ] ? row_0[4:0] : command_0[F_COLUMN +: 5];
+  wire [2:0] acc_0 = command_0[F_ACC +: 3];
+  wire       late_0 = (acc_0 == ACC_MEMORY) | (acc_0 == ACC_BUFFER);
 
   // A real-mode command scales a pair of slots and runs when either row needs it
+  reg meets_0;
+  reg partner_meets_0;
+
   always @* begin
     case (command_0[F_CONDITION +: 2])
       CONDITION_AT_OR_BELOW: begin
-        meets_0 = (row_0 >= {1'b0, element_0});
-        partner_meets_0 = (partner_row_0 >= {1'b0, element_0});
+        meets_0 = (row_0 >= element_0);
+        partner_meets_0 = (partner_row_0 >= element_0);
       end
       CONDITION_BELOW: begin
-        meets_0 = (row_0 > {1'b0, element_0});
-        partner_meets_0 = (partner_row_0 > {1'b0, element_0});
+        meets_0 = (row_0 > element_0);
+        partner_meets_0 = (partner_row_0 > element_0);
       end
       CONDITION_EQUAL: begin
-        meets_0 = (row_0 == {1'b0, element_0});
+        meets_0 = (row_0 == element_0);
         partner_meets_0 = 1'b0;
       end
       default: begin
@@ -234,65 +199,107 @@ module vt_lane #(
         partner_meets_0 = 1'b1;
       end
     endcase
-    meets_0 = meets_0 & (row_0 < 6'd32);
-    partner_meets_0 = partner_meets_0 & (partner_row_0 < 6'd32) & command_0[F_REAL];
-    active_0 = command_0[F_VALID] & (meets_0 | partner_meets_0);
   end
 
-  wire [4:0] column_0;
+  wire active_0 = valid_0 & ((meets_0 & ~row_0[5]) | (partner_meets_0 & ~partner_row_0[5] & command_0[F_REAL]));
 
-  assign column_0 = command_0[F_DIAGONAL_READ] ? row_0[4:0] : command_0[F_COLUMN +: 5];
+  // Write address of the command, formed here and carried down the pipeline
+  reg [7:0] write_address_0;
 
-  // Command pipeline with the row facts decoded at C0
-  reg [COMMAND_WIDTH-1:0] command_1;
-  reg [COMMAND_WIDTH-1:0] command_2;
-  reg [COMMAND_WIDTH-1:0] command_3;
-  reg [COMMAND_WIDTH-1:0] command_4;
-  reg [COMMAND_WIDTH-1:0] command_5;
-  reg [5:1]               active_pipe;
-  reg [5:1]               diagonal_pipe;
-  reg [5:1]               owner_pipe;
-  reg [5:1]               forward_pipe;
-  reg [5:1]               capture_pipe;
+  always @* begin
+    case (command_0[F_WRITE +: 2])
+      MEMORY_COVARIANCE: write_address_0 = {command_0[F_WRITE_HALF], slot_0[1:0], command_0[F_WRITE_COLUMN +: 5]};
+      MEMORY_WORKING: write_address_0 = {1'b0, slot_0[1:0], command_0[F_WRITE_COLUMN +: 5]};
+      default: write_address_0 = command_0[F_STORE_ADDRESS +: 8];
+    endcase
+  end
 
-  wire active_1 = active_pipe[1];
-  wire active_2 = active_pipe[2];
-  wire active_3 = active_pipe[3];
-  wire active_4 = active_pipe[4];
-  wire active_5 = active_pipe[5];
+  // Stage controls. C1 and C2 carry what operand select needs; C3 to C5 what the accumulator needs.
+  localparam FRONT_WIDTH = 40;
+  localparam BACK_WIDTH = 46;
+
+  wire [FRONT_WIDTH-1:0] front_0 = {
+    command_0[F_CAPTURE +: 3],                       // 39:37
+    (row_0 == element_0 + {5'd0, command_0[F_CAPTURE_NEXT]}),  // 36 capture hit
+    (row_0 == element_0 + 6'd1),                     // 35 forward
+    (row_of(other_slot_0) == element_0),             // 34 owner
+    (row_0[4:0] == column_0) & ~row_0[5],            // 33 diagonal
+    command_0[F_STEP],                               // 32
+    command_0[F_SIGMA],                              // 31
+    command_0[F_REAL],                               // 30
+    command_0[F_SHIFT_A +: 6],                       // 29:24
+    command_0[F_B +: 3],                             // 23:21
+    command_0[F_A +: 3],                             // 20:18
+    command_0[F_READ_BUFFER],                        // 17
+    late_0 ? MEMORY_NONE : command_0[F_READ +: 2],   // 16:15 early read
+    late_0,                                          // 14
+    command_0[F_READ +: 2],                          // 13:12
+    column_0,                                        // 11:7
+    command_0[F_READ_HALF],                          // 6
+    other_slot_0,                                    // 5:3
+    slot_0                                           // 2:0
+  };
+
+  wire [BACK_WIDTH-1:0] back_0 = {
+    command_0[F_WRITE_DATA +: 2],                    // 45:44
+    write_address_0,                                 // 43:36
+    command_0[F_WRITE_BUFFER],                       // 35
+    command_0[F_WRITE +: 2],                         // 34:33
+    command_0[F_MAXIMUM_CLEAR],                      // 32
+    command_0[F_LAST],                               // 31
+    command_0[F_EMIT],                               // 30
+    command_0[F_SHIFT_R +: 6],                       // 29:24
+    command_0[F_DESTINATION +: 4],                   // 23:20
+    acc_0,                                           // 19:17
+    command_0[F_NEGATE],                             // 16
+    command_0[F_CONJUGATE_B],                        // 15
+    command_0[F_CONJUGATE_A],                        // 14
+    command_0[F_REAL],                               // 13
+    (row_of(other_slot_0) == element_0),             // 12 owner
+    (row_0[4:0] == column_0) & ~row_0[5],            // 11 diagonal
+    row_0[4:0],                                      // 10:6
+    other_slot_0,                                    // 5:3
+    slot_0                                           // 2:0
+  };
+
+  // Front pipeline (C1, C2) and back pipeline (C1 .. C5) with the valid and active bits
+  reg [FRONT_WIDTH-1:0] front_1;
+  reg [FRONT_WIDTH-1:0] front_2;
+  reg [BACK_WIDTH-1:0]  back_1;
+  reg [BACK_WIDTH-1:0]  back_2;
+  reg [BACK_WIDTH-1:0]  back_3;
+  reg [BACK_WIDTH-1:0]  back_4;
+  reg [BACK_WIDTH-1:0]  back_5;
+  reg [5:1]             valid_pipe;
+  reg [5:1]             active_pipe;
 
   always @(posedge clk) begin
     if (!reset_n) begin
-      command_1 <= {COMMAND_WIDTH{1'b0}};
-      command_2 <= {COMMAND_WIDTH{1'b0}};
-      command_3 <= {COMMAND_WIDTH{1'b0}};
-      command_4 <= {COMMAND_WIDTH{1'b0}};
-      command_5 <= {COMMAND_WIDTH{1'b0}};
+      valid_pipe <= 5'd0;
       active_pipe <= 5'd0;
     end else begin
-      command_1 <= command_0;
-      command_2 <= command_1;
-      command_3 <= command_2;
-      command_4 <= command_3;
-      command_5 <= command_4;
+      valid_pipe <= {valid_pipe[4:1], valid_0};
       active_pipe <= {active_pipe[4:1], active_0};
     end
+    front_1 <= front_0;
+    front_2 <= front_1;
+    back_1 <= back_0;
+    back_2 <= back_1;
+    back_3 <= back_2;
+    back_4 <= back_3;
+    back_5 <= back_4;
   end
 
-  // The diagonal is where the row meets the read column, the owner holds the element's row, the
-  // forwarded operand belongs to the row after the element, and a capture lands on its own row.
-  wire [5:0] capture_row_0;
+  // Slot registers. Row sums also hold the 22-bit column entries of the factorization.
+  wire [80*SLOTS-1:0] row_sum;
+  wire [36*SLOTS-1:0] vector_entry;
+  wire [36*SLOTS-1:0] column_held;
+  wire [44*SLOTS-1:0] multiplier;
+  wire [24*SLOTS-1:0] reciprocal;
+  reg [21:0] diagonal;
+  reg [21:0] sigma;
 
-  assign capture_row_0 = {1'b0, element_0} + {5'd0, command_0[F_CAPTURE_NEXT]};
-
-  always @(posedge clk) begin
-    diagonal_pipe <= {diagonal_pipe[4:1], row_0 == {1'b0, column_0}};
-    owner_pipe <= {owner_pipe[4:1], row_of(other_slot_0) == {1'b0, element_0}};
-    forward_pipe <= {forward_pipe[4:1], row_0 == {1'b0, element_0} + 6'd1};
-    capture_pipe <= {capture_pipe[4:1], command_0[F_VALID] & (row_0 == capture_row_0)};
-  end
-
-  // C0: gather register, the lane's output to the hub
+  // Gather register: the lane's output to the hub. The forward solve's row sum leaves 16 bits down.
   reg [79:0] gather_row;
   reg [35:0] gather_held;
   reg [35:0] gather_vector;
@@ -303,9 +310,9 @@ module vt_lane #(
     gather_vector = 36'd0;
     for (index = 0; index < SLOTS; index = index + 1) begin
       if (other_slot_0 == index) begin
-        gather_row = row_sum[index];
-        gather_held = column_held[index];
-        gather_vector = vector_entry[index];
+        gather_row = row_sum[80*index +: 80];
+        gather_held = column_held[36*index +: 36];
+        gather_vector = vector_entry[36*index +: 36];
       end
     end
   end
@@ -315,136 +322,100 @@ module vt_lane #(
 
   vt_round #(.IN_WIDTH(40), .OUT_WIDTH(18)) u_gather_real (
     .value  (gather_row[39:0]),
-    .shift  (command_0[F_GATHER_SHIFT +: 6]),
+    .shift  (6'd16),
     .result (gather_real)
   );
 
   vt_round #(.IN_WIDTH(40), .OUT_WIDTH(18)) u_gather_imaginary (
     .value  (gather_row[79:40]),
-    .shift  (command_0[F_GATHER_SHIFT +: 6]),
+    .shift  (6'd16),
     .result (gather_imaginary)
   );
 
-  // A pivot diagonal being converted in this cycle is forwarded, so the pivot gather can follow its
+  // A pivot diagonal being written in this cycle is forwarded, so the pivot gather can follow its
   // update by six commands instead of seven.
+  wire [21:0] diagonal_rounded;
   wire [35:0] diagonal_now;
 
-  assign diagonal_now = pivot_written ? {{14{operand_real[21]}}, operand_real} : {{14{diagonal[21]}}, diagonal};
+  assign diagonal_now = pivot_written ? {{14{diagonal_rounded[21]}}, diagonal_rounded} : {{14{diagonal[21]}}, diagonal};
 
-  always @(posedge clk) begin
+  wire gather_enable = valid_0 & (command_0[F_GATHER +: 3] != 3'd0);
+  wire gather_clk;
+
+  vt_clock_gate u_gather_gate (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .enable    (gather_enable),
+    .scan_en   (scan_en),
+    .gated_clk (gather_clk)
+  );
+
+  always @(posedge gather_clk) begin
     if (!reset_n) begin
       gather <= 36'd0;
-    end else if (command_0[F_VALID]) begin
+    end else begin
       case (command_0[F_GATHER +: 3])
         GATHER_ROW: gather <= {gather_imaginary, gather_real};
-        GATHER_HELD: gather <= gather_held;
         GATHER_VECTOR: gather <= gather_vector;
         GATHER_DIAGONAL: gather <= diagonal_now;
-        default: gather <= gather;
+        default: gather <= gather_held;
       endcase
     end
   end
 
-  // C0: a new factorization step takes the column entries, converted for broadcast
-  wire [17:0] step_real [0:SLOTS-1];
-  wire [17:0] step_imaginary [0:SLOTS-1];
-
-  generate
-    genvar step_slot;
-    for (step_slot = 0; step_slot < SLOTS; step_slot = step_slot + 1) begin : g_step
-      vt_round #(.IN_WIDTH(22), .OUT_WIDTH(18)) u_step_real (
-        .value  (column_next[step_slot][21:0]),
-        .shift  (COLUMN_BROADCAST_SHIFT),
-        .result (step_real[step_slot])
-      );
-
-      vt_round #(.IN_WIDTH(22), .OUT_WIDTH(18)) u_step_imaginary (
-        .value  (column_next[step_slot][43:22]),
-        .shift  (COLUMN_BROADCAST_SHIFT),
-        .result (step_imaginary[step_slot])
-      );
-    end
-  endgenerate
-
+  // ---------------------------------------------------------------------------------------------
   // Memories
-  wire [1:0] read_memory_0;
-  wire       bank_0;
-  wire [7:0] store_address_0;
 
-  assign read_memory_0 = active_0 ? command_0[F_READ +: 2] : MEMORY_NONE;
-  assign bank_0 = (BANKS > 1) ? slot_0[2] : 1'b0;
-  assign store_address_0 = command_0[F_STORE_ADDRESS +: 8];
+  wire [2:0] slot_2 = front_2[2:0];
+  wire [1:0] early_read_0 = (active_0 & ~late_0) ? command_0[F_READ +: 2] : MEMORY_NONE;
+  wire [1:0] late_read_2 = (active_pipe[2] & front_2[14]) ? front_2[13:12] : MEMORY_NONE;
+  wire [1:0] read_memory = (early_read_0 != MEMORY_NONE) ? early_read_0 : late_read_2;
+  wire       read_buffer = (early_read_0 != MEMORY_NONE) ? command_0[F_READ_BUFFER] : front_2[17];
+  wire       read_half = (early_read_0 != MEMORY_NONE) ? command_0[F_READ_HALF] : front_2[6];
+  wire [2:0] read_slot = (early_read_0 != MEMORY_NONE) ? slot_0 : slot_2;
+  wire [4:0] read_column = (early_read_0 != MEMORY_NONE) ? column_0 : front_2[11:7];
+  wire       read_bank = (BANKS > 1) ? read_slot[2] : 1'b0;
+  wire [7:0] read_address = {read_half, read_slot[1:0], read_column};
 
-  // Write-back registers (C6 drives the macros)
-  reg        write_valid_6;
-  reg [1:0]  write_memory_6;
-  reg        write_buffer_6;
-  reg        write_bank_6;
-  reg [7:0]  write_address_6;
-  reg [63:0] write_data_6;
+  // Write-back registers (C7 drives the macros)
+  reg        write_valid_7;
+  reg [1:0]  write_memory_7;
+  reg        write_buffer_7;
+  reg        write_bank_7;
+  reg [7:0]  write_address_7;
+  reg [63:0] write_data_7;
 
-  // Ingest writes, registered at the lane. Ingest sends the 16-bit mantissa (17 bits for a negated
-  // quadrature), and the buffer word holds it 14 bits up.
-  reg        ingest_valid_q;
-  reg        ingest_buffer_q;
-  reg [2:0]  ingest_slot_q;
-  reg [4:0]  ingest_column_q;
-  reg [63:0] ingest_data_q;
+  // Ingest registers its writes itself; the buffer word holds the mantissa 14 bits up
+  wire        ingest_bank = (BANKS > 1) ? ingest_slot[2] : 1'b0;
+  wire [7:0]  ingest_address = {1'b0, ingest_slot[1:0], ingest_column};
+  wire [63:0] ingest_word = {ingest_data[49:32], 14'd0, ingest_data[17:0], 14'd0};
 
-  always @(posedge clk) begin
-    if (!reset_n) begin
-      ingest_valid_q <= 1'b0;
-    end else begin
-      ingest_valid_q <= ingest_valid;
-    end
-    ingest_buffer_q <= ingest_buffer;
-    ingest_slot_q <= ingest_slot;
-    ingest_column_q <= ingest_column;
-    ingest_data_q <= {ingest_data[49:32], 14'd0, ingest_data[17:0], 14'd0};
-  end
-
-  wire ingest_bank;
-
-  assign ingest_bank = (BANKS > 1) ? ingest_slot_q[2] : 1'b0;
-
-  wire [63:0] covariance_data [0:2*BANKS-1];
-  wire [63:0] working_data [0:BANKS-1];
-  wire [63:0] store_data [0:BANKS-1];
+  wire [63:0]        covariance_data [0:2*BANKS-1];
+  wire [63:0]        working_data [0:BANKS-1];
+  wire [63:0]        store_data [0:BANKS-1];
   wire [2*BANKS-1:0] ingest_lost;
 
   generate
     for (bank = 0; bank < BANKS; bank = bank + 1) begin : g_bank
       // Covariance buffers: the lane's own accesses win over ingest
-      wire       own_read_0;
-      wire       own_read_1;
-      wire       own_write_0;
-      wire       own_write_1;
-      wire       ingest_here_0;
-      wire       ingest_here_1;
-      wire       ingest_0;
-      wire       ingest_1;
-      wire [7:0] own_read_address;
-      wire [7:0] ingest_address;
+      wire own_read_0 = (read_memory == MEMORY_COVARIANCE) & ~read_buffer & (read_bank == bank);
+      wire own_read_1 = (read_memory == MEMORY_COVARIANCE) & read_buffer & (read_bank == bank);
+      wire own_write_0 = write_valid_7 & (write_memory_7 == MEMORY_COVARIANCE) & ~write_buffer_7 & (write_bank_7 == bank);
+      wire own_write_1 = write_valid_7 & (write_memory_7 == MEMORY_COVARIANCE) & write_buffer_7 & (write_bank_7 == bank);
+      wire ingest_here_0 = ingest_valid & ~ingest_buffer & (ingest_bank == bank);
+      wire ingest_here_1 = ingest_valid & ingest_buffer & (ingest_bank == bank);
+      wire ingest_0 = ingest_here_0 & ~own_read_0 & ~own_write_0;
+      wire ingest_1 = ingest_here_1 & ~own_read_1 & ~own_write_1;
 
-      assign own_read_0 = (read_memory_0 == MEMORY_COVARIANCE) & ~command_0[F_READ_BUFFER] & (bank_0 == bank);
-      assign own_read_1 = (read_memory_0 == MEMORY_COVARIANCE) & command_0[F_READ_BUFFER] & (bank_0 == bank);
-      assign own_write_0 = write_valid_6 & (write_memory_6 == MEMORY_COVARIANCE) & ~write_buffer_6 & (write_bank_6 == bank);
-      assign own_write_1 = write_valid_6 & (write_memory_6 == MEMORY_COVARIANCE) & write_buffer_6 & (write_bank_6 == bank);
-      assign ingest_here_0 = ingest_valid_q & ~ingest_buffer_q & (ingest_bank == bank);
-      assign ingest_here_1 = ingest_valid_q & ingest_buffer_q & (ingest_bank == bank);
-      assign ingest_0 = ingest_here_0 & ~own_read_0 & ~own_write_0;
-      assign ingest_1 = ingest_here_1 & ~own_read_1 & ~own_write_1;
       assign ingest_lost[2*bank] = ingest_here_0 & ~ingest_0;
       assign ingest_lost[2*bank+1] = ingest_here_1 & ~ingest_1;
-      assign own_read_address = {command_0[F_READ_HALF], slot_0[1:0], column_0};
-      assign ingest_address = {1'b0, ingest_slot_q[1:0], ingest_column_q};
 
       vt_ram_256x64 u_covariance_0 (
         .clk        (clk),
         .enable     (own_read_0 | own_write_0 | ingest_0),
         .write      (own_write_0 | ingest_0),
-        .address    (own_read_0 ? own_read_address : own_write_0 ? write_address_6 : ingest_address),
-        .write_data (own_write_0 ? write_data_6 : ingest_data_q),
+        .address    (own_read_0 ? read_address : own_write_0 ? write_address_7 : ingest_address),
+        .write_data (own_write_0 ? write_data_7 : ingest_word),
         .read_data  (covariance_data[2*bank])
       );
 
@@ -452,170 +423,168 @@ module vt_lane #(
         .clk        (clk),
         .enable     (own_read_1 | own_write_1 | ingest_1),
         .write      (own_write_1 | ingest_1),
-        .address    (own_read_1 ? own_read_address : own_write_1 ? write_address_6 : ingest_address),
-        .write_data (own_write_1 ? write_data_6 : ingest_data_q),
+        .address    (own_read_1 ? read_address : own_write_1 ? write_address_7 : ingest_address),
+        .write_data (own_write_1 ? write_data_7 : ingest_word),
         .read_data  (covariance_data[2*bank+1])
       );
 
       // Working matrix
       vt_regfile_128x64 u_working (
         .clk           (clk),
-        .read_enable   ((read_memory_0 == MEMORY_WORKING) & (bank_0 == bank)),
-        .read_address  ({slot_0[1:0], column_0}),
+        .read_enable   ((read_memory == MEMORY_WORKING) & (read_bank == bank)),
+        .read_address  (read_address[6:0]),
         .read_data     (working_data[bank]),
-        .write_enable  (write_valid_6 & (write_memory_6 == MEMORY_WORKING) & (write_bank_6 == bank)),
-        .write_address (write_address_6[6:0]),
-        .write_data    (write_data_6)
+        .write_enable  (write_valid_7 & (write_memory_7 == MEMORY_WORKING) & (write_bank_7 == bank)),
+        .write_address (write_address_7[6:0]),
+        .write_data    (write_data_7)
       );
 
       // Vector store
-      wire store_read;
-      wire store_write;
-
-      assign store_read = (read_memory_0 == MEMORY_VECTOR) & (bank_0 == bank);
-      assign store_write = write_valid_6 & (write_memory_6 == MEMORY_VECTOR) & (write_bank_6 == bank);
+      wire store_read = (read_memory == MEMORY_VECTOR) & (read_bank == bank);
+      wire store_write = write_valid_7 & (write_memory_7 == MEMORY_VECTOR) & (write_bank_7 == bank);
 
       vt_ram_256x64 u_store (
         .clk        (clk),
         .enable     (store_read | store_write),
         .write      (store_write),
-        .address    (store_read ? store_address_0 : write_address_6),
-        .write_data (write_data_6),
+        .address    (store_read ? command_0[F_STORE_ADDRESS +: 8] : write_address_7),
+        .write_data (write_data_7),
         .read_data  (store_data[bank])
       );
     end
   endgenerate
 
-  // C2: SRAM data
-  wire [1:0] read_memory_2;
-  wire       bank_2;
-  reg [63:0] memory_data_2;
+  // Data of a read issued two cycles ago, early (for C2) or late (for C4)
+  reg [1:0]  data_memory_1;
+  reg [1:0]  data_memory_2;
+  reg        data_buffer_1;
+  reg        data_buffer_2;
+  reg        data_bank_1;
+  reg        data_bank_2;
+  reg [63:0] memory_data;
 
-  assign read_memory_2 = command_2[F_READ +: 2];
-  assign bank_2 = (BANKS > 1) ? command_2[F_SLOT + 2] : 1'b0;
+  always @(posedge clk) begin
+    data_memory_1 <= read_memory;
+    data_memory_2 <= data_memory_1;
+    data_buffer_1 <= read_buffer;
+    data_buffer_2 <= data_buffer_1;
+    data_bank_1 <= read_bank;
+    data_bank_2 <= data_bank_1;
+  end
 
   always @* begin
-    case (read_memory_2)
-      MEMORY_COVARIANCE: memory_data_2 = covariance_data[{bank_2, command_2[F_READ_BUFFER]}];
-      MEMORY_WORKING: memory_data_2 = working_data[bank_2];
-      MEMORY_VECTOR: memory_data_2 = store_data[bank_2];
-      default: memory_data_2 = 64'd0;
+    case (data_memory_2)
+      MEMORY_COVARIANCE: memory_data = covariance_data[{data_bank_2, data_buffer_2}];
+      MEMORY_WORKING: memory_data = working_data[data_bank_2];
+      MEMORY_VECTOR: memory_data = store_data[data_bank_2];
+      default: memory_data = 64'd0;
     endcase
   end
 
-  // C2: slot registers for the operands
-  wire [2:0]  slot_2;
-  reg  [35:0] vector_at_2;
-  reg  [79:0] row_at_2;
-  reg  [43:0] column_at_2;
-  reg  [43:0] column_pair_at_2;
-  reg  [43:0] column_even_at_2;
-  reg  [43:0] multiplier_at_2;
-  reg  [35:0] held_at_2;
-  reg  [23:0] reciprocal_at_2;
+  // ---------------------------------------------------------------------------------------------
+  // C2: operand select
 
-  assign slot_2 = command_2[F_SLOT +: 3];
+  reg [79:0] row_at_2;
+  reg [35:0] vector_at_2;
+  reg [35:0] held_at_2;
+  reg [43:0] multiplier_at_2;
+  reg [23:0] reciprocal_at_2;
+  reg [43:0] even_at_2;
+  reg [43:0] odd_at_2;
 
   always @* begin
-    vector_at_2 = 36'd0;
     row_at_2 = 80'd0;
-    column_at_2 = 44'd0;
-    column_pair_at_2 = 44'd0;
-    column_even_at_2 = 44'd0;
-    multiplier_at_2 = 44'd0;
+    vector_at_2 = 36'd0;
     held_at_2 = 36'd0;
+    multiplier_at_2 = 44'd0;
     reciprocal_at_2 = 24'd0;
+    even_at_2 = 44'd0;
+    odd_at_2 = 44'd0;
     for (index = 0; index < SLOTS; index = index + 1) begin
       if (slot_2 == index) begin
-        vector_at_2 = vector_entry[index];
-        row_at_2 = row_sum[index];
-        column_at_2 = column_next[index];
-        multiplier_at_2 = multiplier[index];
-        held_at_2 = column_held[index];
-        reciprocal_at_2 = reciprocal[index];
-      end
-      if ((slot_2 | 3'd1) == index) begin
-        column_pair_at_2 = column_next[index];
+        row_at_2 = row_sum[80*index +: 80];
+        vector_at_2 = vector_entry[36*index +: 36];
+        held_at_2 = column_held[36*index +: 36];
+        multiplier_at_2 = multiplier[44*index +: 44];
+        reciprocal_at_2 = reciprocal[24*index +: 24];
       end
       if ((slot_2 & 3'd6) == index) begin
-        column_even_at_2 = column_next[index];
+        even_at_2 = {row_sum[80*index+40 +: 22], row_sum[80*index +: 22]};
+      end
+      if ((slot_2 | 3'd1) == index) begin
+        odd_at_2 = {row_sum[80*index+40 +: 22], row_sum[80*index +: 22]};
       end
     end
   end
 
-  // C2: conversions of the memory word and the row sum into operands
-  wire [5:0]  shift_a_2;
+  // Buffer words become operands 14 bits down (8 for the trace); working-matrix words are operands
+  wire [5:0]  shift_a_2 = front_2[29:24];
   wire [21:0] memory_real_operand;
   wire [21:0] memory_imaginary_operand;
-  wire [21:0] row_real_operand;
-  wire [21:0] row_imaginary_operand;
-  wire [17:0] row_real_narrow;
-  wire [17:0] row_imaginary_narrow;
-  wire [15:0] stored_real;
-  wire [15:0] stored_imaginary;
 
-  assign shift_a_2 = command_2[F_SHIFT_A +: 6];
-  assign stored_real = command_2[F_SLOT] ? memory_data_2[47:32] : memory_data_2[15:0];
-  assign stored_imaginary = command_2[F_SLOT] ? memory_data_2[63:48] : memory_data_2[31:16];
-
-  vt_round #(.IN_WIDTH(32), .OUT_WIDTH(22), .LEFT_MAX(8)) u_memory_real (
-    .value  (memory_data_2[31:0]),
+  vt_operand u_memory_real (
+    .value  (memory_data[31:0]),
     .shift  (shift_a_2),
     .result (memory_real_operand)
   );
 
-  vt_round #(.IN_WIDTH(32), .OUT_WIDTH(22), .LEFT_MAX(8)) u_memory_imaginary (
-    .value  (memory_data_2[63:32]),
+  vt_operand u_memory_imaginary (
+    .value  (memory_data[63:32]),
     .shift  (shift_a_2),
     .result (memory_imaginary_operand)
   );
 
-  vt_round #(.IN_WIDTH(40), .OUT_WIDTH(22), .LEFT_MAX(20)) u_row_real (
+  // Row sums become operands after the vector's renormalizing shift, once for both widths
+  wire [39:0] row_real_shifted;
+  wire [39:0] row_imaginary_shifted;
+  wire [21:0] row_real_operand;
+  wire [21:0] row_imaginary_operand;
+  wire [17:0] row_real_narrow;
+  wire [17:0] row_imaginary_narrow;
+
+  vt_round #(.IN_WIDTH(40), .OUT_WIDTH(40)) u_row_real (
     .value  (row_at_2[39:0]),
     .shift  (shift_a_2),
+    .result (row_real_shifted)
+  );
+
+  vt_round #(.IN_WIDTH(40), .OUT_WIDTH(40)) u_row_imaginary (
+    .value  (row_at_2[79:40]),
+    .shift  (shift_a_2),
+    .result (row_imaginary_shifted)
+  );
+
+  vt_saturate #(.IN_WIDTH(40), .OUT_WIDTH(22)) u_row_real_operand (
+    .value  (row_real_shifted),
     .result (row_real_operand)
   );
 
-  vt_round #(.IN_WIDTH(40), .OUT_WIDTH(22), .LEFT_MAX(20)) u_row_imaginary (
-    .value  (row_at_2[79:40]),
-    .shift  (shift_a_2),
+  vt_saturate #(.IN_WIDTH(40), .OUT_WIDTH(22)) u_row_imaginary_operand (
+    .value  (row_imaginary_shifted),
     .result (row_imaginary_operand)
   );
 
-  vt_round #(.IN_WIDTH(40), .OUT_WIDTH(18), .LEFT_MAX(20)) u_row_real_narrow (
-    .value  (row_at_2[39:0]),
-    .shift  (shift_a_2),
+  vt_saturate #(.IN_WIDTH(40), .OUT_WIDTH(18)) u_row_real_narrow (
+    .value  (row_real_shifted),
     .result (row_real_narrow)
   );
 
-  vt_round #(.IN_WIDTH(40), .OUT_WIDTH(18), .LEFT_MAX(20)) u_row_imaginary_narrow (
-    .value  (row_at_2[79:40]),
-    .shift  (shift_a_2),
+  vt_saturate #(.IN_WIDTH(40), .OUT_WIDTH(18)) u_row_imaginary_narrow (
+    .value  (row_imaginary_shifted),
     .result (row_imaginary_narrow)
   );
 
-  // The shifted diagonal loses sigma at the memory operand, as the factorization starts from it
-  wire [22:0] shifted_diagonal;
-  wire [21:0] memory_start_real;
-  wire [21:0] memory_start_imaginary;
-  wire        take_sigma;
+  wire [15:0] stored_real = slot_2[0] ? memory_data[47:32] : memory_data[15:0];
+  wire [15:0] stored_imaginary = slot_2[0] ? memory_data[63:48] : memory_data[31:16];
+  wire        real_2 = front_2[30];
 
-  assign take_sigma = command_2[F_SIGMA] & diagonal_pipe[2];
-  assign shifted_diagonal = {memory_real_operand[21], memory_real_operand} - {sigma[21], sigma};
-  assign memory_start_real = ~take_sigma ? memory_real_operand
-                           : (shifted_diagonal[22] & ~shifted_diagonal[21]) ? {1'b1, 21'd0}
-                           : (~shifted_diagonal[22] & shifted_diagonal[21]) ? {1'b0, {21{1'b1}}}
-                           : shifted_diagonal[21:0];
-  assign memory_start_imaginary = take_sigma ? 22'd0 : memory_imaginary_operand;
-
-  // C2: operand select
   reg [21:0] a_real_next;
   reg [21:0] a_imaginary_next;
   reg [17:0] b_real_next;
   reg [17:0] b_imaginary_next;
 
   always @* begin
-    case (command_2[F_A +: 3])
+    case (front_2[20:18])
       A_MEMORY: begin
         a_real_next = memory_real_operand;
         a_imaginary_next = memory_imaginary_operand;
@@ -629,8 +598,8 @@ module vt_lane #(
         a_imaginary_next = row_imaginary_operand;
       end
       A_COLUMN: begin
-        a_real_next = command_2[F_REAL] ? column_even_at_2[21:0] : column_at_2[21:0];
-        a_imaginary_next = command_2[F_REAL] ? column_even_at_2[43:22] : column_at_2[43:22];
+        a_real_next = real_2 ? even_at_2[21:0] : row_at_2[21:0];
+        a_imaginary_next = real_2 ? even_at_2[43:22] : row_at_2[61:40];
       end
       A_MULTIPLIER: begin
         a_real_next = multiplier_at_2[21:0];
@@ -649,7 +618,7 @@ module vt_lane #(
         a_imaginary_next = 22'd0;
       end
     endcase
-    case (command_2[F_B +: 3])
+    case (front_2[23:21])
       B_VECTOR: begin
         b_real_next = vector_at_2[17:0];
         b_imaginary_next = vector_at_2[35:18];
@@ -667,8 +636,8 @@ module vt_lane #(
         b_imaginary_next = row_imaginary_narrow;
       end
       B_FORWARD: begin
-        b_real_next = forward_pipe[2] ? broadcast[17:0] : held_at_2[17:0];
-        b_imaginary_next = forward_pipe[2] ? broadcast[35:18] : held_at_2[35:18];
+        b_real_next = front_2[35] ? broadcast[17:0] : held_at_2[17:0];
+        b_imaginary_next = front_2[35] ? broadcast[35:18] : held_at_2[35:18];
       end
       default: begin
         b_real_next = broadcast[17:0];
@@ -677,36 +646,23 @@ module vt_lane #(
     endcase
   end
 
-  // C2: broadcast captures and the step change of multipliers
-  wire [2:0] capture_2;
-  wire [2:0] other_slot_2;
+  // The real-mode shift comes with the reciprocal, from the broadcast or the slot's own register
+  wire [5:0] product_shift_2 = ((front_2[23:21] == B_RECIPROCAL) ? reciprocal_at_2[23:18] : broadcast[23:18])
+                             + back_2[29:24];
 
-  assign capture_2 = command_2[F_CAPTURE +: 3];
-  assign other_slot_2 = command_2[F_OTHER_SLOT +: 3];
+  // ---------------------------------------------------------------------------------------------
+  // C3-C4: multipliers, clocked only while a command is in flight
 
-  always @(posedge clk) begin
-    if (command_2[F_VALID] & (capture_2 == CAPTURE_SIGMA)) begin
-      sigma <= broadcast[21:0];
-    end
-    for (index = 0; index < SLOTS; index = index + 1) begin
-      if (command_2[F_VALID] & owner_pipe[2] & (other_slot_2 == index) & (capture_2 == CAPTURE_RECIPROCAL)) begin
-        reciprocal[index] <= broadcast[23:0];
-      end
-    end
-  end
-
-  // The MAC's pipeline registers are clocked only while a command is in flight
   wire mac_clk;
 
   vt_clock_gate u_mac_gate (
     .clk       (clk),
     .reset_n   (reset_n),
-    .enable    (active_2 | active_3 | active_4),
+    .enable    (active_pipe[2] | active_pipe[3] | active_pipe[4]),
     .scan_en   (scan_en),
     .gated_clk (mac_clk)
   );
 
-  // C3: operand registers
   reg [21:0] a_real_3;
   reg [21:0] a_imaginary_3;
   reg [21:0] pair_real_3;
@@ -715,54 +671,23 @@ module vt_lane #(
   reg [17:0] b_imaginary_3;
   reg [5:0]  product_shift_3;
   reg [5:0]  product_shift_4;
-  reg [5:0]  product_shift_5;
-  reg [21:0] start_real_3;
-  reg [21:0] start_imaginary_3;
-  reg [21:0] start_real_4;
-  reg [21:0] start_imaginary_4;
-  reg [21:0] start_real_5;
-  reg [21:0] start_imaginary_5;
-  reg [63:0] memory_data_3;
-  reg [63:0] memory_data_4;
-  reg [63:0] memory_data_5;
-
-  wire [5:0] reciprocal_shift_2;
-
-  assign reciprocal_shift_2 = ((command_2[F_B +: 3] == B_RECIPROCAL) ? reciprocal_at_2[23:18] : broadcast[23:18])
-                            + command_2[F_SHIFT_R +: 6];
 
   always @(posedge mac_clk) begin
     a_real_3 <= a_real_next;
     a_imaginary_3 <= a_imaginary_next;
-    pair_real_3 <= column_pair_at_2[21:0];
-    pair_imaginary_3 <= column_pair_at_2[43:22];
+    pair_real_3 <= odd_at_2[21:0];
+    pair_imaginary_3 <= odd_at_2[43:22];
     b_real_3 <= b_real_next;
     b_imaginary_3 <= b_imaginary_next;
-    product_shift_3 <= reciprocal_shift_2;
+    product_shift_3 <= product_shift_2;
     product_shift_4 <= product_shift_3;
-    start_real_3 <= memory_start_real;
-    start_imaginary_3 <= memory_start_imaginary;
-    start_real_4 <= start_real_3;
-    start_imaginary_4 <= start_imaginary_3;
-    memory_data_3 <= memory_data_2;
-    memory_data_4 <= memory_data_3;
   end
 
-  always @(posedge clk) begin
-    product_shift_5 <= product_shift_4;
-    start_real_5 <= start_real_4;
-    start_imaginary_5 <= start_imaginary_4;
-    memory_data_5 <= memory_data_4;
-  end
-
-  // C3-C4: four real multipliers; in real mode they scale two entries by one real operand
-  wire        real_3;
+  wire        real_3 = back_3[13];
   wire [39:0] product_0;
   wire [39:0] product_1;
   wire [39:0] product_2;
   wire [39:0] product_3;
-
-  assign real_3 = command_3[F_REAL];
 
   vt_multiplier u_multiplier_0 (
     .clk     (mac_clk),
@@ -792,68 +717,130 @@ module vt_lane #(
     .product (product_3)
   );
 
-  // C5: complex combine, accumulate and saturate in one cycle
-  wire [2:0]  slot_5;
-  wire [2:0]  other_slot_5;
-  reg  [79:0] row_at_5;
-  reg  [79:0] other_row_at_5;
-  reg  [79:0] accumulator;
+  // ---------------------------------------------------------------------------------------------
+  // C4: the late memory word becomes the accumulator's start
 
-  assign slot_5 = command_5[F_SLOT +: 3];
-  assign other_slot_5 = command_5[F_OTHER_SLOT +: 3];
+  reg  [4:1] sigma_pipe;
+  reg  [4:1] diagonal_pipe;
+  wire [21:0] late_real_operand;
+  wire [21:0] late_imaginary_operand;
+
+  always @(posedge clk) begin
+    sigma_pipe <= {sigma_pipe[3:1], front_0[31]};
+    diagonal_pipe <= {diagonal_pipe[3:1], front_0[33]};
+  end
+
+  reg [5:0] shift_a_3;
+  reg [5:0] shift_a_4;
+
+  always @(posedge clk) begin
+    shift_a_3 <= shift_a_2;
+    shift_a_4 <= shift_a_3;
+  end
+
+  vt_operand u_late_real (
+    .value  (memory_data[31:0]),
+    .shift  (shift_a_4),
+    .result (late_real_operand)
+  );
+
+  vt_operand u_late_imaginary (
+    .value  (memory_data[63:32]),
+    .shift  (shift_a_4),
+    .result (late_imaginary_operand)
+  );
+
+  // The shifted diagonal loses sigma here, as the factorization starts from it
+  wire [22:0] shifted_diagonal = {late_real_operand[21], late_real_operand} - {sigma[21], sigma};
+  wire        take_sigma = sigma_pipe[4] & diagonal_pipe[4];
+  wire [21:0] sigma_real = ~take_sigma ? late_real_operand
+                         : (shifted_diagonal[22] & ~shifted_diagonal[21]) ? {1'b1, 21'd0}
+                         : (~shifted_diagonal[22] & shifted_diagonal[21]) ? {1'b0, {21{1'b1}}}
+                         : shifted_diagonal[21:0];
+  wire [21:0] sigma_imaginary = take_sigma ? 22'd0 : late_imaginary_operand;
+
+  // The accumulator's start is chosen one stage early, so C5 only adds and saturates. Row sums are
+  // read here, one cycle before a command ahead of this one may write the same slot at C5; the
+  // sequencer never issues a row read right behind a write of that row. The factorization starts
+  // from W << 12, deflation from (B << 2) - 1 so that rounding the result by two gives B - rnd(t, 2).
+  wire [2:0] slot_4 = back_4[2:0];
+  wire [2:0] other_slot_4 = back_4[5:3];
+
+  reg [79:0] row_at_4;
+  reg [79:0] other_row_at_4;
 
   always @* begin
-    row_at_5 = 80'd0;
-    other_row_at_5 = 80'd0;
+    row_at_4 = 80'd0;
+    other_row_at_4 = 80'd0;
     for (index = 0; index < SLOTS; index = index + 1) begin
-      if (slot_5 == index) begin
-        row_at_5 = row_sum[index];
+      if (slot_4 == index) begin
+        row_at_4 = row_sum[80*index +: 80];
       end
-      if (other_slot_5 == index) begin
-        other_row_at_5 = row_sum[index];
+      if (other_slot_4 == index) begin
+        other_row_at_4 = row_sum[80*index +: 80];
       end
     end
   end
 
-  reg [41:0] start_real;
-  reg [41:0] start_imaginary;
+  reg [41:0] start_real_5;
+  reg [41:0] start_imaginary_5;
 
-  always @* begin
-    case (command_5[F_ACC +: 3])
-      ACC_RUNNING: begin
-        start_real = {{2{accumulator[39]}}, accumulator[39:0]};
-        start_imaginary = {{2{accumulator[79]}}, accumulator[79:40]};
-      end
+  always @(posedge clk) begin
+    case (back_4[19:17])
       ACC_ROW: begin
-        start_real = {{2{row_at_5[39]}}, row_at_5[39:0]};
-        start_imaginary = {{2{row_at_5[79]}}, row_at_5[79:40]};
-      end
-      ACC_MEMORY: begin
-        start_real = {{8{start_real_5[21]}}, start_real_5, {UPDATE_SHIFT{1'b0}}};
-        start_imaginary = {{8{start_imaginary_5[21]}}, start_imaginary_5, {UPDATE_SHIFT{1'b0}}};
+        start_real_5 <= {{2{row_at_4[39]}}, row_at_4[39:0]};
+        start_imaginary_5 <= {{2{row_at_4[79]}}, row_at_4[79:40]};
       end
       ACC_OWNER_ROW: begin
-        start_real = owner_pipe[5] ? {{2{other_row_at_5[39]}}, other_row_at_5[39:0]} : 42'd0;
-        start_imaginary = owner_pipe[5] ? {{2{other_row_at_5[79]}}, other_row_at_5[79:40]} : 42'd0;
+        start_real_5 <= back_4[12] ? {{2{other_row_at_4[39]}}, other_row_at_4[39:0]} : 42'd0;
+        start_imaginary_5 <= back_4[12] ? {{2{other_row_at_4[79]}}, other_row_at_4[79:40]} : 42'd0;
+      end
+      ACC_MEMORY: begin
+        start_real_5 <= {{8{sigma_real[21]}}, sigma_real, {UPDATE_SHIFT{1'b0}}};
+        start_imaginary_5 <= {{8{sigma_imaginary[21]}}, sigma_imaginary, {UPDATE_SHIFT{1'b0}}};
+      end
+      ACC_BUFFER: begin
+        start_real_5 <= {{8{memory_data[31]}}, memory_data[31:0], 2'b00} - 42'd1;
+        start_imaginary_5 <= {{8{memory_data[63]}}, memory_data[63:32], 2'b00} - 42'd1;
       end
       default: begin
-        start_real = 42'd0;
-        start_imaginary = 42'd0;
+        start_real_5 <= 42'd0;
+        start_imaginary_5 <= 42'd0;
       end
     endcase
   end
 
-  // Conjugation is folded into how the four products combine
-  reg [41:0] product_real;
-  reg [41:0] product_imaginary;
+  reg [5:0] product_shift_5;
 
+  always @(posedge clk) begin
+    product_shift_5 <= product_shift_4;
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // C5: complex combine, accumulate and saturate in one cycle
+
+  wire       active_5 = active_pipe[5];
+  wire       valid_5 = valid_pipe[5];
+  wire [2:0] slot_5 = back_5[2:0];
+  wire [2:0] acc_5 = back_5[19:17];
+  wire [3:0] destination_5 = back_5[23:20];
+
+  reg [79:0] accumulator;
+
+  wire [41:0] start_real = (acc_5 == ACC_RUNNING) ? {{2{accumulator[39]}}, accumulator[39:0]} : start_real_5;
+  wire [41:0] start_imaginary = (acc_5 == ACC_RUNNING) ? {{2{accumulator[79]}}, accumulator[79:40]} : start_imaginary_5;
+
+  // Conjugation is folded into how the four products combine
   wire [41:0] wide_0 = {{2{product_0[39]}}, product_0};
   wire [41:0] wide_1 = {{2{product_1[39]}}, product_1};
   wire [41:0] wide_2 = {{2{product_2[39]}}, product_2};
   wire [41:0] wide_3 = {{2{product_3[39]}}, product_3};
 
+  reg [41:0] product_real;
+  reg [41:0] product_imaginary;
+
   always @* begin
-    case ({command_5[F_CONJUGATE_A], command_5[F_CONJUGATE_B]})
+    case ({back_5[14], back_5[15]})
       2'b01: begin
         product_real = wide_0 + wide_1;
         product_imaginary = wide_3 - wide_2;
@@ -877,32 +864,28 @@ module vt_lane #(
     end
   end
 
-  wire [41:0] sum_real;
-  wire [41:0] sum_imaginary;
+  wire [41:0] sum_real = back_5[16] ? start_real - product_real : start_real + product_real;
+  wire [41:0] sum_imaginary = back_5[16] ? start_imaginary - product_imaginary : start_imaginary + product_imaginary;
   wire [39:0] saturated_real;
   wire [39:0] saturated_imaginary;
-  wire [79:0] result_5;
 
-  assign sum_real = command_5[F_NEGATE] ? start_real - product_real : start_real + product_real;
-  assign sum_imaginary = command_5[F_NEGATE] ? start_imaginary - product_imaginary : start_imaginary + product_imaginary;
-
-  vt_round #(.IN_WIDTH(42), .OUT_WIDTH(40)) u_saturate_real (
+  vt_saturate #(.IN_WIDTH(42), .OUT_WIDTH(40)) u_saturate_real (
     .value  (sum_real),
-    .shift  (6'd0),
     .result (saturated_real)
   );
 
-  vt_round #(.IN_WIDTH(42), .OUT_WIDTH(40)) u_saturate_imaginary (
+  vt_saturate #(.IN_WIDTH(42), .OUT_WIDTH(40)) u_saturate_imaginary (
     .value  (sum_imaginary),
-    .shift  (6'd0),
     .result (saturated_imaginary)
   );
 
-  assign result_5 = {saturated_imaginary, saturated_real};
+  wire [79:0] result_5 = {saturated_imaginary, saturated_real};
 
-  // C5: real-mode products, each rounded by the reciprocal's shift
+  // Real-mode products, each rounded by the reciprocal's shift
   wire [39:0] scaled_0;
   wire [39:0] scaled_1;
+  wire [39:0] scaled_2;
+  wire [39:0] scaled_3;
   wire [21:0] scaled_narrow_0;
   wire [21:0] scaled_narrow_1;
   wire [21:0] scaled_narrow_2;
@@ -920,99 +903,118 @@ module vt_lane #(
     .result (scaled_1)
   );
 
-  vt_round #(.IN_WIDTH(40), .OUT_WIDTH(22)) u_scaled_narrow_0 (
+  vt_round #(.IN_WIDTH(40), .OUT_WIDTH(40)) u_scaled_2 (
+    .value  (product_2),
+    .shift  (product_shift_5),
+    .result (scaled_2)
+  );
+
+  vt_round #(.IN_WIDTH(40), .OUT_WIDTH(40)) u_scaled_3 (
+    .value  (product_3),
+    .shift  (product_shift_5),
+    .result (scaled_3)
+  );
+
+  vt_saturate #(.IN_WIDTH(40), .OUT_WIDTH(22)) u_scaled_narrow_0 (
     .value  (scaled_0),
-    .shift  (6'd0),
     .result (scaled_narrow_0)
   );
 
-  vt_round #(.IN_WIDTH(40), .OUT_WIDTH(22)) u_scaled_narrow_1 (
+  vt_saturate #(.IN_WIDTH(40), .OUT_WIDTH(22)) u_scaled_narrow_1 (
     .value  (scaled_1),
-    .shift  (6'd0),
     .result (scaled_narrow_1)
   );
 
-  vt_round #(.IN_WIDTH(40), .OUT_WIDTH(22)) u_scaled_narrow_2 (
-    .value  (product_2),
-    .shift  (product_shift_5),
+  vt_saturate #(.IN_WIDTH(40), .OUT_WIDTH(22)) u_scaled_narrow_2 (
+    .value  (scaled_2),
     .result (scaled_narrow_2)
   );
 
-  vt_round #(.IN_WIDTH(40), .OUT_WIDTH(22)) u_scaled_narrow_3 (
-    .value  (product_3),
-    .shift  (product_shift_5),
+  vt_saturate #(.IN_WIDTH(40), .OUT_WIDTH(22)) u_scaled_narrow_3 (
+    .value  (scaled_3),
     .result (scaled_narrow_3)
   );
 
-  // C5: magnitudes for the maximum reductions
+  // Magnitudes for the maximum reductions, and the key of the largest diagonal (lowest row wins)
   wire [39:0] row_magnitude;
-  wire [21:0] diagonal_offset;
-  wire [39:0] diagonal_key;
-  wire [5:0]  row_5;
+  wire [39:0] diagonal_key = {13'd0, start_real_5[33:12] ^ {1'b1, 21'd0}, 5'd31 - back_5[10:6]};
 
-  assign row_5 = row_of(slot_5);
-  assign diagonal_offset = start_real_5 ^ {1'b1, 21'd0};
-  assign diagonal_key = {13'd0, diagonal_offset, 5'd31 - row_5[4:0]};
-
+  // A maximum command starts from its row sum, so the row's magnitude comes from the start register
   vt_magnitude u_magnitude (
-    .value  (row_at_5),
+    .value  ({start_imaginary_5[39:0], start_real_5[39:0]}),
     .result (row_magnitude)
   );
 
-  // C5: accumulator, row sums and multipliers
-  wire [3:0] destination_5;
+  // Accumulator, partial sum and magnitude
+  wire accumulator_enable = valid_5 & (active_5 | (acc_5 != ACC_RUNNING));
+  wire accumulator_clk;
 
-  assign destination_5 = command_5[F_DESTINATION +: 4];
+  vt_clock_gate u_accumulator_gate (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .enable    (accumulator_enable),
+    .scan_en   (scan_en),
+    .gated_clk (accumulator_clk)
+  );
 
-  always @(posedge clk) begin
+  always @(posedge accumulator_clk) begin
     if (!reset_n) begin
       accumulator <= 80'd0;
-    end else if (command_5[F_VALID] & (active_5 | (command_5[F_ACC +: 3] != ACC_RUNNING))) begin
+    end else begin
       accumulator <= result_5;
     end
   end
 
-  always @(posedge clk) begin
-    for (index = 0; index < SLOTS; index = index + 1) begin
-      if (capture_pipe[2] & (slot_2 == index)) begin
-        case (capture_2)
-          CAPTURE_ROW_LOW: row_sum[index][35:0] <= broadcast;
-          CAPTURE_ROW_MIDDLE: row_sum[index][71:36] <= broadcast;
-          CAPTURE_ROW_HIGH: row_sum[index][79:72] <= broadcast[7:0];
-          default: begin
-          end
-        endcase
-      end
-      if (active_5 & (slot_5 == index) & (destination_5 == DEST_ROW)) begin
-        row_sum[index] <= result_5;
-      end
-      if (active_5 & (slot_5 == index) & (destination_5 == DEST_ROW_SCALED)) begin
-        row_sum[index] <= {scaled_1, scaled_0};
-      end
-      if (active_5 & ((slot_5 | 3'd1) == (index | 1)) & (destination_5 == DEST_PAIR)) begin
-        if (index % 2 == 0) begin
-          multiplier_next[index] <= {scaled_narrow_1, scaled_narrow_0};
-        end else begin
-          multiplier_next[index] <= {scaled_narrow_3, scaled_narrow_2};
-        end
-      end
+  wire partial_enable = valid_5 & back_5[30];
+  wire partial_clk;
+
+  vt_clock_gate u_partial_gate (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .enable    (partial_enable),
+    .scan_en   (scan_en),
+    .gated_clk (partial_clk)
+  );
+
+  always @(posedge partial_clk) begin
+    if (!reset_n) begin
+      partial <= 80'd0;
+    end else begin
+      partial <= accumulator_enable ? result_5 : accumulator;
     end
   end
 
-  // C6: conversions of the result
+  wire take_row_magnitude = active_5 & (destination_5 == DEST_MAXIMUM) & ((row_magnitude > magnitude) | back_5[32]);
+  wire take_diagonal_key = active_5 & (destination_5 == DEST_DIAGONAL_KEY) & ((diagonal_key > magnitude) | back_5[32]);
+  wire magnitude_enable = take_row_magnitude | take_diagonal_key | (valid_5 & back_5[32]);
+  wire magnitude_clk;
+
+  vt_clock_gate u_magnitude_gate (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .enable    (magnitude_enable),
+    .scan_en   (scan_en),
+    .gated_clk (magnitude_clk)
+  );
+
+  always @(posedge magnitude_clk) begin
+    if (!reset_n) begin
+      magnitude <= 40'd0;
+    end else if (take_row_magnitude) begin
+      magnitude <= row_magnitude;
+    end else if (take_diagonal_key) begin
+      magnitude <= diagonal_key;
+    end else begin
+      magnitude <= 40'd0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // C6: rounding shift of the result, once for every width; C7: saturation and write back
+
   reg [79:0] result_6;
-  reg [63:0] memory_data_6;
-  reg [2:0]  slot_6;
-  reg [3:0]  destination_6;
-  reg [5:0]  shift_6;
-  reg [1:0]  write_memory_6_next;
-  reg [1:0]  write_data_select_6;
-  reg        write_buffer_6_next;
-  reg        write_half_6;
-  reg [4:0]  write_column_6;
-  reg [7:0]  store_address_6;
+  reg [45:0] back_6;
   reg        active_6;
-  reg        diagonal_6;
 
   always @(posedge clk) begin
     if (!reset_n) begin
@@ -1021,17 +1023,57 @@ module vt_lane #(
       active_6 <= active_5;
     end
     result_6 <= result_5;
-    memory_data_6 <= memory_data_5;
-    slot_6 <= slot_5;
-    destination_6 <= destination_5;
-    shift_6 <= command_5[F_SHIFT_R +: 6];
-    write_memory_6_next <= command_5[F_WRITE +: 2];
-    write_data_select_6 <= command_5[F_WRITE_DATA +: 2];
-    write_buffer_6_next <= command_5[F_WRITE_BUFFER];
-    write_half_6 <= command_5[F_WRITE_HALF];
-    write_column_6 <= command_5[F_WRITE_COLUMN +: 5];
-    store_address_6 <= command_5[F_STORE_ADDRESS +: 8];
-    diagonal_6 <= diagonal_pipe[5];
+    back_6 <= back_5;
+  end
+
+  wire [39:0] rounded_real;
+  wire [39:0] rounded_imaginary;
+
+  vt_round #(.IN_WIDTH(40), .OUT_WIDTH(40)) u_rounded_real (
+    .value  (result_6[39:0]),
+    .shift  (back_6[29:24]),
+    .result (rounded_real)
+  );
+
+  vt_round #(.IN_WIDTH(40), .OUT_WIDTH(40)) u_rounded_imaginary (
+    .value  (result_6[79:40]),
+    .shift  (back_6[29:24]),
+    .result (rounded_imaginary)
+  );
+
+  // The pivot diagonal has its own fixed rounder, so it is ready in the pivot loop's time
+  vt_round #(.IN_WIDTH(40), .OUT_WIDTH(22)) u_diagonal (
+    .value  (result_6[39:0]),
+    .shift  (6'd12),
+    .result (diagonal_rounded)
+  );
+
+  assign pivot_written = active_6 & back_6[11] & (back_6[23:20] == DEST_COLUMN);
+
+  always @(posedge clk) begin
+    if (pivot_written) begin
+      diagonal <= diagonal_rounded;
+    end
+  end
+
+  reg [79:0] rounded_7;
+  reg [45:0] back_7;
+  reg        active_7;
+  reg        valid_6;
+  reg        valid_7;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      active_7 <= 1'b0;
+      valid_6 <= 1'b0;
+      valid_7 <= 1'b0;
+    end else begin
+      active_7 <= active_6;
+      valid_6 <= valid_5;
+      valid_7 <= valid_6;
+    end
+    rounded_7 <= {rounded_imaginary, rounded_real};
+    back_7 <= back_6;
   end
 
   wire [31:0] word_real;
@@ -1043,112 +1085,58 @@ module vt_lane #(
   wire [15:0] store_real;
   wire [15:0] store_imaginary;
 
-  vt_round #(.IN_WIDTH(40), .OUT_WIDTH(32)) u_word_real (
-    .value  (result_6[39:0]),
-    .shift  (shift_6),
+  vt_saturate #(.IN_WIDTH(40), .OUT_WIDTH(32)) u_word_real (
+    .value  (rounded_7[39:0]),
     .result (word_real)
   );
 
-  vt_round #(.IN_WIDTH(40), .OUT_WIDTH(32)) u_word_imaginary (
-    .value  (result_6[79:40]),
-    .shift  (shift_6),
+  vt_saturate #(.IN_WIDTH(40), .OUT_WIDTH(32)) u_word_imaginary (
+    .value  (rounded_7[79:40]),
     .result (word_imaginary)
   );
 
-  vt_round #(.IN_WIDTH(40), .OUT_WIDTH(22)) u_operand_real (
-    .value  (result_6[39:0]),
-    .shift  (shift_6),
+  vt_saturate #(.IN_WIDTH(40), .OUT_WIDTH(22)) u_operand_real (
+    .value  (rounded_7[39:0]),
     .result (operand_real)
   );
 
-  vt_round #(.IN_WIDTH(40), .OUT_WIDTH(22)) u_operand_imaginary (
-    .value  (result_6[79:40]),
-    .shift  (shift_6),
+  vt_saturate #(.IN_WIDTH(40), .OUT_WIDTH(22)) u_operand_imaginary (
+    .value  (rounded_7[79:40]),
     .result (operand_imaginary)
   );
 
-  vt_round #(.IN_WIDTH(40), .OUT_WIDTH(18)) u_narrow_real (
-    .value  (result_6[39:0]),
-    .shift  (shift_6),
+  vt_saturate #(.IN_WIDTH(40), .OUT_WIDTH(18)) u_narrow_real (
+    .value  (rounded_7[39:0]),
     .result (narrow_real)
   );
 
-  vt_round #(.IN_WIDTH(40), .OUT_WIDTH(18)) u_narrow_imaginary (
-    .value  (result_6[79:40]),
-    .shift  (shift_6),
+  vt_saturate #(.IN_WIDTH(40), .OUT_WIDTH(18)) u_narrow_imaginary (
+    .value  (rounded_7[79:40]),
     .result (narrow_imaginary)
   );
 
-  vt_round #(.IN_WIDTH(40), .OUT_WIDTH(16)) u_store_real (
-    .value  (result_6[39:0]),
-    .shift  (shift_6),
+  vt_saturate #(.IN_WIDTH(40), .OUT_WIDTH(16)) u_store_real (
+    .value  (rounded_7[39:0]),
     .result (store_real)
   );
 
-  vt_round #(.IN_WIDTH(40), .OUT_WIDTH(16)) u_store_imaginary (
-    .value  (result_6[79:40]),
-    .shift  (shift_6),
+  vt_saturate #(.IN_WIDTH(40), .OUT_WIDTH(16)) u_store_imaginary (
+    .value  (rounded_7[79:40]),
     .result (store_imaginary)
   );
 
-  // Deflation subtracts the rounded product from the buffer word and saturates
-  wire [32:0] deflated_real;
-  wire [32:0] deflated_imaginary;
-  wire [31:0] deflated_real_word;
-  wire [31:0] deflated_imaginary_word;
+  wire [2:0] slot_7 = back_7[2:0];
+  wire [3:0] destination_7 = back_7[23:20];
+  wire [1:0] write_memory_7_next = back_7[34:33];
 
-  assign deflated_real = {memory_data_6[31], memory_data_6[31:0]} - {word_real[31], word_real};
-  assign deflated_imaginary = {memory_data_6[63], memory_data_6[63:32]} - {word_imaginary[31], word_imaginary};
-
-  vt_round #(.IN_WIDTH(33), .OUT_WIDTH(32)) u_deflated_real (
-    .value  (deflated_real),
-    .shift  (6'd0),
-    .result (deflated_real_word)
-  );
-
-  vt_round #(.IN_WIDTH(33), .OUT_WIDTH(32)) u_deflated_imaginary (
-    .value  (deflated_imaginary),
-    .shift  (6'd0),
-    .result (deflated_imaginary_word)
-  );
-
-  // C6: registers loaded from the converted result
-  reg [43:0] multiplier_at_6;
+  reg [43:0] multiplier_at_7;
 
   always @* begin
-    multiplier_at_6 = 44'd0;
+    multiplier_at_7 = 44'd0;
     for (index = 0; index < SLOTS; index = index + 1) begin
-      if (slot_6 == index) begin
-        multiplier_at_6 = multiplier[index];
+      if (slot_7 == index) begin
+        multiplier_at_7 = multiplier[44*index +: 44];
       end
-    end
-  end
-
-  always @(posedge clk) begin
-    for (index = 0; index < SLOTS; index = index + 1) begin
-      if (active_6 & (slot_6 == index) & (destination_6 == DEST_COLUMN)) begin
-        column_next[index] <= {operand_imaginary, operand_real};
-      end
-      if (active_6 & (slot_6 == index) & (destination_6 == DEST_VECTOR)) begin
-        vector_entry[index] <= {narrow_imaginary, narrow_real};
-      end
-      if (command_2[F_VALID] & command_2[F_STEP]) begin
-        multiplier[index] <= multiplier_next[index];
-      end else if (active_6 & (slot_6 == index) & (destination_6 == DEST_MULTIPLIER)) begin
-        multiplier[index] <= {operand_imaginary, operand_real};
-      end
-      if (command_0[F_VALID] & command_0[F_STEP]) begin
-        column_held[index] <= {step_imaginary[index], step_real[index]};
-      end else if (capture_pipe[2] & (slot_2 == index) & (capture_2 == CAPTURE_HELD)) begin
-        column_held[index] <= broadcast;
-      end else if (active_6 & (slot_6 == index) & (destination_6 == DEST_HELD)) begin
-        column_held[index] <= {narrow_imaginary, narrow_real};
-      end else if (active_6 & (slot_6 == index) & (destination_6 == DEST_HELD_STORED)) begin
-        column_held[index] <= {{2{store_imaginary[15]}}, store_imaginary, {2{store_real[15]}}, store_real};
-      end
-    end
-    if (active_6 & diagonal_6 & (destination_6 == DEST_COLUMN)) begin
-      diagonal <= operand_real;
     end
   end
 
@@ -1156,70 +1144,216 @@ module vt_lane #(
   reg [31:0] store_pair;
 
   always @(posedge clk) begin
-    if (active_6 & ~slot_6[0]) begin
+    if (active_7 & ~slot_7[0] & (write_memory_7_next == MEMORY_VECTOR)) begin
       store_pair <= {store_imaginary, store_real};
     end
   end
 
-  // C6: memory write registers
-  wire write_now_6;
-
-  assign write_now_6 = active_6 & (write_memory_6_next != MEMORY_NONE)
-                     & ((write_memory_6_next != MEMORY_VECTOR) | slot_6[0]);
+  // A vector-store word is written by its odd slot's command, also where that slot holds no row
+  wire write_now_7 = (write_memory_7_next == MEMORY_VECTOR) ? (valid_7 & slot_7[0])
+                   : (active_7 & (write_memory_7_next != MEMORY_NONE));
 
   always @(posedge clk) begin
     if (!reset_n) begin
-      write_valid_6 <= 1'b0;
+      write_valid_7 <= 1'b0;
     end else begin
-      write_valid_6 <= write_now_6;
+      write_valid_7 <= write_now_7;
     end
-    write_memory_6 <= write_memory_6_next;
-    write_buffer_6 <= write_buffer_6_next;
-    write_bank_6 <= (BANKS > 1) ? slot_6[2] : 1'b0;
-    case (write_memory_6_next)
-      MEMORY_COVARIANCE: write_address_6 <= {write_half_6, slot_6[1:0], write_column_6};
-      MEMORY_WORKING: write_address_6 <= {1'b0, slot_6[1:0], write_column_6};
-      default: write_address_6 <= store_address_6;
-    endcase
-    if (write_memory_6_next == MEMORY_VECTOR) begin
-      write_data_6 <= {store_imaginary, store_real, store_pair};
+    write_memory_7 <= write_memory_7_next;
+    write_buffer_7 <= back_7[35];
+    write_bank_7 <= (BANKS > 1) ? slot_7[2] : 1'b0;
+    write_address_7 <= back_7[43:36];
+    if (write_memory_7_next == MEMORY_VECTOR) begin
+      write_data_7 <= {store_imaginary, store_real, store_pair};
     end else begin
-      case (write_data_select_6)
-        DATA_OPERAND: write_data_6 <= {{10{operand_imaginary[21]}}, operand_imaginary, {10{operand_real[21]}}, operand_real};
-        DATA_DEFLATED: write_data_6 <= {diagonal_6 ? 32'd0 : deflated_imaginary_word, deflated_real_word};
-        DATA_MULTIPLIER: write_data_6 <= {{10{multiplier_at_6[43]}}, multiplier_at_6[43:22], {10{multiplier_at_6[21]}}, multiplier_at_6[21:0]};
-        default: write_data_6 <= {word_imaginary, word_real};
+      case (back_7[45:44])
+        DATA_OPERAND: write_data_7 <= {{10{operand_imaginary[21]}}, operand_imaginary, {10{operand_real[21]}}, operand_real};
+        DATA_MULTIPLIER: write_data_7 <= {{10{multiplier_at_7[43]}}, multiplier_at_7[43:22], {10{multiplier_at_7[21]}}, multiplier_at_7[21:0]};
+        default: write_data_7 <= {back_7[11] & (back_7[19:17] == ACC_BUFFER) ? 32'd0 : word_imaginary, word_real};
       endcase
     end
   end
 
-  // Partial sum and magnitude to the hub
+  // ---------------------------------------------------------------------------------------------
+  // Slot registers, each behind its own clock gate
+
+  wire       front_valid_2 = valid_pipe[2];
+  wire [2:0] capture_2 = front_2[39:37];
+  wire [2:0] other_slot_2 = front_2[5:3];
+
   always @(posedge clk) begin
-    if (!reset_n) begin
-      partial <= 80'd0;
-      magnitude <= 40'd0;
-    end else begin
-      if (command_5[F_VALID] & command_5[F_EMIT]) begin
-        partial <= (active_5 | (command_5[F_ACC +: 3] != ACC_RUNNING)) ? result_5 : accumulator;
-      end
-      if (active_5 & (destination_5 == DEST_MAXIMUM) & ((row_magnitude > magnitude) | command_5[F_MAXIMUM_CLEAR])) begin
-        magnitude <= row_magnitude;
-      end else if (active_5 & (destination_5 == DEST_DIAGONAL_KEY) & ((diagonal_key > magnitude) | command_5[F_MAXIMUM_CLEAR])) begin
-        magnitude <= diagonal_key;
-      end else if (command_5[F_VALID] & command_5[F_MAXIMUM_CLEAR]) begin
-        magnitude <= 40'd0;
-      end
+    if (front_valid_2 & (capture_2 == CAPTURE_SIGMA)) begin
+      sigma <= broadcast[21:0];
     end
   end
 
-  // Pivot loop events
-  assign pivot_written = active_6 & diagonal_6 & (destination_6 == DEST_COLUMN);
-  assign scaled_last = command_4[F_VALID] & command_4[F_REAL] & command_4[F_LAST];
+  generate
+    for (slot_index = 0; slot_index < SLOTS; slot_index = slot_index + 1) begin : g_slot
+      reg [79:0] row_value;
+      reg [35:0] vector_value;
+      reg [35:0] held_value;
+      reg [43:0] multiplier_value;
+      reg [43:0] next_value;
+      reg [23:0] reciprocal_value;
 
-  // An ingest write may never meet the lane's own access to the same buffer
+      assign row_sum[80*slot_index +: 80] = row_value;
+      assign vector_entry[36*slot_index +: 36] = vector_value;
+      assign column_held[36*slot_index +: 36] = held_value;
+      assign multiplier[44*slot_index +: 44] = multiplier_value;
+      assign reciprocal[24*slot_index +: 24] = reciprocal_value;
+
+      // Row sums: captures at C2, accumulation and real-mode results at C5, column entries at C7
+      wire row_capture = front_valid_2 & front_2[36] & (slot_2 == slot_index)
+                       & ((capture_2 == CAPTURE_ROW_LOW) | (capture_2 == CAPTURE_ROW_MIDDLE) | (capture_2 == CAPTURE_ROW_HIGH));
+      wire row_result = active_5 & (slot_5 == slot_index) & ((destination_5 == DEST_ROW) | (destination_5 == DEST_ROW_SCALED));
+      wire row_column = active_7 & (slot_7 == slot_index) & (destination_7 == DEST_COLUMN);
+      wire row_clk;
+
+      vt_clock_gate u_row_gate (
+        .clk       (clk),
+        .reset_n   (reset_n),
+        .enable    (row_capture | row_result | row_column),
+        .scan_en   (scan_en),
+        .gated_clk (row_clk)
+      );
+
+      always @(posedge row_clk) begin
+        if (row_capture) begin
+          case (capture_2)
+            CAPTURE_ROW_LOW: row_value <= {row_value[79:36], broadcast};
+            CAPTURE_ROW_MIDDLE: row_value <= {row_value[79:72], broadcast, row_value[35:0]};
+            default: row_value <= {broadcast[7:0], row_value[71:0]};
+          endcase
+        end else if (row_result) begin
+          row_value <= (destination_5 == DEST_ROW_SCALED) ? {scaled_1, scaled_0} : result_5;
+        end else begin
+          row_value <= {{18{operand_imaginary[21]}}, operand_imaginary, {18{operand_real[21]}}, operand_real};
+        end
+      end
+
+      // Vector entries
+      wire vector_clk;
+
+      vt_clock_gate u_vector_gate (
+        .clk       (clk),
+        .reset_n   (reset_n),
+        .enable    (active_7 & (slot_7 == slot_index) & (destination_7 == DEST_VECTOR)),
+        .scan_en   (scan_en),
+        .gated_clk (vector_clk)
+      );
+
+      always @(posedge vector_clk) begin
+        vector_value <= {narrow_imaginary, narrow_real};
+      end
+
+      // Held entries: broadcast column of a step, back-solve results, coefficients, stored entries
+      wire held_step = valid_0 & command_0[F_STEP];
+      wire held_capture = front_valid_2 & front_2[36] & (slot_2 == slot_index) & (capture_2 == CAPTURE_HELD);
+      wire held_result = active_7 & (slot_7 == slot_index) & ((destination_7 == DEST_HELD) | (destination_7 == DEST_HELD_STORED));
+      wire held_clk;
+      wire [17:0] step_real;
+      wire [17:0] step_imaginary;
+
+      vt_round #(.IN_WIDTH(22), .OUT_WIDTH(18)) u_step_real (
+        .value  (row_value[21:0]),
+        .shift  (6'd4),
+        .result (step_real)
+      );
+
+      vt_round #(.IN_WIDTH(22), .OUT_WIDTH(18)) u_step_imaginary (
+        .value  (row_value[61:40]),
+        .shift  (6'd4),
+        .result (step_imaginary)
+      );
+
+      vt_clock_gate u_held_gate (
+        .clk       (clk),
+        .reset_n   (reset_n),
+        .enable    (held_step | held_capture | held_result),
+        .scan_en   (scan_en),
+        .gated_clk (held_clk)
+      );
+
+      always @(posedge held_clk) begin
+        if (held_step) begin
+          held_value <= {step_imaginary, step_real};
+        end else if (held_capture) begin
+          held_value <= broadcast;
+        end else if (destination_7 == DEST_HELD) begin
+          held_value <= {narrow_imaginary, narrow_real};
+        end else begin
+          held_value <= {{2{store_imaginary[15]}}, store_imaginary, {2{store_real[15]}}, store_real};
+        end
+      end
+
+      // Multipliers of the current step, taken from the next step's at a step command
+      wire multiplier_step = front_valid_2 & front_2[32];
+      wire multiplier_result = active_7 & (slot_7 == slot_index) & (destination_7 == DEST_MULTIPLIER);
+      wire multiplier_clk;
+
+      vt_clock_gate u_multiplier_gate (
+        .clk       (clk),
+        .reset_n   (reset_n),
+        .enable    (multiplier_step | multiplier_result),
+        .scan_en   (scan_en),
+        .gated_clk (multiplier_clk)
+      );
+
+      always @(posedge multiplier_clk) begin
+        if (multiplier_step) begin
+          multiplier_value <= next_value;
+        end else begin
+          multiplier_value <= {operand_imaginary, operand_real};
+        end
+      end
+
+      // Next step's multipliers, two slots a real-mode command
+      wire next_clk;
+
+      vt_clock_gate u_next_gate (
+        .clk       (clk),
+        .reset_n   (reset_n),
+        .enable    (active_5 & ((slot_5 | 3'd1) == (slot_index | 1)) & (destination_5 == DEST_PAIR)),
+        .scan_en   (scan_en),
+        .gated_clk (next_clk)
+      );
+
+      always @(posedge next_clk) begin
+        if (slot_index % 2 == 0) begin
+          next_value <= {scaled_narrow_1, scaled_narrow_0};
+        end else begin
+          next_value <= {scaled_narrow_3, scaled_narrow_2};
+        end
+      end
+
+      // Reciprocal of the slot's own pivot, left with the owner by the pivot's last scaling command
+      wire reciprocal_clk;
+
+      vt_clock_gate u_reciprocal_gate (
+        .clk       (clk),
+        .reset_n   (reset_n),
+        .enable    (front_valid_2 & front_2[34] & (other_slot_2 == slot_index) & (capture_2 == CAPTURE_RECIPROCAL)),
+        .scan_en   (scan_en),
+        .gated_clk (reciprocal_clk)
+      );
+
+      always @(posedge reciprocal_clk) begin
+        reciprocal_value <= broadcast[23:0];
+      end
+    end
+  endgenerate
+
+  // Pivot loop event: the last scaled pair of the column has left the multiplier
+  assign scaled_last = valid_pipe[5] & back_5[13] & back_5[31];
+
+  // An ingest write may never meet the lane's own access to the same buffer, and an early read
+  // may never meet a late one.
   always @(posedge clk) begin
     if (reset_n & (|ingest_lost)) begin
       $error("lane %0d: ingest write lost to the lane's own buffer access", LANE);
+    end
+    if (reset_n & (early_read_0 != MEMORY_NONE) & (late_read_2 != MEMORY_NONE)) begin
+      $error("lane %0d: early and late reads in one cycle", LANE);
     end
   end
 

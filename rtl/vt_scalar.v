@@ -1,13 +1,14 @@
 // Scalar unit: pivot reciprocals, inverse square roots and the quotient arithmetic
 //
-// The pivot path is a six-stage pipeline from the hub's gathered diagonal to the packed reciprocal
-// (floor, normalize, seed table, two multiply stages of one Newton step, pack), so a new pivot can
-// enter every cycle. Everything else runs one operation at a time on request of the sequencer:
-// each operation reads the hub's sum or maximum, works through a shared two-stage multiplier and
-// leaves its results in registers that the sequencer turns into broadcasts and lane shifts.
+// The pivot path is a six-stage pipeline from the hub's diagonal to the packed reciprocal, and a
+// new pivot can enter it every cycle. Operations run one at a time on request of the sequencer
+// and share the pivot's second multiplier, loading its operand registers in cycles when no pivot
+// does. Every data-dependent shift of an operation goes through one funnel shifter that rounds
+// half up as rnd(x, k) = (floor(x * 2^(1-k)) + 1) / 2.
 module vt_scalar (
   input             clk,
   input             reset_n,
+  input             scan_en,
 
   // Pivot path
   input             pivot_valid,
@@ -27,12 +28,12 @@ module vt_scalar (
   // Results
   output reg        layer_empty,
   output reg [21:0] mu_operand,
-  output reg [21:0] sigma_operand,
+  output     [21:0] sigma_operand,
   output reg [21:0] lambda_operand,
-  output reg [5:0]  renormalize_shift,
+  output     [5:0]  renormalize_shift,
   output reg        norm_zero,
-  output reg [17:0] norm_mantissa,
-  output reg [5:0]  norm_shift,
+  output     [17:0] norm_mantissa,
+  output     [5:0]  norm_shift,
   output reg        strength_valid,
   output reg [9:0]  strength
 );
@@ -46,152 +47,148 @@ module vt_scalar (
   localparam OP_SIGMA = 4'd6;
   localparam OP_NORM = 4'd7;
   localparam OP_UPDATE = 4'd8;
-  localparam OP_LAMBDA = 4'd9;
   localparam OP_EMPTY_LAMBDA = 4'd10;
   localparam OP_SHIFT = 4'd11;
 
-  localparam MANTISSA_MAX = 17'h1FFFF;
-  localparam SHIFT_MARGIN = 48'd64 << 16;
-
-  // Seeds of the reciprocal, the nearest integer to 2^21 / (2 * (513 + 2t))
+  // Reciprocal seeds, the nearest integer to 2^19 / (257 + 2t)
   function [10:0] reciprocal_seed;
-    input [7:0] index;
+    input [6:0] index;
     begin
       case (index)
-        8'd0: reciprocal_seed = 11'd2040;
-        8'd1: reciprocal_seed = 11'd2024;
-        8'd2: reciprocal_seed = 11'd2009;
-        8'd3: reciprocal_seed = 11'd1993;
-        8'd4: reciprocal_seed = 11'd1978;
-        8'd5: reciprocal_seed = 11'd1964;
-        8'd6: reciprocal_seed = 11'd1949;
-        8'd7: reciprocal_seed = 11'd1935;
-        8'd8: reciprocal_seed = 11'd1920;
-        8'd9: reciprocal_seed = 11'd1907;
-        8'd10: reciprocal_seed = 11'd1893;
-        8'd11: reciprocal_seed = 11'd1879;
-        8'd12: reciprocal_seed = 11'd1866;
-        8'd13: reciprocal_seed = 11'd1853;
-        8'd14: reciprocal_seed = 11'd1840;
-        8'd15: reciprocal_seed = 11'd1827;
-        8'd16: reciprocal_seed = 11'd1814;
-        8'd17: reciprocal_seed = 11'd1802;
-        8'd18: reciprocal_seed = 11'd1789;
-        8'd19: reciprocal_seed = 11'd1777;
-        8'd20: reciprocal_seed = 11'd1765;
-        8'd21: reciprocal_seed = 11'd1753;
-        8'd22: reciprocal_seed = 11'd1742;
-        8'd23: reciprocal_seed = 11'd1730;
-        8'd24: reciprocal_seed = 11'd1719;
-        8'd25: reciprocal_seed = 11'd1708;
-        8'd26: reciprocal_seed = 11'd1697;
-        8'd27: reciprocal_seed = 11'd1686;
-        8'd28: reciprocal_seed = 11'd1675;
-        8'd29: reciprocal_seed = 11'd1664;
-        8'd30: reciprocal_seed = 11'd1654;
-        8'd31: reciprocal_seed = 11'd1644;
-        8'd32: reciprocal_seed = 11'd1633;
-        8'd33: reciprocal_seed = 11'd1623;
-        8'd34: reciprocal_seed = 11'd1613;
-        8'd35: reciprocal_seed = 11'd1603;
-        8'd36: reciprocal_seed = 11'd1594;
-        8'd37: reciprocal_seed = 11'd1584;
-        8'd38: reciprocal_seed = 11'd1574;
-        8'd39: reciprocal_seed = 11'd1565;
-        8'd40: reciprocal_seed = 11'd1556;
-        8'd41: reciprocal_seed = 11'd1547;
-        8'd42: reciprocal_seed = 11'd1538;
-        8'd43: reciprocal_seed = 11'd1529;
-        8'd44: reciprocal_seed = 11'd1520;
-        8'd45: reciprocal_seed = 11'd1511;
-        8'd46: reciprocal_seed = 11'd1502;
-        8'd47: reciprocal_seed = 11'd1494;
-        8'd48: reciprocal_seed = 11'd1485;
-        8'd49: reciprocal_seed = 11'd1477;
-        8'd50: reciprocal_seed = 11'd1469;
-        8'd51: reciprocal_seed = 11'd1460;
-        8'd52: reciprocal_seed = 11'd1452;
-        8'd53: reciprocal_seed = 11'd1444;
-        8'd54: reciprocal_seed = 11'd1436;
-        8'd55: reciprocal_seed = 11'd1429;
-        8'd56: reciprocal_seed = 11'd1421;
-        8'd57: reciprocal_seed = 11'd1413;
-        8'd58: reciprocal_seed = 11'd1406;
-        8'd59: reciprocal_seed = 11'd1398;
-        8'd60: reciprocal_seed = 11'd1391;
-        8'd61: reciprocal_seed = 11'd1383;
-        8'd62: reciprocal_seed = 11'd1376;
-        8'd63: reciprocal_seed = 11'd1369;
-        8'd64: reciprocal_seed = 11'd1362;
-        8'd65: reciprocal_seed = 11'd1355;
-        8'd66: reciprocal_seed = 11'd1348;
-        8'd67: reciprocal_seed = 11'd1341;
-        8'd68: reciprocal_seed = 11'd1334;
-        8'd69: reciprocal_seed = 11'd1327;
-        8'd70: reciprocal_seed = 11'd1321;
-        8'd71: reciprocal_seed = 11'd1314;
-        8'd72: reciprocal_seed = 11'd1307;
-        8'd73: reciprocal_seed = 11'd1301;
-        8'd74: reciprocal_seed = 11'd1295;
-        8'd75: reciprocal_seed = 11'd1288;
-        8'd76: reciprocal_seed = 11'd1282;
-        8'd77: reciprocal_seed = 11'd1276;
-        8'd78: reciprocal_seed = 11'd1269;
-        8'd79: reciprocal_seed = 11'd1263;
-        8'd80: reciprocal_seed = 11'd1257;
-        8'd81: reciprocal_seed = 11'd1251;
-        8'd82: reciprocal_seed = 11'd1245;
-        8'd83: reciprocal_seed = 11'd1239;
-        8'd84: reciprocal_seed = 11'd1234;
-        8'd85: reciprocal_seed = 11'd1228;
-        8'd86: reciprocal_seed = 11'd1222;
-        8'd87: reciprocal_seed = 11'd1216;
-        8'd88: reciprocal_seed = 11'd1211;
-        8'd89: reciprocal_seed = 11'd1205;
-        8'd90: reciprocal_seed = 11'd1200;
-        8'd91: reciprocal_seed = 11'd1194;
-        8'd92: reciprocal_seed = 11'd1189;
-        8'd93: reciprocal_seed = 11'd1183;
-        8'd94: reciprocal_seed = 11'd1178;
-        8'd95: reciprocal_seed = 11'd1173;
-        8'd96: reciprocal_seed = 11'd1168;
-        8'd97: reciprocal_seed = 11'd1163;
-        8'd98: reciprocal_seed = 11'd1157;
-        8'd99: reciprocal_seed = 11'd1152;
-        8'd100: reciprocal_seed = 11'd1147;
-        8'd101: reciprocal_seed = 11'd1142;
-        8'd102: reciprocal_seed = 11'd1137;
-        8'd103: reciprocal_seed = 11'd1132;
-        8'd104: reciprocal_seed = 11'd1128;
-        8'd105: reciprocal_seed = 11'd1123;
-        8'd106: reciprocal_seed = 11'd1118;
-        8'd107: reciprocal_seed = 11'd1113;
-        8'd108: reciprocal_seed = 11'd1108;
-        8'd109: reciprocal_seed = 11'd1104;
-        8'd110: reciprocal_seed = 11'd1099;
-        8'd111: reciprocal_seed = 11'd1095;
-        8'd112: reciprocal_seed = 11'd1090;
-        8'd113: reciprocal_seed = 11'd1085;
-        8'd114: reciprocal_seed = 11'd1081;
-        8'd115: reciprocal_seed = 11'd1077;
-        8'd116: reciprocal_seed = 11'd1072;
-        8'd117: reciprocal_seed = 11'd1068;
-        8'd118: reciprocal_seed = 11'd1063;
-        8'd119: reciprocal_seed = 11'd1059;
-        8'd120: reciprocal_seed = 11'd1055;
-        8'd121: reciprocal_seed = 11'd1051;
-        8'd122: reciprocal_seed = 11'd1046;
-        8'd123: reciprocal_seed = 11'd1042;
-        8'd124: reciprocal_seed = 11'd1038;
-        8'd125: reciprocal_seed = 11'd1034;
-        8'd126: reciprocal_seed = 11'd1030;
-        8'd127: reciprocal_seed = 11'd1026;
+        7'd0: reciprocal_seed = 11'd2040;
+        7'd1: reciprocal_seed = 11'd2024;
+        7'd2: reciprocal_seed = 11'd2009;
+        7'd3: reciprocal_seed = 11'd1993;
+        7'd4: reciprocal_seed = 11'd1978;
+        7'd5: reciprocal_seed = 11'd1964;
+        7'd6: reciprocal_seed = 11'd1949;
+        7'd7: reciprocal_seed = 11'd1935;
+        7'd8: reciprocal_seed = 11'd1920;
+        7'd9: reciprocal_seed = 11'd1907;
+        7'd10: reciprocal_seed = 11'd1893;
+        7'd11: reciprocal_seed = 11'd1879;
+        7'd12: reciprocal_seed = 11'd1866;
+        7'd13: reciprocal_seed = 11'd1853;
+        7'd14: reciprocal_seed = 11'd1840;
+        7'd15: reciprocal_seed = 11'd1827;
+        7'd16: reciprocal_seed = 11'd1814;
+        7'd17: reciprocal_seed = 11'd1802;
+        7'd18: reciprocal_seed = 11'd1789;
+        7'd19: reciprocal_seed = 11'd1777;
+        7'd20: reciprocal_seed = 11'd1765;
+        7'd21: reciprocal_seed = 11'd1753;
+        7'd22: reciprocal_seed = 11'd1742;
+        7'd23: reciprocal_seed = 11'd1730;
+        7'd24: reciprocal_seed = 11'd1719;
+        7'd25: reciprocal_seed = 11'd1708;
+        7'd26: reciprocal_seed = 11'd1697;
+        7'd27: reciprocal_seed = 11'd1686;
+        7'd28: reciprocal_seed = 11'd1675;
+        7'd29: reciprocal_seed = 11'd1664;
+        7'd30: reciprocal_seed = 11'd1654;
+        7'd31: reciprocal_seed = 11'd1644;
+        7'd32: reciprocal_seed = 11'd1633;
+        7'd33: reciprocal_seed = 11'd1623;
+        7'd34: reciprocal_seed = 11'd1613;
+        7'd35: reciprocal_seed = 11'd1603;
+        7'd36: reciprocal_seed = 11'd1594;
+        7'd37: reciprocal_seed = 11'd1584;
+        7'd38: reciprocal_seed = 11'd1574;
+        7'd39: reciprocal_seed = 11'd1565;
+        7'd40: reciprocal_seed = 11'd1556;
+        7'd41: reciprocal_seed = 11'd1547;
+        7'd42: reciprocal_seed = 11'd1538;
+        7'd43: reciprocal_seed = 11'd1529;
+        7'd44: reciprocal_seed = 11'd1520;
+        7'd45: reciprocal_seed = 11'd1511;
+        7'd46: reciprocal_seed = 11'd1502;
+        7'd47: reciprocal_seed = 11'd1494;
+        7'd48: reciprocal_seed = 11'd1485;
+        7'd49: reciprocal_seed = 11'd1477;
+        7'd50: reciprocal_seed = 11'd1469;
+        7'd51: reciprocal_seed = 11'd1460;
+        7'd52: reciprocal_seed = 11'd1452;
+        7'd53: reciprocal_seed = 11'd1444;
+        7'd54: reciprocal_seed = 11'd1436;
+        7'd55: reciprocal_seed = 11'd1429;
+        7'd56: reciprocal_seed = 11'd1421;
+        7'd57: reciprocal_seed = 11'd1413;
+        7'd58: reciprocal_seed = 11'd1406;
+        7'd59: reciprocal_seed = 11'd1398;
+        7'd60: reciprocal_seed = 11'd1391;
+        7'd61: reciprocal_seed = 11'd1383;
+        7'd62: reciprocal_seed = 11'd1376;
+        7'd63: reciprocal_seed = 11'd1369;
+        7'd64: reciprocal_seed = 11'd1362;
+        7'd65: reciprocal_seed = 11'd1355;
+        7'd66: reciprocal_seed = 11'd1348;
+        7'd67: reciprocal_seed = 11'd1341;
+        7'd68: reciprocal_seed = 11'd1334;
+        7'd69: reciprocal_seed = 11'd1327;
+        7'd70: reciprocal_seed = 11'd1321;
+        7'd71: reciprocal_seed = 11'd1314;
+        7'd72: reciprocal_seed = 11'd1307;
+        7'd73: reciprocal_seed = 11'd1301;
+        7'd74: reciprocal_seed = 11'd1295;
+        7'd75: reciprocal_seed = 11'd1288;
+        7'd76: reciprocal_seed = 11'd1282;
+        7'd77: reciprocal_seed = 11'd1276;
+        7'd78: reciprocal_seed = 11'd1269;
+        7'd79: reciprocal_seed = 11'd1263;
+        7'd80: reciprocal_seed = 11'd1257;
+        7'd81: reciprocal_seed = 11'd1251;
+        7'd82: reciprocal_seed = 11'd1245;
+        7'd83: reciprocal_seed = 11'd1239;
+        7'd84: reciprocal_seed = 11'd1234;
+        7'd85: reciprocal_seed = 11'd1228;
+        7'd86: reciprocal_seed = 11'd1222;
+        7'd87: reciprocal_seed = 11'd1216;
+        7'd88: reciprocal_seed = 11'd1211;
+        7'd89: reciprocal_seed = 11'd1205;
+        7'd90: reciprocal_seed = 11'd1200;
+        7'd91: reciprocal_seed = 11'd1194;
+        7'd92: reciprocal_seed = 11'd1189;
+        7'd93: reciprocal_seed = 11'd1183;
+        7'd94: reciprocal_seed = 11'd1178;
+        7'd95: reciprocal_seed = 11'd1173;
+        7'd96: reciprocal_seed = 11'd1168;
+        7'd97: reciprocal_seed = 11'd1163;
+        7'd98: reciprocal_seed = 11'd1157;
+        7'd99: reciprocal_seed = 11'd1152;
+        7'd100: reciprocal_seed = 11'd1147;
+        7'd101: reciprocal_seed = 11'd1142;
+        7'd102: reciprocal_seed = 11'd1137;
+        7'd103: reciprocal_seed = 11'd1132;
+        7'd104: reciprocal_seed = 11'd1128;
+        7'd105: reciprocal_seed = 11'd1123;
+        7'd106: reciprocal_seed = 11'd1118;
+        7'd107: reciprocal_seed = 11'd1113;
+        7'd108: reciprocal_seed = 11'd1108;
+        7'd109: reciprocal_seed = 11'd1104;
+        7'd110: reciprocal_seed = 11'd1099;
+        7'd111: reciprocal_seed = 11'd1095;
+        7'd112: reciprocal_seed = 11'd1090;
+        7'd113: reciprocal_seed = 11'd1085;
+        7'd114: reciprocal_seed = 11'd1081;
+        7'd115: reciprocal_seed = 11'd1077;
+        7'd116: reciprocal_seed = 11'd1072;
+        7'd117: reciprocal_seed = 11'd1068;
+        7'd118: reciprocal_seed = 11'd1063;
+        7'd119: reciprocal_seed = 11'd1059;
+        7'd120: reciprocal_seed = 11'd1055;
+        7'd121: reciprocal_seed = 11'd1051;
+        7'd122: reciprocal_seed = 11'd1046;
+        7'd123: reciprocal_seed = 11'd1042;
+        7'd124: reciprocal_seed = 11'd1038;
+        7'd125: reciprocal_seed = 11'd1034;
+        7'd126: reciprocal_seed = 11'd1030;
+        7'd127: reciprocal_seed = 11'd1026;
         default: reciprocal_seed = 11'd0;
       endcase
     end
   endfunction
 
-  // Seeds of the inverse square root, (isqrt(2^30 / (2t + 1)) + 1) / 2
+  // Inverse square root seeds, the nearest integer to 2^12.5 / sqrt(t + 1/2); t is at least 32
   function [9:0] invsqrt_seed;
     input [6:0] index;
     begin
@@ -297,150 +294,238 @@ module vt_scalar (
     end
   endfunction
 
-  // Number of bits of a non-negative value
-  function [6:0] bit_length;
-    input [63:0] value;
+  // Number of bits of an unsigned value
+  function [5:0] length_of;
+    input [47:0] value;
     integer position;
     begin
-      bit_length = 7'd0;
-      for (position = 0; position < 64; position = position + 1) begin
+      length_of = 6'd0;
+      for (position = 0; position < 48; position = position + 1) begin
         if (value[position]) begin
-          bit_length = position + 1;
+          length_of = position + 1;
         end
       end
     end
   endfunction
 
-  // Shift right with round half up, or left for a negative amount
-  function signed [63:0] shift_round;
-    input signed [63:0] value;
-    input signed [7:0]  amount;
-    reg signed [63:0] half;
+  function signed [21:0] saturate_22;
+    input signed [33:0] value;
     begin
-      if (amount > 0) begin
-        half = 64'sd1 <<< (amount - 1);
-        shift_round = (value + half) >>> amount;
-      end else if (amount < 0) begin
-        shift_round = value <<< (-amount);
+      if (value > 34'sd2097151) begin
+        saturate_22 = 22'sd2097151;
+      end else if (value < -34'sd2097152) begin
+        saturate_22 = -22'sd2097152;
       end else begin
-        shift_round = value;
+        saturate_22 = value[21:0];
       end
     end
   endfunction
 
-  function signed [63:0] saturate;
-    input signed [63:0] value;
-    input integer       bits;
-    reg signed [63:0] high;
+  function signed [17:0] saturate_18;
+    input signed [33:0] value;
     begin
-      high = (64'sd1 <<< (bits - 1)) - 1;
-      if (value > high) begin
-        saturate = high;
-      end else if (value < -high - 1) begin
-        saturate = -high - 1;
+      if (value > 34'sd131071) begin
+        saturate_18 = 18'sd131071;
+      end else if (value < -34'sd131072) begin
+        saturate_18 = -18'sd131072;
       end else begin
-        saturate = value;
+        saturate_18 = value[17:0];
       end
     end
   endfunction
+
+  function [5:0] clamp_amount;
+    input signed [7:0] value;
+    begin
+      if (value < 8'sd0) begin
+        clamp_amount = 6'd0;
+      end else if (value > 8'sd63) begin
+        clamp_amount = 6'd63;
+      end else begin
+        clamp_amount = value[5:0];
+      end
+    end
+  endfunction
+
+  // Operation states, one-hot
+  localparam IDLE = 0;
+  localparam NORMALIZE = 1;
+  localparam PRODUCT = 2;
+  localparam LOAD_CORRECTION = 3;
+  localparam CORRECTION = 4;
+  localparam LOAD_ESTIMATE = 5;
+  localparam ESTIMATE = 6;
+  localparam LOAD_PRODUCT = 7;
+  localparam FINISH = 8;
+  localparam LOAD_ROOT = 9;
+  localparam ROOT = 10;
+  localparam ROOT_ROUND = 11;
+  localparam UPDATE_AGREE = 12;
+  localparam UPDATE_PRODUCT = 13;
+  localparam UPDATE_MU = 14;
+
+  reg [14:0] state;
+  reg [14:0] state_next;
+  reg        second_step;
+  reg        root_wanted;
+
+  wire idle_start = start & state[IDLE];
+  wire run_trace = idle_start & (operation == OP_TRACE);
+  wire run_mu = idle_start & (operation == OP_MU);
+  wire run_shift = idle_start & ((operation == OP_SHIFT_Z) | (operation == OP_SHIFT_U)
+                                 | (operation == OP_SHIFT_W) | (operation == OP_SHIFT));
+  wire run_sigma = idle_start & (operation == OP_SIGMA);
+  wire run_root = idle_start & ((operation == OP_RHO) | (operation == OP_NORM));
+  wire run_update = idle_start & (operation == OP_UPDATE);
+  wire run_lambda = idle_start & operation[3] & (operation != OP_UPDATE) & (operation != OP_SHIFT);
+  wire sum_zero = (sum == 48'd0);
 
   // Pivot path, stage 1: sign and the floored magnitude
   reg        valid_1;
   reg        positive_1;
-  reg        sign_1;
   reg [21:0] magnitude_1;
 
-  wire signed [21:0] pivot_signed = pivot_value;
-  wire [21:0] pivot_magnitude = pivot_signed[21] ? (~pivot_value + 22'd1) : pivot_value;
+  wire        pivot_negative = pivot_value[21];
+  wire [21:0] pivot_magnitude = pivot_negative ? (~pivot_value + 22'd1) : pivot_value;
+  wire        pivot_small = (pivot_magnitude < 22'd32);
+  wire        clock_1;
 
-  always @(posedge clk) begin
-    positive_1 <= (pivot_signed > 22'sd0);
-    sign_1 <= (pivot_signed > 22'sd0);
-    magnitude_1 <= (pivot_magnitude < 22'd32) ? 22'd32 : pivot_magnitude;
+  vt_clock_gate u_gate_1 (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .enable    (pivot_valid),
+    .scan_en   (scan_en),
+    .gated_clk (clock_1)
+  );
+
+  always @(posedge clock_1) begin
+    positive_1 <= ~pivot_negative & (pivot_value != 22'd0);
+    magnitude_1 <= pivot_small ? 22'd32 : pivot_magnitude;
   end
 
-  // Stage 2: normalize to 18 bits
+  // Stage 2: normalize to 18 bits, whose top bit is always set and is not kept, and look up the seed
   reg        valid_2;
   reg        positive_2;
-  reg        sign_2;
-  reg [5:0]  length_2;
-  reg [17:0] normal_2;
+  reg [4:0]  length_2;
+  reg [16:0] normal_2;
+  reg [10:0] seed_2;
 
-  wire [6:0]  length_1 = bit_length({42'd0, magnitude_1});
-  wire [39:0] widened_1 = {18'd0, magnitude_1} << (6'd18 - length_1[5:0]);
+  wire [5:0]  length_1 = length_of({26'd0, magnitude_1});
+  wire [21:0] justified_1 = magnitude_1 << (6'd22 - length_1);
+  wire        clock_2;
 
-  always @(posedge clk) begin
+  vt_clock_gate u_gate_2 (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .enable    (valid_1),
+    .scan_en   (scan_en),
+    .gated_clk (clock_2)
+  );
+
+  always @(posedge clock_2) begin
     positive_2 <= positive_1;
-    sign_2 <= sign_1;
-    length_2 <= length_1[5:0];
-    if (length_1 <= 7'd18) begin
-      normal_2 <= widened_1[17:0];
-    end else begin
-      normal_2 <= magnitude_1 >> (length_1 - 7'd18);
-    end
+    length_2 <= length_1[4:0];
+    normal_2 <= justified_1[20:4];
+    seed_2 <= reciprocal_seed(justified_1[20:14]);
   end
 
-  // Stage 3: seed
+  // Stage 3: the seed times the mantissa below its top bit, kept as the part above bit 11 and a
+  // borrow against the 2^10 of the rounding
   reg        valid_3;
   reg        positive_3;
-  reg        sign_3;
-  reg [5:0]  length_3;
-  reg [17:0] normal_3;
+  reg [4:0]  length_3;
   reg [10:0] seed_3;
+  reg [16:0] product_3;
+  reg        borrow_3;
 
-  always @(posedge clk) begin
+  wire [27:0] product_2 = normal_2 * seed_2;
+  wire        clock_3;
+
+  vt_clock_gate u_gate_3 (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .enable    (valid_2),
+    .scan_en   (scan_en),
+    .gated_clk (clock_3)
+  );
+
+  always @(posedge clock_3) begin
     positive_3 <= positive_2;
-    sign_3 <= sign_2;
     length_3 <= length_2;
-    normal_3 <= normal_2;
-    seed_3 <= reciprocal_seed(normal_2[16:10]);
+    seed_3 <= seed_2;
+    product_3 <= product_2[27:11];
+    borrow_3 <= (product_2[10:0] > 11'd1024);
   end
 
-  // Stage 4: first Newton product
+  // Stage 4: the Newton correction h = rnd(2^29 - xm * y0, 11) with xm = 2^17 + normal, that is
+  // 2^18 - 64 * y0 - product - borrow, which lies in [2^16, 2^18). It goes straight into the
+  // shared multiplier's operand registers.
   reg        valid_4;
   reg        positive_4;
-  reg        sign_4;
-  reg [5:0]  length_4;
-  reg [10:0] seed_4;
-  reg [28:0] product_4;
+  reg [4:0]  length_4;
 
-  always @(posedge clk) begin
+  wire [18:0] correction_3 = 19'h40000 - {2'd0, seed_3, 6'd0} - {2'd0, product_3} - {18'd0, borrow_3};
+  wire        clock_4;
+
+  vt_clock_gate u_gate_4 (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .enable    (valid_3),
+    .scan_en   (scan_en),
+    .gated_clk (clock_4)
+  );
+
+  always @(posedge clock_4) begin
     positive_4 <= positive_3;
-    sign_4 <= sign_3;
     length_4 <= length_3;
-    seed_4 <= seed_3;
-    product_4 <= normal_3 * seed_3;
   end
 
-  // Stage 5: correction and second product
+  // Stage 5: rnd(y0 * h, 11) on the shared multiplier. It never exceeds 2^17 - 2, so the
+  // model's clip to 2^17 - 1 cannot act and is left out.
   reg        valid_5;
   reg        positive_5;
-  reg        sign_5;
-  reg [5:0]  length_5;
-  reg [31:0] product_5;
+  reg [4:0]  length_5;
+  reg [16:0] mantissa_5;
 
-  wire signed [31:0] correction_4 = (32'sd536870912 - $signed({3'd0, product_4}) + 32'sd1024) >>> 11;
+  wire signed [35:0] multiplier_result;
+  wire               clock_5;
 
-  always @(posedge clk) begin
+  vt_clock_gate u_gate_5 (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .enable    (valid_4),
+    .scan_en   (scan_en),
+    .gated_clk (clock_5)
+  );
+
+  always @(posedge clock_5) begin
     positive_5 <= positive_4;
-    sign_5 <= sign_4;
     length_5 <= length_4;
-    product_5 <= seed_4 * correction_4[20:0];
+    mantissa_5 <= multiplier_result[27:11];
   end
 
-  // Stage 6: round, clip and pack with the pivot's sign
-  reg [5:0]  length_6;
+  // Stage 6: pack with the pivot's sign, held until the next pivot
+  reg [4:0]  length_6;
   reg [17:0] mantissa_6;
+  wire       clock_6;
 
-  wire [31:0] rounded_5 = (product_5 + 32'd1024) >> 11;
-  wire [16:0] clipped_5 = (rounded_5 > {15'd0, MANTISSA_MAX}) ? MANTISSA_MAX : rounded_5[16:0];
+  vt_clock_gate u_gate_6 (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .enable    (valid_5),
+    .scan_en   (scan_en),
+    .gated_clk (clock_6)
+  );
 
-  // The packed reciprocal is held until the next pivot, so every scaling command of a pivot sees it
-  always @(posedge clk) begin
-    if (valid_5) begin
+  always @(posedge clock_6) begin
+    if (!reset_n) begin
+      reciprocal_positive <= 1'b0;
+      length_6 <= 5'd0;
+      mantissa_6 <= 18'd0;
+    end else begin
       reciprocal_positive <= positive_5;
       length_6 <= length_5;
-      mantissa_6 <= sign_5 ? {1'b0, clipped_5} : (~{1'b0, clipped_5} + 18'd1);
+      mantissa_6 <= positive_5 ? {1'b0, mantissa_5} : (~{1'b0, mantissa_5} + 18'd1);
     end
   end
 
@@ -462,301 +547,567 @@ module vt_scalar (
     end
   end
 
-  assign reciprocal_value = {12'd0, length_6, mantissa_6};
+  assign reciprocal_value = {12'd0, 1'b0, length_6, mantissa_6};
 
-  // Shared multiplier of the slow operations
-  reg  [21:0] multiplier_a;
-  reg  [17:0] multiplier_b;
-  wire [39:0] multiplier_product;
-
-  vt_multiplier u_multiplier (
-    .clk     (clk),
-    .a       (multiplier_a),
-    .b       (multiplier_b),
-    .product (multiplier_product)
-  );
-
-  // State of the operations
-  reg signed [47:0] total;
-  reg signed [47:0] trace;
+  // Held values
+  reg signed [48:0] margin;
+  reg signed [7:0]  exponent;
   reg signed [47:0] mu;
   reg signed [47:0] rho;
-  reg signed [47:0] applied;
-  reg signed [47:0] norm;
-  reg signed [7:0]  shift_z;
-  reg signed [7:0]  shift_u;
-  reg signed [7:0]  shift_w;
-  reg signed [7:0]  exponent;
-  reg signed [7:0]  power;
-  reg [18:0]        normal;
-  reg [17:0]        seed;
-  reg [16:0]        root;
-  reg               second_round;
-  reg [39:0]        held_product;
-  reg signed [17:0] agreement;
+  reg [4:0]         shift_z;
+  reg [4:0]         shift_u;
+  reg [4:0]         shift_w;
+  reg [4:0]         renormalize_held;
+  reg [20:0]        sigma_held;
+  reg signed [4:0]  half_exponent;
+  reg [16:0]        norm_held;
+  reg [4:0]         norm_shift_held;
 
-  localparam STATE_IDLE = 4'd0;
-  localparam STATE_NORMALIZE = 4'd1;
-  localparam STATE_SEED = 4'd2;
-  localparam STATE_FIRST = 4'd3;
-  localparam STATE_SECOND = 4'd4;
-  localparam STATE_THIRD = 4'd5;
-  localparam STATE_ROOT = 4'd6;
-  localparam STATE_FINISH = 4'd7;
-  localparam STATE_UPDATE = 4'd8;
+  assign sigma_operand = {1'b0, sigma_held};
+  assign renormalize_shift = {1'b0, renormalize_held};
+  assign norm_mantissa = {1'b0, norm_held};
+  assign norm_shift = {1'b0, norm_shift_held};
 
-  reg [3:0] state;
-  reg [3:0] current;
-  reg [1:0] wait_count;
-  reg signed [7:0] exponent_of_root;
+  // Working registers: the last product or the captured sum, the inverse square root's mantissa xm,
+  // the estimate y and the funnel amount
+  reg signed [47:0] work;
+  reg signed [18:0] factor;
+  reg [16:0]        estimate;
+  reg [5:0]         amount;
 
-  wire signed [47:0] sum_signed = sum;
-  wire signed [7:0]  maximum_length = $signed({1'b0, bit_length({24'd0, maximum})}) - 8'sd16;
-  wire signed [7:0]  maximum_shift = maximum_length[7] ? 8'sd0 : maximum_length;
-  wire signed [63:0] sum_wide = {{16{sum[47]}}, sum};
-  wire signed [63:0] trace_wide = {{16{trace[47]}}, trace};
+  wire [17:0] work_rounded = second_step ? work[34:17] : work[27:10];
+  wire [16:0] first_estimate = work[26:10];
+  wire [16:0] last_estimate = work[34] ? 17'h1FFFF : work[33:17];
 
-  // Lambda of a finished layer and what follows from it
-  wire signed [63:0] lambda_wide = {{16{mu[47]}}, mu};
-  wire signed [63:0] lambda_value = (operation == OP_EMPTY_LAMBDA) ? 64'sd0 : lambda_wide;
-  wire signed [63:0] lambda_buffer = shift_round(lambda_value, 8'sd2);
-  wire signed [63:0] trace_after = trace_wide - lambda_buffer;
-  wire signed [9:0]  strength_next = $signed({3'd0, bit_length(lambda_value)}) + exponent - 10'sd17;
+  // Funnel shifter: floor(x * 2^(28 - amount)) kept to 49 bits, then the rounding add. The
+  // estimate enters shifted left by 3, so that every shift of a result that fits 48 bits lies in
+  // [-35, 28]; a smaller one rounds to zero, like the clamped amount 63.
+  wire signed [48:0] funnel_input = state[UPDATE_PRODUCT] ? {29'd0, estimate, 3'd0} : {work[47], work};
+  wire signed [76:0] funnel_wide = {funnel_input, 28'd0};
+  wire signed [76:0] funnel_shifted = funnel_wide >>> amount;
+  wire [48:0]        funnel = funnel_shifted[48:0];
+  wire [48:0]        round_addend = state[UPDATE_MU] ? {11'd0, sigma_held, 17'd0} : 49'd0;
+  wire [48:0]        round_total = funnel + round_addend + 49'd1;
+  wire [47:0]        rounded = round_total[48:1];
 
-  // Iteration update terms
-  wire signed [7:0]  scale = power + shift_z + shift_u + shift_w - 8'sd62;
+  // The agreement c = sat18(rnd(sum, 15)) of the quotient update
+  wire signed [17:0] agreement = saturate_18(rounded[33:0]);
 
-  // Results of the single-cycle operations
-  wire signed [63:0] mu_next = shift_round(sum_wide, 8'sd1);
-  wire signed [63:0] mu_operand_next = saturate(shift_round(mu_next, 8'sd15), 22);
-  wire signed [63:0] lambda_operand_next = saturate(shift_round(lambda_value, 8'sd16), 22);
-  wire signed [63:0] agreement_next = saturate(shift_round(sum_wide, 8'sd15), 18);
-  wire signed [63:0] rho_next = shift_round({47'd0, root}, scale - 8'sd16);
-  wire signed [7:0]  norm_shift_next = power - 8'sd16;
-  wire signed [7:0]  newton_shift = second_round ? 8'sd17 : 8'sd10;
-  wire signed [63:0] three = second_round ? 64'sd25769803776 : 64'sd201326592;
-  wire signed [63:0] first_next = shift_round({{24{multiplier_product[39]}}, multiplier_product}, newton_shift);
-  wire signed [63:0] correction_next = shift_round(three - {{24{multiplier_product[39]}}, multiplier_product}, newton_shift);
-  wire signed [63:0] root_next = shift_round({{24{multiplier_product[39]}}, multiplier_product}, newton_shift);
-  wire signed [7:0]  root_shift = -((exponent_of_root >>> 1) - 8'sd25 + shift_w - 8'sd1);
-  wire signed [63:0] margin_next = shift_round({24'd0, multiplier_product}, root_shift);
-  wire signed [63:0] mu_update_next = {{16{applied[47]}}, applied}
-                                    + shift_round({{24{multiplier_product[39]}}, multiplier_product}, scale + 8'sd1);
-  wire signed [63:0] sigma_wide = {{16{mu[47]}}, mu} + {{16{rho[47]}}, rho} + SHIFT_MARGIN;
-  wire signed [63:0] sigma_rounded = shift_round(sigma_wide, 8'sd16);
-  wire signed [63:0] sigma_clamped = (sigma_rounded < 0) ? 64'sd0
-                                   : (sigma_rounded > 64'sd2097151) ? 64'sd2097151 : sigma_rounded;
-  wire signed [7:0]  even_raw = $signed({1'b0, bit_length({16'd0, norm})}) - 8'sd18;
-  wire signed [7:0]  even = even_raw[0] ? even_raw + 8'sd1 : even_raw;
+  // Shared multiplier: registered operands a and b and the addend that they were loaded with
+  reg signed [18:0] multiplier_a;
+  reg [16:0]        multiplier_b;
+  reg               addend_low;
+  reg               addend_high;
+  reg               addend_three_low;
+  reg               addend_three_high;
+
+  // Addends: 2^(q-1) for the rounding, and 3 * 2^(16+q) + 2^(q-1) for the correction, whose
+  // factor -f is negated as it is loaded
+  wire [35:0] multiplier_addend = ({36{valid_4}} & 36'd1024)
+                                | ({36{addend_low}} & 36'd512)
+                                | ({36{addend_high}} & 36'd65536)
+                                | ({36{addend_three_low}} & 36'd201327104)
+                                | ({36{addend_three_high}} & 36'd25769869312);
+
+  assign multiplier_result = multiplier_a * $signed({1'b0, multiplier_b}) + $signed(multiplier_addend);
+
+  // An operation loads the operands only in a cycle in which no pivot loads them
+  wire operand_free = ~valid_3;
+  wire operand_wanted = state[NORMALIZE] | state[LOAD_CORRECTION] | state[LOAD_ESTIMATE] | state[LOAD_PRODUCT]
+                      | state[LOAD_ROOT] | state[UPDATE_AGREE];
+  wire clock_operand;
+
+  vt_clock_gate u_gate_operand (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .enable    (valid_3 | operand_wanted),
+    .scan_en   (scan_en),
+    .gated_clk (clock_operand)
+  );
+
+  always @(posedge clock_operand) begin
+    addend_low <= 1'b0;
+    addend_high <= 1'b0;
+    addend_three_low <= 1'b0;
+    addend_three_high <= 1'b0;
+    if (valid_3) begin
+      multiplier_a <= {1'b0, correction_3[17:0]};
+      multiplier_b <= {6'd0, seed_3};
+    end else if (state[NORMALIZE]) begin
+      multiplier_a <= {1'b0, funnel[17:0]};
+      multiplier_b <= {7'd0, invsqrt_seed(funnel[17:11])};
+      addend_low <= 1'b1;
+    end else if (state[LOAD_CORRECTION]) begin
+      multiplier_a <= ~{1'b0, work_rounded} + 19'd1;
+      multiplier_b <= estimate;
+      addend_three_low <= ~second_step;
+      addend_three_high <= second_step;
+    end else if (state[LOAD_ESTIMATE]) begin
+      multiplier_a <= {1'b0, work_rounded};
+      multiplier_b <= estimate;
+      addend_low <= ~second_step;
+      addend_high <= second_step;
+    end else if (state[LOAD_PRODUCT]) begin
+      multiplier_a <= factor;
+      multiplier_b <= first_estimate;
+      addend_high <= 1'b1;
+    end else if (state[UPDATE_AGREE]) begin
+      multiplier_a <= {agreement[17], agreement};
+      multiplier_b <= estimate;
+    end else begin
+      multiplier_a <= factor;
+      multiplier_b <= estimate;
+    end
+  end
+
+  // Single-cycle arithmetic
+  wire signed [48:0] sum_wide = {sum[47], sum};
+  wire signed [48:0] mu_total = sum_wide + 49'sd1;
+
+  wire signed [49:0] sigma_total = {{2{mu[47]}}, mu} + {{2{rho[47]}}, rho} + 50'sd4227072;
+  wire signed [33:0] sigma_wide = sigma_total[49:16];
+
+  // The layer is empty when T_l <= T_0 >> 12, so the margin T_l - (T_0 >> 12) is kept instead of
+  // T_l. Subtracting rnd(lambda, 2) is adding (~lambda >> 2) + ~lambda[1].
+  wire signed [48:0] margin_first = sum_wide - {{13{sum[47]}}, sum[47:12]};
+  wire signed [47:0] lambda = (operation == OP_EMPTY_LAMBDA) ? 48'sd0 : mu;
+  wire [47:0]        lambda_inverted = ~lambda;
+  wire signed [48:0] margin_after = margin + {{3{lambda_inverted[47]}}, lambda_inverted[47:2]}
+                                  + {48'd0, lambda_inverted[1]};
+
+  // One rounding serves both operands: sat22(rnd(rnd(sum, 1), 15)) is sat22((sum + 2^15 + 1) >> 16),
+  // and the eigenvalue's is sat22(rnd(lambda, 16))
+  wire               operand_from_sum = (operation == OP_MU);
+  wire signed [48:0] operand_total = (operand_from_sum ? sum_wide : {lambda[47], lambda})
+                                   + {33'd0, 1'b1, 14'd0, operand_from_sum};
+  wire signed [32:0] operand_wide = operand_total[48:16];
+  wire signed [21:0] operand_rounded = saturate_22(operand_wide);
+
+  // One bit-length encoder serves the shifts, the norms and the strength
+  wire               length_from_maximum = (operation == OP_SHIFT_Z) | (operation == OP_SHIFT_U)
+                                         | (operation == OP_SHIFT_W) | (operation == OP_SHIFT);
+  wire               length_from_sum = (operation == OP_RHO) | (operation == OP_NORM);
+  wire [47:0]        length_input = length_from_maximum ? {8'd0, maximum}
+                                  : (length_from_sum ? sum : {1'b0, lambda[46:0]});
+  wire [5:0]         operation_length = length_of(length_input);
+  wire [4:0]         maximum_shift = (operation_length > 6'd16) ? (operation_length[4:0] - 5'd16) : 5'd0;
+
+  // Inverse square root input: x = xm * 2^e with e even and xm in [2^16, 2^18)
+  wire signed [6:0]  norm_exponent_odd = $signed({1'b0, operation_length}) - 7'sd17;
+  wire signed [6:0]  norm_exponent = {norm_exponent_odd[6:1], 1'b0};
+
+  // Exponent of the quotient update, t = e/2 + s_z + s_u + s_w - 37
+  wire signed [6:0]  update_scale = half_exponent + $signed({2'd0, shift_z}) + $signed({2'd0, shift_u})
+                                  + $signed({2'd0, shift_w}) - 7'sd37;
+  wire signed [7:0]  rho_amount = update_scale + 8'sd14;
+  wire signed [7:0]  mu_amount = update_scale + 8'sd28;
+
+  // Register loads
+  wire multiply = state[PRODUCT] | state[CORRECTION] | state[ESTIMATE] | state[ROOT] | state[UPDATE_PRODUCT];
+  wire finish_norm = state[FINISH] & ~root_wanted;
+  wire load_margin = run_trace | run_lambda;
+  wire load_mu = run_mu | (run_update & norm_zero) | state[UPDATE_MU];
+  wire load_rho = (run_root & sum_zero & (operation == OP_RHO)) | (run_update & norm_zero)
+                | state[ROOT_ROUND] | state[UPDATE_PRODUCT];
+  wire load_norm = (run_root & sum_zero) | finish_norm;
+  wire load_work = (run_root & ~sum_zero) | (run_update & ~norm_zero) | multiply;
+  wire load_factor = state[NORMALIZE];
+  wire load_estimate = state[NORMALIZE] | state[LOAD_PRODUCT] | state[FINISH];
+
+  wire clock_margin;
+  wire clock_exponent;
+  wire clock_mu;
+  wire clock_mu_operand;
+  wire clock_rho;
+  wire clock_sigma;
+  wire clock_lambda;
+  wire clock_norm;
+  wire clock_shift;
+  wire clock_shift_z;
+  wire clock_shift_u;
+  wire clock_shift_w;
+  wire clock_half_exponent;
+  wire clock_work;
+  wire clock_factor;
+  wire clock_estimate;
+
+  vt_clock_gate u_gate_margin (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .enable    (load_margin),
+    .scan_en   (scan_en),
+    .gated_clk (clock_margin)
+  );
+
+  vt_clock_gate u_gate_exponent (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .enable    (run_trace),
+    .scan_en   (scan_en),
+    .gated_clk (clock_exponent)
+  );
+
+  vt_clock_gate u_gate_mu (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .enable    (load_mu),
+    .scan_en   (scan_en),
+    .gated_clk (clock_mu)
+  );
+
+  vt_clock_gate u_gate_mu_operand (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .enable    (run_mu),
+    .scan_en   (scan_en),
+    .gated_clk (clock_mu_operand)
+  );
+
+  vt_clock_gate u_gate_rho (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .enable    (load_rho),
+    .scan_en   (scan_en),
+    .gated_clk (clock_rho)
+  );
+
+  vt_clock_gate u_gate_sigma (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .enable    (run_sigma),
+    .scan_en   (scan_en),
+    .gated_clk (clock_sigma)
+  );
+
+  vt_clock_gate u_gate_lambda (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .enable    (run_lambda),
+    .scan_en   (scan_en),
+    .gated_clk (clock_lambda)
+  );
+
+  vt_clock_gate u_gate_norm (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .enable    (load_norm),
+    .scan_en   (scan_en),
+    .gated_clk (clock_norm)
+  );
+
+  vt_clock_gate u_gate_shift (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .enable    (run_shift),
+    .scan_en   (scan_en),
+    .gated_clk (clock_shift)
+  );
+
+  vt_clock_gate u_gate_shift_z (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .enable    (idle_start & (operation == OP_SHIFT_Z)),
+    .scan_en   (scan_en),
+    .gated_clk (clock_shift_z)
+  );
+
+  vt_clock_gate u_gate_shift_u (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .enable    (idle_start & (operation == OP_SHIFT_U)),
+    .scan_en   (scan_en),
+    .gated_clk (clock_shift_u)
+  );
+
+  vt_clock_gate u_gate_shift_w (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .enable    (idle_start & (operation == OP_SHIFT_W)),
+    .scan_en   (scan_en),
+    .gated_clk (clock_shift_w)
+  );
+
+  vt_clock_gate u_gate_half_exponent (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .enable    (run_root & ~sum_zero),
+    .scan_en   (scan_en),
+    .gated_clk (clock_half_exponent)
+  );
+
+  vt_clock_gate u_gate_work (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .enable    (load_work),
+    .scan_en   (scan_en),
+    .gated_clk (clock_work)
+  );
+
+  vt_clock_gate u_gate_factor (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .enable    (load_factor),
+    .scan_en   (scan_en),
+    .gated_clk (clock_factor)
+  );
+
+  vt_clock_gate u_gate_estimate (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .enable    (load_estimate),
+    .scan_en   (scan_en),
+    .gated_clk (clock_estimate)
+  );
+
+  // Empty-layer margin and the block exponent
+  always @(posedge clock_margin) begin
+    if (!reset_n) begin
+      margin <= 49'sd0;
+    end else if (run_trace) begin
+      margin <= margin_first;
+    end else begin
+      margin <= margin_after;
+    end
+  end
+
+  always @(posedge clock_exponent) begin
+    if (!reset_n) begin
+      exponent <= 8'sd0;
+    end else begin
+      exponent <= block_exponent;
+    end
+  end
+
+  // Quotient
+  always @(posedge clock_mu) begin
+    if (!reset_n) begin
+      mu <= 48'sd0;
+    end else if (run_mu) begin
+      mu <= mu_total[48:1];
+    end else if (state[UPDATE_MU]) begin
+      mu <= rounded;
+    end else begin
+      mu <= {11'd0, sigma_held, 16'd0};
+    end
+  end
+
+  always @(posedge clock_mu_operand) begin
+    if (!reset_n) begin
+      mu_operand <= 22'd0;
+    end else begin
+      mu_operand <= operand_rounded;
+    end
+  end
+
+  // Residual bound
+  always @(posedge clock_rho) begin
+    if (!reset_n) begin
+      rho <= 48'sd0;
+    end else if (idle_start) begin
+      rho <= 48'sd0;
+    end else begin
+      rho <= rounded;
+    end
+  end
+
+  // Shift, clamped to [0, 2^21 - 1]
+  always @(posedge clock_sigma) begin
+    if (!reset_n) begin
+      sigma_held <= 21'd0;
+    end else if (sigma_wide < 34'sd0) begin
+      sigma_held <= 21'd0;
+    end else if (sigma_wide > 34'sd2097151) begin
+      sigma_held <= 21'h1FFFFF;
+    end else begin
+      sigma_held <= sigma_wide[20:0];
+    end
+  end
+
+  // Eigenvalue operand and strength
+  always @(posedge clock_lambda) begin
+    if (!reset_n) begin
+      lambda_operand <= 22'd0;
+      strength_valid <= 1'b0;
+      strength <= 10'd0;
+    end else begin
+      lambda_operand <= operand_rounded;
+      strength_valid <= ~lambda[47] & (lambda != 48'sd0);
+      strength <= {4'd0, operation_length} + {{2{exponent[7]}}, exponent} - 10'd17;
+    end
+  end
+
+  // Normalization results
+  always @(posedge clock_norm) begin
+    if (!reset_n) begin
+      norm_held <= 17'd0;
+      norm_shift_held <= 5'd0;
+    end else if (idle_start) begin
+      norm_held <= 17'd0;
+    end else begin
+      norm_held <= last_estimate;
+      norm_shift_held <= half_exponent + 5'd9;
+    end
+  end
+
+  // Renormalization shifts
+  always @(posedge clock_shift) begin
+    if (!reset_n) begin
+      renormalize_held <= 5'd0;
+    end else begin
+      renormalize_held <= maximum_shift;
+    end
+  end
+
+  always @(posedge clock_shift_z) begin
+    if (!reset_n) begin
+      shift_z <= 5'd0;
+    end else begin
+      shift_z <= maximum_shift;
+    end
+  end
+
+  always @(posedge clock_shift_u) begin
+    if (!reset_n) begin
+      shift_u <= 5'd0;
+    end else begin
+      shift_u <= maximum_shift;
+    end
+  end
+
+  always @(posedge clock_shift_w) begin
+    if (!reset_n) begin
+      shift_w <= 5'd0;
+    end else begin
+      shift_w <= maximum_shift;
+    end
+  end
+
+  // Working registers
+  always @(posedge clock_half_exponent) begin
+    half_exponent <= norm_exponent_odd[5:1];
+  end
+
+  always @(posedge clock_work) begin
+    if (idle_start) begin
+      work <= sum;
+    end else begin
+      work <= {{12{multiplier_result[35]}}, multiplier_result};
+    end
+  end
+
+  always @(posedge clock_factor) begin
+    factor <= {1'b0, funnel[17:0]};
+  end
+
+  always @(posedge clock_estimate) begin
+    if (state[NORMALIZE]) begin
+      estimate <= {7'd0, invsqrt_seed(funnel[17:11])};
+    end else if (state[LOAD_PRODUCT]) begin
+      estimate <= first_estimate;
+    end else begin
+      estimate <= last_estimate;
+    end
+  end
+
+  // Sequence
+  always @* begin
+    state_next = state;
+    if (run_root & ~sum_zero) begin
+      state_next = 15'd1 << NORMALIZE;
+    end
+    if (run_update & ~norm_zero) begin
+      state_next = 15'd1 << UPDATE_AGREE;
+    end
+
+    // Newton step: f = rnd(xm * y, q), h = rnd(3 * 2^(16+q) - f * y, q), y = rnd(y * h, q)
+    if (state[NORMALIZE] & operand_free) begin
+      state_next = 15'd1 << PRODUCT;
+    end
+    if (state[PRODUCT]) begin
+      state_next = 15'd1 << LOAD_CORRECTION;
+    end
+    if (state[LOAD_CORRECTION] & operand_free) begin
+      state_next = 15'd1 << CORRECTION;
+    end
+    if (state[CORRECTION]) begin
+      state_next = 15'd1 << LOAD_ESTIMATE;
+    end
+    if (state[LOAD_ESTIMATE] & operand_free) begin
+      state_next = 15'd1 << ESTIMATE;
+    end
+    if (state[ESTIMATE]) begin
+      state_next = second_step ? (15'd1 << FINISH) : (15'd1 << LOAD_PRODUCT);
+    end
+    if (state[LOAD_PRODUCT] & operand_free) begin
+      state_next = 15'd1 << PRODUCT;
+    end
+    if (state[FINISH]) begin
+      state_next = root_wanted ? (15'd1 << LOAD_ROOT) : (15'd1 << IDLE);
+    end
+
+    // Square root for the residual bound: rho = rnd(xm * ym, 26 - e/2 - s)
+    if (state[LOAD_ROOT] & operand_free) begin
+      state_next = 15'd1 << ROOT;
+    end
+    if (state[ROOT]) begin
+      state_next = 15'd1 << ROOT_ROUND;
+    end
+    if (state[ROOT_ROUND]) begin
+      state_next = 15'd1 << IDLE;
+    end
+
+    // Quotient update: c = sat18(rnd(sum, 15)) straight into the multiplier, then
+    // rho = rnd(ym, t - 16) beside the product and mu = applied + rnd(c * ym, t + 1)
+    if (state[UPDATE_AGREE] & operand_free) begin
+      state_next = 15'd1 << UPDATE_PRODUCT;
+    end
+    if (state[UPDATE_PRODUCT]) begin
+      state_next = 15'd1 << UPDATE_MU;
+    end
+    if (state[UPDATE_MU]) begin
+      state_next = 15'd1 << IDLE;
+    end
+  end
 
   always @(posedge clk) begin
     if (!reset_n) begin
-      state <= STATE_IDLE;
-      current <= OP_TRACE;
+      state <= 15'd1 << IDLE;
+      second_step <= 1'b0;
+      root_wanted <= 1'b0;
       done <= 1'b0;
-      wait_count <= 2'd0;
-      total <= 48'd0;
-      trace <= 48'd0;
-      mu <= 48'd0;
-      rho <= 48'd0;
-      applied <= 48'd0;
-      norm <= 48'd0;
-      shift_z <= 8'd0;
-      shift_u <= 8'd0;
-      shift_w <= 8'd0;
-      exponent <= 8'd0;
-      power <= 8'd0;
       layer_empty <= 1'b0;
-      mu_operand <= 22'd0;
-      sigma_operand <= 22'd0;
-      lambda_operand <= 22'd0;
-      renormalize_shift <= 6'd0;
       norm_zero <= 1'b0;
-      norm_mantissa <= 18'd0;
-      norm_shift <= 6'd0;
-      strength_valid <= 1'b0;
-      strength <= 10'd0;
-      multiplier_a <= 22'd0;
-      multiplier_b <= 18'd0;
+      amount <= 6'd0;
     end else begin
-      done <= 1'b0;
-      case (state)
-        STATE_IDLE: begin
-          if (start) begin
-            current <= operation;
-            case (operation)
-              OP_TRACE: begin
-                total <= sum_signed;
-                trace <= sum_signed;
-                layer_empty <= (sum_wide <= (sum_wide >>> 12));
-                exponent <= block_exponent;
-                done <= 1'b1;
-              end
-              OP_MU: begin
-                mu <= mu_next[47:0];
-                mu_operand <= mu_operand_next[21:0];
-                done <= 1'b1;
-              end
-              OP_SHIFT_Z: begin
-                shift_z <= maximum_shift;
-                renormalize_shift <= maximum_shift[5:0];
-                done <= 1'b1;
-              end
-              OP_SHIFT_U: begin
-                shift_u <= maximum_shift;
-                renormalize_shift <= maximum_shift[5:0];
-                done <= 1'b1;
-              end
-              OP_SHIFT_W: begin
-                shift_w <= maximum_shift;
-                renormalize_shift <= maximum_shift[5:0];
-                done <= 1'b1;
-              end
-              OP_SHIFT: begin
-                renormalize_shift <= maximum_shift[5:0];
-                done <= 1'b1;
-              end
-              OP_SIGMA: begin
-                sigma_operand <= sigma_clamped[21:0];
-                applied <= {sigma_clamped[31:0], 16'd0};
-                done <= 1'b1;
-              end
-              OP_RHO, OP_NORM: begin
-                norm <= sum_signed;
-                if (sum_signed == 48'sd0) begin
-                  norm_zero <= 1'b1;
-                  norm_mantissa <= 18'd0;
-                  if (operation == OP_RHO) begin
-                    rho <= 48'd0;
-                  end
-                  done <= 1'b1;
-                end else begin
-                  norm_zero <= 1'b0;
-                  state <= STATE_NORMALIZE;
-                end
-              end
-              OP_UPDATE: begin
-                if (norm_zero) begin
-                  mu <= applied;
-                  rho <= 48'd0;
-                  done <= 1'b1;
-                end else begin
-                  agreement <= agreement_next[17:0];
-                  rho <= rho_next[47:0];
-                  state <= STATE_UPDATE;
-                  wait_count <= 2'd0;
-                end
-              end
-              default: begin
-                lambda_operand <= lambda_operand_next[21:0];
-                trace <= trace_after[47:0];
-                strength_valid <= (lambda_value > 0);
-                strength <= strength_next;
-                layer_empty <= (trace_after <= ({{16{total[47]}}, total} >>> 12));
-                done <= 1'b1;
-              end
-            endcase
-          end
-        end
-
-        // Inverse square root: normalize to an even exponent, seed, one Newton step
-        STATE_NORMALIZE: begin
-          power <= 8'sd25 + (even >>> 1);
-          exponent_of_root <= even;
-          if (even >= 0) begin
-            normal <= norm[47:0] >> even;
-          end else begin
-            normal <= norm[47:0] << (-even);
-          end
-          state <= STATE_SEED;
-        end
-
-        STATE_SEED: begin
-          seed <= {8'd0, invsqrt_seed(normal[17:11])};
-          second_round <= 1'b0;
-          state <= STATE_FIRST;
-          wait_count <= 2'd0;
-        end
-
-        STATE_FIRST: begin
-          multiplier_a <= {3'd0, normal};
-          multiplier_b <= seed;
-          wait_count <= wait_count + 2'd1;
-          if (wait_count == 2'd3) begin
-            held_product <= first_next[39:0];
-            state <= STATE_SECOND;
-            wait_count <= 2'd0;
-          end
-        end
-
-        STATE_SECOND: begin
-          multiplier_a <= held_product[21:0];
-          multiplier_b <= seed;
-          wait_count <= wait_count + 2'd1;
-          if (wait_count == 2'd3) begin
-            held_product <= correction_next[39:0];
-            state <= STATE_THIRD;
-            wait_count <= 2'd0;
-          end
-        end
-
-        STATE_THIRD: begin
-          multiplier_a <= held_product[21:0];
-          multiplier_b <= seed;
-          wait_count <= wait_count + 2'd1;
-          if (wait_count == 2'd3) begin
-            wait_count <= 2'd0;
-            if (~second_round) begin
-              // Second Newton step from the first one's estimate
-              seed <= root_next[17:0];
-              second_round <= 1'b1;
-              state <= STATE_FIRST;
-            end else begin
-              if (root_next > 64'sd131071) begin
-                root <= MANTISSA_MAX;
-              end else begin
-                root <= root_next[16:0];
-              end
-              state <= (current == OP_RHO) ? STATE_ROOT : STATE_FINISH;
-            end
-          end
-        end
-
-        // Square root for the first margin: sqrt(N) = xm * ym * 2^(e/2 - 25)
-        STATE_ROOT: begin
-          multiplier_a <= {3'd0, normal};
-          multiplier_b <= {1'b0, root};
-          wait_count <= wait_count + 2'd1;
-          if (wait_count == 2'd3) begin
-            rho <= margin_next[47:0];
-            state <= STATE_IDLE;
-            done <= 1'b1;
-          end
-        end
-
-        STATE_FINISH: begin
-          norm_mantissa <= {1'b0, root};
-          norm_shift <= norm_shift_next[5:0];
-          state <= STATE_IDLE;
-          done <= 1'b1;
-        end
-
-        // Quotient update: mu = applied + rnd(c * ym, t + 1)
-        STATE_UPDATE: begin
-          multiplier_a <= {{4{agreement[17]}}, agreement};
-          multiplier_b <= {1'b0, root};
-          wait_count <= wait_count + 2'd1;
-          if (wait_count == 2'd3) begin
-            mu <= mu_update_next[47:0];
-            state <= STATE_IDLE;
-            done <= 1'b1;
-          end
-        end
-
-        default: begin
-          state <= STATE_IDLE;
-        end
-      endcase
+      state <= state_next;
+      done <= state_next[IDLE] & (idle_start | ~state[IDLE]);
+      if (run_root) begin
+        second_step <= 1'b0;
+        root_wanted <= (operation == OP_RHO);
+        norm_zero <= sum_zero;
+        amount <= 6'd28 + norm_exponent[5:0];
+      end
+      if (state[ESTIMATE]) begin
+        second_step <= 1'b1;
+      end
+      if (run_trace) begin
+        layer_empty <= sum[47] | sum_zero;
+      end
+      if (run_lambda) begin
+        layer_empty <= margin_after[48] | (margin_after == 49'sd0);
+      end
+      if (run_update) begin
+        amount <= 6'd42;
+      end
+      if (state[UPDATE_AGREE] & operand_free) begin
+        amount <= clamp_amount(rho_amount);
+      end
+      if (state[FINISH]) begin
+        amount <= 6'd53 - {half_exponent[4], half_exponent} - {1'b0, shift_w};
+      end
+      if (state[UPDATE_PRODUCT]) begin
+        amount <= clamp_amount(mu_amount);
+      end
     end
   end
 

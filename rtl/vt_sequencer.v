@@ -9,7 +9,7 @@
 // the seed-valid flags, the report flags and the performance and event counters.
 module vt_sequencer #(
   parameter LANES = 8,
-  parameter COMMAND_WIDTH = 90
+  parameter COMMAND_WIDTH = 84
 ) (
   input                          clk,
   input                          reset_n,
@@ -19,7 +19,6 @@ module vt_sequencer #(
   input                          subband_buffer,
   input      [4:0]               subband_index,
   input      [4:0]               subband_count,
-  input      [7:0]               subband_exponent,
   input                          subband_first,
   input                          subband_last,
   input      [1:0]               subband_layers_m1,
@@ -39,7 +38,7 @@ module vt_sequencer #(
   output     [5:0]               sum_shift,
   output     [35:0]              sequencer_value,
   input      [47:0]              sum,
-  input      [39:0]              maximum,
+  input      [4:0]               maximum_row,
 
   // Scalar unit
   output                         pivot_valid,
@@ -93,7 +92,14 @@ module vt_sequencer #(
 );
 
   localparam SLOTS = (32 + LANES - 1) / LANES;
-  localparam [3:0] LAST_SLOT = SLOTS - 1;
+  localparam [3:0] LAST_SLOT = 4'(SLOTS - 1);
+
+  // Order of the factorization prologue's slots
+  localparam [3:0] PROLOGUE_FIRST = (SLOTS > 6) ? 4'd1 : 4'd0;
+  localparam [3:0] PROLOGUE_LAST = (SLOTS > 6) ? 4'd0 : LAST_SLOT;
+
+  // Stores run over an even number of slots, since the odd slot's command writes the pair
+  localparam [3:0] STORE_LAST_SLOT = 4'((SLOTS + 1) / 2 * 2 - 1);
 
   localparam CONDITION_ALL = 2'd0;
   localparam CONDITION_AT_OR_BELOW = 2'd1;
@@ -107,7 +113,6 @@ module vt_sequencer #(
 
   localparam DATA_WORD = 2'd0;
   localparam DATA_OPERAND = 2'd1;
-  localparam DATA_DEFLATED = 2'd2;
   localparam DATA_MULTIPLIER = 2'd3;
 
   localparam A_MEMORY = 3'd0;
@@ -131,6 +136,7 @@ module vt_sequencer #(
   localparam ACC_ROW = 3'd2;
   localparam ACC_MEMORY = 3'd3;
   localparam ACC_OWNER_ROW = 3'd4;
+  localparam ACC_BUFFER = 3'd5;
 
   localparam DEST_NONE = 4'd0;
   localparam DEST_ROW = 4'd1;
@@ -203,22 +209,21 @@ module vt_sequencer #(
     input [5:0] row;
     integer block;
     integer position;
-
-  // Covariance hold: raised with every command that touches the buffer ingest fills, and kept
-  // for the eight cycles that such a command needs to reach the macro.
-  reg       hold_request;
-  reg [3:0] hold_tail;
+    integer lane;
     begin
       block = row / LANES;
       position = row % LANES;
-      lane_of = (block % 2 == 0) ? position : LANES - 1 - position;
+      lane = (block % 2 == 0) ? position : LANES - 1 - position;
+      lane_of = lane[3:0];
     end
   endfunction
 
   function [2:0] slot_of;
     input [5:0] row;
+    integer block;
     begin
-      slot_of = row / LANES;
+      block = row / LANES;
+      slot_of = block[2:0];
     end
   endfunction
 
@@ -299,7 +304,6 @@ module vt_sequencer #(
   reg [5:0]  c_shift_a;
   reg [5:0]  c_shift_r;
   reg [2:0]  c_gather;
-  reg [5:0]  c_gather_shift;
   reg        c_real;
   reg        c_step;
   reg        c_emit;
@@ -312,7 +316,7 @@ module vt_sequencer #(
 
   // Packed in the lanes' field order, the valid bit lowest
   assign command = {c_diagonal_read, c_maximum_clear, c_capture_next, c_capture, c_sigma, c_last, c_emit,
-                    c_step, c_real, c_gather_shift, c_gather, c_shift_r, c_shift_a, c_destination, c_acc,
+                    c_step, c_real, c_gather, c_shift_r, c_shift_a, c_destination, c_acc,
                     c_negate, c_conjugate_b, c_conjugate_a, c_b, c_a, c_write_data, c_write_column,
                     c_write_half, c_write_buffer, c_write, c_store_address, c_column, c_read_half,
                     c_read_buffer, c_read, c_condition, c_element, c_other, c_slot, c_valid};
@@ -350,12 +354,8 @@ module vt_sequencer #(
   reg        matrix_buffer;
   reg        matrix_half;
   reg        previous_empty;
-  reg [5:0]  shift_z;
-  reg [5:0]  shift_u;
   reg [5:0]  shift_w;
   reg [4:0]  cold_column;
-  reg        seed_cold;
-  reg        weak_seen;
   reg        copy_pass;
 
   // Seed flags, report flags and strengths
@@ -395,6 +395,9 @@ module vt_sequencer #(
   reg [4:0]  dft_round;
   reg [7:0]  dft_command;
   reg        dft_flush;
+  reg [3:0]  dft_slot;
+  reg [4:0]  dft_subband;
+  reg [4:0]  dft_twiddle;
   reg        written_seen;
 
   // Stamps for the report time, and the subband time
@@ -420,23 +423,25 @@ module vt_sequencer #(
   wire [2:0] element_first_slot = slot_of(element);
 
   // DFT position inside a round: subband n and slot s of the MAC commands
-  wire [7:0] dft_offset = dft_command - dft_first_mac;
-  wire [2:0] dft_slot = dft_offset % SLOTS;
-  wire [4:0] dft_subband = dft_offset / SLOTS;
+  // The twiddle index (b n) mod N3 steps by b from one subband to the next
   wire [4:0] dft_bin_now = dft_second ? kept_bins[5*(8*dft_layer + dft_round) +: 5] : dft_round;
-  wire [9:0] dft_product = dft_bin_now * dft_subband;
-  wire [9:0] dft_twiddle = dft_product % {5'd0, count};
+  wire [5:0] dft_twiddle_sum = {1'b0, dft_twiddle} + {1'b0, dft_bin_now};
+  wire [5:0] dft_twiddle_wrapped = dft_twiddle_sum - {1'b0, count};
+  wire [4:0] dft_twiddle_next = dft_twiddle_wrapped[5] ? dft_twiddle_sum[4:0] : dft_twiddle_wrapped[4:0];
 
 
   // Back solve: period of one element
-  localparam [4:0] BACK_PERIOD = (SLOTS + 3 > 7) ? SLOTS + 3 : 7;
+  localparam [4:0] BACK_PERIOD = 5'((SLOTS + 3 > 7) ? SLOTS + 3 : 7);
 
   integer position;
 
-  // Covariance hold: raised with every command that touches the buffer ingest fills, and kept
-  // for the eight cycles that such a command needs to reach the macro.
-  reg       hold_request;
-  reg [3:0] hold_tail;
+  // Covariance hold: raised in every state whose commands touch the buffer ingest fills (the
+  // factorization only in its first step), and kept for the eight cycles that such a command needs
+  // to reach the macro.
+  reg  [3:0] hold_tail;
+  wire       hold_now = (state == S_DEFLATE) | (state == S_COLD_KEY) | (state == S_COLD_COLUMN)
+                      | (state == S_MATVEC) | (state == S_PROLOGUE)
+                      | ((state == S_FACTOR) & (step[5] | (step == 6'd0)));
 
   always @(posedge clk) begin
     if (!reset_n) begin
@@ -473,7 +478,6 @@ module vt_sequencer #(
     c_shift_a <= 6'd0;
     c_shift_r <= 6'd0;
     c_gather <= GATHER_NONE;
-    c_gather_shift <= 6'd0;
     c_real <= 1'b0;
     c_step <= 1'b0;
     c_emit <= 1'b0;
@@ -575,7 +579,6 @@ module vt_sequencer #(
         end
       end
 
-      hold_request = 1'b0;
 
       // The pivot loop's timer runs in every state, so a pivot started by the prologue keeps time
       if (pivot_timer != 5'd0) begin
@@ -660,7 +663,7 @@ module vt_sequencer #(
           slot <= slot + 4'd1;
           if (slot == LAST_SLOT) begin
             slot <= 4'd0;
-            wait_count <= 5'd2;
+            wait_count <= 5'd3;
             wait_next <= S_DEFLATE_SCALE;
             state <= S_WAIT;
           end
@@ -679,7 +682,7 @@ module vt_sequencer #(
           if (slot == LAST_SLOT) begin
             slot <= 4'd0;
             element <= 6'd0;
-            wait_count <= 5'd2;
+            wait_count <= 5'd3;
             wait_next <= S_DEFLATE;
             state <= S_WAIT;
           end
@@ -699,21 +702,22 @@ module vt_sequencer #(
           c_a <= A_MULTIPLIER;
           c_b <= B_BROADCAST;
           c_conjugate_b <= 1'b1;
+          c_negate <= 1'b1;
+          c_acc <= ACC_BUFFER;
           c_write <= MEMORY_COVARIANCE;
           c_write_buffer <= ~matrix_buffer;
           c_write_half <= 1'b1;
           c_write_column <= element[4:0];
-          c_write_data <= DATA_DEFLATED;
+          c_write_data <= DATA_WORD;
           c_shift_r <= DEFLATION_SHIFT;
-          hold_request = 1'b1;
-          slot <= slot + 4'd1;
+                    slot <= slot + 4'd1;
           if (slot == LAST_SLOT) begin
             slot <= 4'd0;
             element <= element + 6'd1;
             if (element == 6'd31) begin
               matrix_buffer <= ~matrix_buffer;
               matrix_half <= 1'b1;
-              wait_count <= 5'd8;
+              wait_count <= 5'd9;
               wait_next <= S_LAYER_CHECK;
               state <= S_WAIT;
             end
@@ -727,7 +731,6 @@ module vt_sequencer #(
             copy_pass <= 1'b0;
             state <= S_EMPTY_STORE;
           end else begin
-            seed_cold <= (index == 5'd0) ? ~copy_valid[layer] : ~running_valid[layer];
             if ((index == 5'd0) ? copy_valid[layer] : running_valid[layer]) begin
               state <= S_SEED_LOAD;
             end else begin
@@ -752,7 +755,7 @@ module vt_sequencer #(
           c_store_address <= copy_pass ? (8'd152 + {5'd0, layer, 1'b0} + {7'd0, slot[1]})
                                        : ({index, 3'd0} + {5'd0, layer, 1'b0} + {7'd0, slot[1]});
           slot <= slot + 4'd1;
-          if (slot == LAST_SLOT) begin
+          if (slot == STORE_LAST_SLOT) begin
             slot <= 4'd0;
             if ((index == 5'd0) & ~copy_pass) begin
               copy_pass <= 1'b1;
@@ -785,7 +788,7 @@ module vt_sequencer #(
           if (slot == LAST_SLOT) begin
             slot <= 4'd0;
             element <= 6'd0;
-            wait_count <= 5'd4;
+            wait_count <= 5'd6;
             wait_next <= S_MATVEC;
             state <= S_WAIT;
           end
@@ -800,10 +803,10 @@ module vt_sequencer #(
           c_read_half <= matrix_half;
           c_diagonal_read <= 1'b1;
           c_shift_a <= OPERAND_SHIFT;
+          c_acc <= ACC_MEMORY;
           c_destination <= DEST_DIAGONAL_KEY;
           c_maximum_clear <= (slot == 4'd0);
-          hold_request = 1'b1;
-          slot <= slot + 4'd1;
+                    slot <= slot + 4'd1;
           if (slot == LAST_SLOT) begin
             slot <= 4'd0;
             wait_count <= REDUCE_WAIT + 5'd1;
@@ -813,7 +816,7 @@ module vt_sequencer #(
         end
 
         S_COLD_WAIT: begin
-          cold_column <= 5'd31 - maximum[4:0];
+          cold_column <= 5'd31 - maximum_row;
           state <= S_COLD_COLUMN;
         end
 
@@ -830,8 +833,7 @@ module vt_sequencer #(
           h_select[0] <= SELECT_SEQUENCER;
           h_value[0] <= 36'd1;
           c_destination <= DEST_ROW;
-          hold_request = 1'b1;
-          slot <= slot + 4'd1;
+                    slot <= slot + 4'd1;
           if (slot == LAST_SLOT) begin
             slot <= 4'd0;
             purpose <= PURPOSE_COLD;
@@ -858,8 +860,7 @@ module vt_sequencer #(
           c_b <= B_BROADCAST;
           c_acc <= (element == 6'd0) ? ACC_ZERO : ACC_ROW;
           c_destination <= DEST_ROW;
-          hold_request = 1'b1;
-          slot <= slot + 4'd1;
+                    slot <= slot + 4'd1;
           if (slot == LAST_SLOT) begin
             slot <= 4'd0;
             element <= element + 6'd1;
@@ -929,6 +930,7 @@ module vt_sequencer #(
         S_MAXIMUM: begin
           c_valid <= 1'b1;
           c_slot <= slot[2:0];
+          c_acc <= ACC_ROW;
           c_destination <= DEST_MAXIMUM;
           c_maximum_clear <= (slot == 4'd0);
           slot <= slot + 4'd1;
@@ -996,7 +998,7 @@ module vt_sequencer #(
           if (slot == LAST_SLOT) begin
             slot <= 4'd0;
             element <= 6'd0;
-            wait_count <= 5'd4;
+            wait_count <= 5'd6;
             wait_next <= (purpose == PURPOSE_COLD) ? S_MATVEC : S_AGREE;
             state <= S_WAIT;
           end
@@ -1033,7 +1035,7 @@ module vt_sequencer #(
           slot <= slot + 4'd1;
           if (slot == LAST_SLOT) begin
             slot <= 4'd0;
-            wait_count <= 5'd3;
+            wait_count <= 5'd5;
             wait_next <= S_ITERATION_END;
             state <= S_WAIT;
           end
@@ -1060,13 +1062,12 @@ module vt_sequencer #(
         // Factorization prologue: sigma to the lanes, then column 0 of the shifted matrix
         S_PROLOGUE: begin
           c_valid <= 1'b1;
-          hold_request = 1'b1;
-          if (phase == 2'd0) begin
+                    if (phase == 2'd0) begin
             c_capture <= CAPTURE_SIGMA;
             h_select[0] <= SELECT_SEQUENCER;
             h_value[0] <= {14'd0, sigma_operand};
             phase <= 2'd1;
-            slot <= 4'd0;
+            slot <= PROLOGUE_FIRST;
           end else begin
             c_slot <= slot[2:0];
             c_read <= MEMORY_COVARIANCE;
@@ -1082,13 +1083,15 @@ module vt_sequencer #(
             c_acc <= ACC_MEMORY;
             c_destination <= DEST_COLUMN;
             c_shift_r <= 6'd12;
-            slot <= slot + 4'd1;
+            // Slot 0 holds row 0, whose diagonal is pivot 0 and starts the loop. With more than six
+            // slots it goes last, so that the pivot's gather does not wait for the prologue.
+            slot <= (slot == LAST_SLOT) ? 4'd0 : slot + 4'd1;
             if (slot == 4'd0) begin
               pivot_state <= PIVOT_GATHER;
               pivot_row <= 6'd0;
               pivot_timer <= 5'd5;
             end
-            if (slot == LAST_SLOT) begin
+            if (slot == PROLOGUE_LAST) begin
               phase <= 2'd0;
               step <= 6'b111111;
               stream_open <= 1'b0;
@@ -1099,8 +1102,7 @@ module vt_sequencer #(
 
         S_FACTOR: begin
           if (step[5] | (step == 6'd0)) begin
-            hold_request = 1'b1;
-          end
+                      end
           if ((pivot_state == PIVOT_GATHER) & (pivot_timer == 5'd0)) begin
             // Pivot diagonal to the scalar unit
             c_valid <= 1'b1;
@@ -1232,7 +1234,6 @@ module vt_sequencer #(
             c_condition <= CONDITION_BELOW;
             c_other <= slot_of(element);
             c_gather <= GATHER_ROW;
-            c_gather_shift <= 6'd16;
             h_select[0] <= SELECT_GATHER;
             h_lane[0] <= lane_of(element);
             c_read <= MEMORY_WORKING;
@@ -1269,7 +1270,6 @@ module vt_sequencer #(
           c_b <= B_RECIPROCAL;
           c_shift_r <= 6'b111010;
           c_destination <= DEST_ROW_SCALED;
-          shift_z <= renormalize_shift;
           slot <= slot + 4'd1;
           if (slot == LAST_SLOT) begin
             slot <= 4'd0;
@@ -1290,7 +1290,6 @@ module vt_sequencer #(
           h_select[0] <= SELECT_SEQUENCER;
           h_value[0] <= 36'd8192;
           c_destination <= DEST_ROW;
-          shift_u <= renormalize_shift;
           slot <= slot + 4'd1;
           if (slot == LAST_SLOT) begin
             slot <= 4'd0;
@@ -1380,7 +1379,6 @@ module vt_sequencer #(
 
         S_ALIGN_WAIT: begin
           if (align_valid) begin
-            weak_seen <= align_weak;
             if (align_weak) begin
               weak_reference_count <= weak_reference_count + 32'd1;
               weak_flags[layer] <= 1'b1;
@@ -1406,12 +1404,12 @@ module vt_sequencer #(
           c_store_address <= copy_pass ? (8'd152 + {5'd0, layer, 1'b0} + {7'd0, slot[1]})
                                        : ({index, 3'd0} + {5'd0, layer, 1'b0} + {7'd0, slot[1]});
           slot <= slot + 4'd1;
-          if (slot == LAST_SLOT) begin
+          if (slot == STORE_LAST_SLOT) begin
             slot <= 4'd0;
             if ((index == 5'd0) & ~copy_pass) begin
               copy_pass <= 1'b1;
             end else begin
-              wait_count <= 5'd2;
+              wait_count <= 5'd3;
               wait_next <= S_CHECK;
               state <= S_WAIT;
             end
@@ -1495,6 +1493,9 @@ module vt_sequencer #(
             dft_round <= 5'd0;
             dft_command <= 8'd0;
             dft_flush <= 1'b0;
+            dft_slot <= 4'd0;
+            dft_subband <= 5'd0;
+            dft_twiddle <= 5'd0;
             state <= S_DFT;
           end else begin
             state <= S_IDLE;
@@ -1513,14 +1514,20 @@ module vt_sequencer #(
             end
           end
           if (~dft_flush & (dft_command >= dft_first_mac)) begin
-            c_slot <= dft_slot;
+            c_slot <= dft_slot[2:0];
             c_read <= MEMORY_VECTOR;
             c_store_address <= {dft_subband, 3'd0} + {5'd0, dft_layer, 1'b0} + {7'd0, dft_slot[1]};
+            dft_slot <= dft_slot + 4'd1;
+            if (dft_slot == LAST_SLOT) begin
+              dft_slot <= 4'd0;
+              dft_subband <= dft_subband + 5'd1;
+              dft_twiddle <= dft_twiddle_next;
+            end
             c_a <= A_STORED;
             c_b <= B_BROADCAST;
             h_select[0] <= SELECT_TWIDDLE;
             h_twiddle[0] <= 1'b1;
-            h_twiddle_index[0] <= dft_twiddle[4:0];
+            h_twiddle_index[0] <= dft_twiddle;
             c_acc <= (dft_subband == 5'd0) ? ACC_ZERO : ACC_ROW;
             c_destination <= (dft_subband == count - 5'd1) ? DEST_HELD : DEST_ROW;
             c_shift_r <= 6'd19;
@@ -1528,6 +1535,9 @@ module vt_sequencer #(
           dft_command <= dft_command + 8'd1;
           if (dft_command == dft_length - 8'd1) begin
             dft_command <= 8'd0;
+            dft_slot <= 4'd0;
+            dft_subband <= 5'd0;
+            dft_twiddle <= 5'd0;
             if (dft_flush) begin
               state <= dft_second ? S_WRITTEN_WAIT : S_BINS_WAIT;
             end else if (dft_round == (dft_second ? {1'b0, keep_now} : count) - 5'd1) begin
@@ -1550,6 +1560,9 @@ module vt_sequencer #(
             dft_round <= 5'd0;
             dft_command <= 8'd0;
             dft_flush <= 1'b0;
+            dft_slot <= 4'd0;
+            dft_subband <= 5'd0;
+            dft_twiddle <= 5'd0;
             state <= S_DFT;
           end
         end
@@ -1592,7 +1605,7 @@ module vt_sequencer #(
       report_start_allowed <= ~status_report_open & (state != S_SUBBAND_END) & (state != S_DFT)
                             & (state != S_BINS_WAIT) & (state != S_WRITTEN_WAIT);
 
-      if (hold_request) begin
+      if (hold_now) begin
         cov_hold <= buffer ? 2'b01 : 2'b10;
         hold_tail <= 4'd8;
       end else if (hold_tail != 4'd0) begin
