@@ -103,11 +103,13 @@ def layered(directions, powers, noise=0.0):
     return r + noise * np.eye(r.shape[0])
 
 
-def crossing(subband, count, seed=7):
-    """Two strong layers whose eigenvalues cross in the middle of the report."""
+def crossing(subband, count, seed=7, center=None):
+    """Two strong layers whose eigenvalues cross at subband `center` (the middle by default)."""
     rng = np.random.default_rng(seed)
     directions = random_directions(rng, 4)
-    step = (subband - (count - 1) / 2.0) / count
+    if center is None:
+        center = (count - 1) / 2.0
+    step = (subband - center) / count
     powers = np.array([1.0 + 0.6 * step, 1.0 - 0.6 * step, 0.3, 0.1])
     return layered(directions, powers, 1e-3)
 

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
-"""Check the aligner and compressor models against floating-point arithmetic.
+"""Checks the aligner and compressor models against floating-point arithmetic.
 
-Exits non-zero on the first class of miss. --fault corrupts one result on purpose,
-so that the check can be seen to fail.
+Exits with 1 on any miss. --fault corrupts one result on purpose, so that the
+check can be seen to fail.
 """
 
 import argparse

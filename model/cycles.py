@@ -6,14 +6,13 @@ import math
 
 PORTS = 32
 
-# Pipeline latencies in cycles
-GATHER = 3        # lane register to the operand register of every lane (lane, hub, lane stages)
-MAC = 3           # operand register to accumulator (two multiply stages, add and saturate)
-REDUCE = 4        # lane accumulator through the hub adder tree to the scalar unit
-READ = 2          # SRAM read, registered at the macro
-RECIPROCAL = 6    # scalar unit: normalize, table, one Newton step, pack
-INVSQRT = 8
-SCALAR_OP = 2
+# Pipeline latencies in cycles, as the RTL has them
+RECIPROCAL = 6          # scalar unit: floor, normalize, seed table, one Newton step, pack
+REDUCE_WAIT = 9         # last command to the hub's sum or maximum, less the start register
+SHORT_OPERATION = 2     # single-cycle scalar operation, start to done
+ROOT_OPERATION = 30     # inverse square root with two Newton steps, and the square root
+UPDATE_OPERATION = 8    # quotient update after the normalization
+ALIGN = 24              # aligner request to the rotation factor in the lanes
 PIVOT_LOOP_LIMIT = 15
 
 
@@ -33,93 +32,123 @@ def slot_cycles(own, first_row):
 
 
 def pivot_loop(slots):
-    """Diagonal read to the product of the last scaled column entry, two entries a cycle."""
-    return 2 + RECIPROCAL + 2 + 2 + (math.ceil(slots / 2) - 1)
+    """Diagonal register to the product of the last scaled column entry, two entries a cycle."""
+    return 1 + 1 + RECIPROCAL + 1 + 1 + 2 + (math.ceil(slots / 2) - 1)
 
 
 def factorization(own, slots):
-    """Right-looking LDL^H with look-ahead, elements issued in SIMD over the lanes.
+    """Right-looking LDL^H with look-ahead, simulated a command at a time as the sequencer issues it.
 
-    Step k broadcasts the column entries j = k+1..31; element j costs slot_cycles(j).
-    The first element of step k updates the next diagonal, which starts pivot k+1 at once.
-    Step k+1 may issue once step k has issued and the scaled column of pivot k+1 is back.
+    Step k issues its elements j = k+1..31 on the slots that hold rows >= j. The first command of
+    step k (look-ahead, the row k+1 diagonal) starts pivot k+1: its gather follows 6 commands later,
+    the scaling pairs 7 after that, and the step command of k+1 may go 4 after the last pair. Pivot
+    commands take precedence over element commands.
     """
-    loop = pivot_loop(slots)
-    ready_after_first = MAC + loop + 1
-    issue = loop + 1
-    start = issue
-    for k in range(PORTS - 1):
-        start = issue
-        issue = start + sum(slot_cycles(own, j) for j in range(k + 1, PORTS))
-        issue = max(issue, start + slot_cycles(own, k + 1) + ready_after_first)
-    # the last pivot's reciprocal is stored for the diagonal scaling
-    return issue + 2 + RECIPROCAL + 2, loop
+    lanes = len(own)
+    pairs = math.ceil(slots / 2)
+    first_slot = lambda j: j // lanes
+
+    def element_commands(k):
+        return [(j, s) for j in range(k + 1, PORTS) for s in range(first_slot(j), slots)]
+
+    cycle = 0
+    # Prologue: sigma capture and column 0, whose slot-0 command starts pivot 0
+    cycle += 1
+    pivot_events = {cycle + 6: "gather"}
+    cycle += slots
+    stream = []
+    step = -1
+    ready_at = None
+    pivot_row = 0
+    while True:
+        cycle += 1
+        event = pivot_events.pop(cycle, None)
+        if event == "gather":
+            pivot_events[cycle + 7] = "scale"
+            continue
+        if event == "scale":
+            if pivot_row == PORTS - 1:
+                return cycle + 2 + 8, pivot_loop(slots)
+            for pair in range(1, pairs):
+                pivot_events[cycle + pair] = "pair"
+            ready_at = cycle + pairs - 1 + 4
+            continue
+        if event == "pair":
+            continue
+        if stream:
+            j, s = stream.pop(0)
+            if j == step + 1 and s == first_slot(j):
+                pivot_row = j
+                pivot_events[cycle + 6] = "gather"
+            continue
+        if ready_at is not None and cycle >= ready_at:
+            step += 1
+            stream = element_commands(step)
+            ready_at = None
 
 
 def forward_solve(own):
-    """z_j travels owner -> hub -> lanes; the owner of row j+1 updates that row first."""
-    chain = 1 + 1 + 1 + MAC
+    """z_j travels owner -> hub -> lanes; the next element waits six cycles for the row sum."""
+    lanes = len(own)
+    slots = math.ceil(PORTS / lanes)
     cycles = 0
     for j in range(PORTS - 1):
-        work = max(sum(1 for row in rows if row > j) for rows in own.values())
-        cycles += max(chain, work)
-    return cycles + GATHER + MAC
-
-
-def back_solve(own):
-    """Dot-product form: lane partials over rows j > i, summed in the hub, finished by the owner."""
-    chain = 1 + MAC + 1 + 2 + 1 + 1 + 1
-    cycles = 0
-    for i in range(PORTS - 1, -1, -1):
-        work = max(sum(1 for row in rows if row > i) for rows in own.values())
-        cycles += max(chain, work + 1)
+        commands = slots - (j + 1) // lanes
+        cycles += max(6, commands)
     return cycles
 
 
-def renormalize(slots):
-    return slots + REDUCE + 1 + 2
+def back_solve(own):
+    """Dot-product form: one critical command, three row captures and the next element's terms."""
+    slots = math.ceil(PORTS / len(own))
+    period = max(7, slots + 3)
+    return (PORTS + 1) * period
+
+
+def reduction(slots, operation):
+    """Commands over the slots, the hub's sum or maximum, and a scalar-unit operation."""
+    return slots + REDUCE_WAIT + 1 + operation
 
 
 def layer_phases(lanes, first_layer):
     own = zigzag(lanes)
     slots = math.ceil(PORTS / lanes)
     fact, loop = factorization(own, slots)
-    per_element = slots
     phases = {
-        "deflation": 0 if first_layer else 2 + GATHER + PORTS * per_element + MAC + 1,
-        "matrix-vector pass": READ + GATHER + PORTS * per_element + MAC,
-        "quotient and shift": (slots + MAC + REDUCE + SCALAR_OP + 2
-                               + 2 * (slots + MAC) + REDUCE + INVSQRT + SCALAR_OP + 1),
+        "deflation": 0 if first_layer else slots + 3 + slots + 3 + PORTS * slots + 9 + 1,
+        "seed and matrix-vector pass": slots + 6 + PORTS * slots + 1,
+        "quotient and shift": (reduction(slots, SHORT_OPERATION) + 2 * slots + 1
+                               + reduction(slots, SHORT_OPERATION) + reduction(slots, ROOT_OPERATION)
+                               + SHORT_OPERATION),
     }
     iteration = {
-        "factorization": fact,
-        "forward solve": forward_solve(own),
-        "renormalizations": 2 * renormalize(slots),
-        "diagonal scaling": math.ceil(slots / 2) + READ + MAC,
-        "back solve": back_solve(own),
-        "normalization and quotient": slots + MAC + REDUCE + INVSQRT + 2 + math.ceil(slots / 2) + MAC
-                                      + slots + MAC + REDUCE + RECIPROCAL + SCALAR_OP,
+        "factorization": 1 + slots + fact,
+        "forward solve": slots + 3 + forward_solve(own) + 1,
+        "renormalizations": 3 * reduction(slots, SHORT_OPERATION),
+        "diagonal scaling": slots + 1,
+        "back solve": slots + 1 + back_solve(own) + 1,
+        "normalization and quotient": (reduction(slots, ROOT_OPERATION) + slots + 6
+                                       + reduction(slots, UPDATE_OPERATION) + slots + 5 + 1
+                                       + SHORT_OPERATION),
     }
     for name, cycles in iteration.items():
         phases[name] = 2 * cycles
-    phases["alignment and store"] = 2 + 24 + 2 + slots + MAC + math.ceil(slots / 2) + 1
+    phases["alignment and store"] = 1 + ALIGN + slots + 3 + reduction(slots, SHORT_OPERATION)
     return phases, loop
 
 
 def report_tail(lanes, subbands, keep, layers):
+    """Two DFT passes in rounds of one (layer, bin), the coefficients of a round gathered in the
+    next one, then the report's packing and its beats on the link."""
     slots = math.ceil(PORTS / lanes)
-    energy_pass = layers * subbands * (subbands * slots + slots) + REDUCE + MAC
-    selection = 64
-    coefficient_pass = layers * keep * subbands * slots + MAC
-    hand_off = layers * keep * PORTS
-    words = 2 + layers * (2 + 7 * keep)
-    drain = words + 8
+    round_cycles = max(subbands * slots, 40)
+    kept = min(keep, subbands)
+    words = 2 + layers * (2 + 7 * kept)
     return {
-        "DFT energy pass": energy_pass,
-        "bin selection": selection,
-        "DFT coefficient pass": coefficient_pass,
-        "coefficient hand-off": hand_off,
-        "report drain": drain,
+        "DFT energy pass": layers * subbands * round_cycles + 40,
+        "bin selection": 100,
+        "DFT coefficient pass": layers * kept * round_cycles + 40,
+        "report packing and drain": 40 + words // 2 + 10,
     }
 
 

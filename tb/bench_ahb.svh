@@ -27,8 +27,9 @@ localparam int AHB_HUNG = 3;
 // request and acknowledge across the crossing, a CONFIG write after two
 localparam int AHB_WAIT_LIMIT = 200;
 
-// Wait-state bounds: a core register answers within 16 hclk cycles of its
-// address phase, and a configuration transfer lands within 32
+// Wait-state bounds: a bus register read takes one, a core register answers
+// within 16 hclk cycles of its address phase, and a configuration transfer
+// lands within 32
 localparam int CORE_READ_WAITS = 16;
 localparam int CONFIG_WRITE_WAITS = 34;
 
@@ -63,27 +64,30 @@ endfunction
 
 // IDLE and BUSY both take a zero-wait OKAY
 task automatic ahb_idle();
-  ahb_hsel <= random_below(4) == 0;
-  ahb_htrans <= {1'b0, random_below(2) == 0};
-  ahb_haddr <= 12'(random_word());
-  ahb_hwrite <= random_below(2) == 0;
-  ahb_hsize <= 3'(random_below(8));
-  ahb_hwdata <= random_word();
+  #(DRIVE_NS);
+  ahb_hsel = random_below(4) == 0;
+  ahb_htrans = {1'b0, random_below(2) == 0};
+  ahb_haddr = 12'(random_word());
+  ahb_hwrite = random_below(2) == 0;
+  ahb_hsize = 3'(random_below(8));
+  ahb_hwdata = random_word();
 endtask
 
-task automatic ahb_address(input bit write, input logic [11:0] address, input logic [2:0] size);
-  ahb_hsel <= 1'b1;
-  ahb_htrans <= 2'b10;
-  ahb_haddr <= address;
-  ahb_hwrite <= write;
-  ahb_hsize <= size;
-  ahb_hwdata <= random_word();
+task automatic ahb_address(input bit write, input logic [11:0] address, input logic [2:0] size,
+                           input logic [1:0] kind = 2'b10);
+  #(DRIVE_NS);
+  ahb_hsel = 1'b1;
+  ahb_htrans = kind;
+  ahb_haddr = address;
+  ahb_hwrite = write;
+  ahb_hsize = size;
+  ahb_hwdata = random_word();
 endtask
 
-// One non-pipelined transfer. The address phase is driven now and the call
-// returns at the clock edge that ends the data phase.
-task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
-                            input logic [2:0] size, output logic [31:0] rdata, output int status);
+// One non-pipelined transfer. The address phase is driven at once and the
+// transfer ends at the clock edge that ends the data phase.
+task automatic ahb_serve(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                         input logic [2:0] size, output logic [31:0] rdata, output int status);
   int waits = 0;
   rdata = 'x;
   status = AHB_OKAY;
@@ -112,7 +116,7 @@ task automatic ahb_transfer(input bit write, input logic [11:0] address, input l
 
   // Data phase
   ahb_idle();
-  ahb_hwdata <= wdata;
+  ahb_hwdata = wdata;
   waits = 0;
   forever begin
     @(posedge hclk);
@@ -133,7 +137,46 @@ task automatic ahb_transfer(input bit write, input logic [11:0] address, input l
   last_waits = waits;
   rdata = ahb_hrdata;
   status = ahb_hresp === 1'b1 ? AHB_ERROR : AHB_OKAY;
-  ahb_hwdata <= random_word();
+endtask
+
+// Every transfer is run by one process, so that its code exists once. A
+// caller may also leave a transfer running and collect it later.
+bit ahb_go = 1'b0;
+bit ahb_request_write;
+logic [11:0] ahb_request_address;
+logic [31:0] ahb_request_wdata;
+logic [2:0] ahb_request_size;
+logic [31:0] ahb_response_data;
+int ahb_response_status;
+
+initial begin
+  forever begin
+    wait (ahb_go === 1'b1);
+    ahb_serve(ahb_request_write, ahb_request_address, ahb_request_wdata, ahb_request_size,
+              ahb_response_data, ahb_response_status);
+    ahb_go = 1'b0;
+  end
+end
+
+task automatic ahb_start(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                         input logic [2:0] size);
+  ahb_request_write = write;
+  ahb_request_address = address;
+  ahb_request_wdata = wdata;
+  ahb_request_size = size;
+  ahb_go = 1'b1;
+endtask
+
+task automatic ahb_finish(output logic [31:0] rdata, output int status);
+  wait (ahb_go === 1'b0);
+  rdata = ahb_response_data;
+  status = ahb_response_status;
+endtask
+
+task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            input logic [2:0] size, output logic [31:0] rdata, output int status);
+  ahb_start(write, address, wdata, size);
+  ahb_finish(rdata, status);
 endtask
 
 task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
@@ -143,8 +186,8 @@ task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
     fail($sformatf("read of %s got ERROR", reg_name(address)));
   else if (status == AHB_OKAY && $isunknown(data))
     fail($sformatf("read of %s returned unknown bits %h", reg_name(address), data));
-  if (status == AHB_OKAY && !core_register(address) && last_waits != 0)
-    fail($sformatf("read of %s took %0d wait states", reg_name(address), last_waits));
+  if (status == AHB_OKAY && !core_register(address) && last_waits != 1)
+    fail($sformatf("read of %s took %0d wait states, expected 1", reg_name(address), last_waits));
   if (status == AHB_OKAY && core_register(address) && last_waits > CORE_READ_WAITS)
     fail($sformatf("read of %s took %0d wait states", reg_name(address), last_waits));
 endtask
@@ -157,7 +200,7 @@ task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
     fail($sformatf("write of %s got ERROR", reg_name(address)));
   if (status == AHB_OKAY && address != REG_CONFIG && last_waits != 0)
     fail($sformatf("write of %s took %0d wait states", reg_name(address), last_waits));
-  if (status == AHB_OKAY && address == REG_CONFIG && last_waits > CONFIG_WRITE_WAITS)
+  if (status == AHB_OKAY && address == REG_CONFIG && (last_waits < 1 || last_waits > CONFIG_WRITE_WAITS))
     fail($sformatf("write of CONFIG took %0d wait states", last_waits));
   if (address == REG_CONFIG && status == AHB_OKAY)
     config_written = data & CONFIG_MASK;
@@ -186,7 +229,7 @@ endtask
 // STATUS shows CONFIG_LANDED once the core holds the last value written
 task automatic wait_config_landed();
   logic [31:0] data;
-  for (int tries = 0; tries < 20; tries++) begin
+  for (int tries = 0; tries < landing_polls; tries++) begin
     reg_read(REG_STATUS, data);
     if (data[1] === 1'b1)
       return;
@@ -217,7 +260,7 @@ always @(posedge hclk) begin
     hreset_low_edges = 0;
 
   if (hresetn !== 1'b1) begin
-    if (hreset_low_edges >= 1) begin
+    if (hreset_low_edges >= 2) begin
       if (ahb_hreadyout !== 1'b1)
         fail("ahb_hreadyout not high while hresetn is asserted");
       if (ahb_hresp !== 1'b0)

@@ -1,6 +1,14 @@
 // Failure reporting, random numbers and case files
 
+// The bench changes its outputs this long after the clock edge that it
+// acted on, because a change made at the edge itself can reach the design's
+// flip-flops at that same edge in some simulators
+localparam real DRIVE_NS = 0.1;
+
 int errors = 0;
+int reports_checked = 0;
+longint cov_accepted = 0;
+longint rpt_accepted = 0;
 int unsigned rng_state = 32'h1;
 longint clk_cycle = 0;
 longint hclk_cycle = 0;
@@ -15,17 +23,33 @@ function automatic string now();
   return $sformatf("%.3f ns", $realtime);
 endfunction
 
-// Every failure is printed with its time. The run goes on so that later
-// checks still report, and stops early once the count is hopeless.
+// Failures are queued with their time and printed by one process, so the
+// many call sites stay small. The run goes on so that later checks still
+// report, and stops early once the count is hopeless.
+string failures [$];
+int failures_printed = 0;
+
 task automatic fail(input string message);
   errors++;
-  if (errors <= 40)
-    $display("ERROR %s [%s] %s", now(), test, message);
-  if (errors == 40)
-    $display("ERROR further failures are counted but not printed");
-  if (errors >= 400)
-    finish_run();
+  failures.push_back($sformatf("ERROR %s [%s] %s", now(), test, message));
 endtask
+
+initial begin
+  forever begin
+    wait (failures.size() != 0);
+    while (failures.size() != 0) begin
+      failures_printed++;
+      if (failures_printed <= 40)
+        $display("%s", failures.pop_front());
+      else
+        void'(failures.pop_front());
+      if (failures_printed == 40)
+        $display("ERROR further failures are counted but not printed");
+    end
+    if (errors >= 400)
+      finish_run();
+  end
+end
 
 task automatic note(input string message);
   $display("%s [%s] %s", now(), test, message);
@@ -33,6 +57,10 @@ endtask
 
 // Some simulators stop at the first $error, so it is raised once, at the end.
 task automatic finish_run();
+  while (failures.size() != 0)
+    $display("%s", failures.pop_front());
+  $display("%s [%s] checked %0d report beats in %0d reports, sent %0d covariance beats", now(), test,
+           rpt_accepted, reports_checked, cov_accepted);
   if (errors == 0) begin
     $display("BENCH PASS");
   end else begin
@@ -63,18 +91,33 @@ endfunction
 
 function automatic logic [255:0] random_beat();
   logic [255:0] value;
-  for (int i = 0; i < 8; i++)
-    value[32*i +: 32] = random_word();
+  int words = 8;
+  for (int i = 0; i < words; i++)
+    value = {random_word(), value[255:32]};
   return value;
 endfunction
 
+// About twice what each run needs, so that a hang ends early
 function automatic real run_limit_ns(input string name);
   case (name)
-    "workload": return 900_000.0;
-    "gaps":     return 600_000.0;
-    default:    return 400_000.0;
+    "workload":   return 800_000.0;
+    "crossing":   return 300_000.0;
+    "buffers":    return 200_000.0;
+    "gaps":       return 150_000.0;
+    "registers":  return 60_000.0;
+    default:      return 160_000.0;
   endcase
 endfunction
+
+// Loop bounds kept in a variable, so that loops around bus transfers stay
+// loops in the compiled bench
+int unsigned offsets = 4;
+int unsigned held_cycles = 4;
+int unsigned patterns = 6;
+int unsigned size_codes = 8;
+int unsigned unmapped_addresses = 9;
+int unsigned landing_polls = 20;
+int unsigned ready_polls = 40;
 
 // Case files
 localparam int INPUT_LINES = 8192;

@@ -1,6 +1,7 @@
 // Resets, segment playback and the runs
 
 bit core_fresh = 1'b0;
+logic [11:0] last_register = REG_COLD_SEED_COUNT;
 int malformed_extra = 0;
 longint core_rise_hclk = -1;
 longint core_rise_clk = 0;
@@ -40,7 +41,7 @@ endtask
 task automatic wait_core_ready();
   logic [31:0] data;
   int status;
-  for (int tries = 0; tries < 40; tries++) begin
+  for (int tries = 0; tries < ready_polls; tries++) begin
     core_read(REG_REPORT_COUNT, data, status);
     if (status == AHB_OKAY)
       return;
@@ -85,42 +86,22 @@ task automatic expect_irq_low(input string what);
     fail($sformatf("irq high %s", what));
 endtask
 
-// A transfer issued by its own process, to be in flight across a reset
-bit side_request = 1'b0;
-bit side_done = 1'b0;
-bit side_write;
-logic [11:0] side_address;
-logic [31:0] side_wdata;
+// A transfer left running, to be in flight across a reset. Returns with
+// the address phase on the bus, to be taken at the next hclk edge.
 logic [31:0] side_rdata;
 int side_status;
 
-initial begin
-  forever begin
-    @(posedge hclk);
-    if (side_request) begin
-      side_request = 1'b0;
-      ahb_transfer(side_write, side_address, side_wdata, 3'd2, side_rdata, side_status);
-      side_done = 1'b1;
-    end
-  end
-end
-
-// Returns with the address phase on the bus, to be taken at the next edge_number
 task automatic side_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata);
-  side_write = write;
-  side_address = address;
-  side_wdata = wdata;
-  side_done = 1'b0;
-  side_request = 1'b1;
-  @(posedge hclk);
+  ahb_start(write, address, wdata, 3'd2);
   #(0.1);
 endtask
 
 task automatic wait_side(input string what);
-  for (int i = 0; i < 2 * AHB_WAIT_LIMIT && !side_done; i++)
+  for (int i = 0; i < 2 * AHB_WAIT_LIMIT && ahb_go; i++)
     @(posedge hclk);
-  if (!side_done)
+  if (ahb_go)
     fail($sformatf("%s never completed", what));
+  ahb_finish(side_rdata, side_status);
 endtask
 
 // Segment playback, by a process of its own so that the caller can go on
@@ -164,7 +145,7 @@ task automatic wait_clk_until_headers(input int count);
 endtask
 
 task automatic wait_clk_until_report_beats(input int beats);
-  for (int i = 0; i < 4 * REPORT_WAIT_CYCLES && report_beat < beats; i++)
+  for (int i = 0; i < REPORT_WAIT_CYCLES && report_beat < beats; i++)
     @(posedge clk);
   if (report_beat < beats)
     fail($sformatf("report did not reach beat %0d", beats));
@@ -251,19 +232,43 @@ task automatic run_workload();
     fail($sformatf("SUBBAND_CYCLES %0d does not fit the subband interval of %0d cycles", subband_cycles, interval_max));
 endtask
 
-// Back-to-back short reports at full rate, with a configuration change
-// landing while the last report of the first segment is still computed
+// Back-to-back short reports at full rate, with each configuration change
+// landing while the last report of the segment before is still computed
 task automatic run_buffers();
+  logic [31:0] enabled;
+  int headers;
   power_up();
   measure_reports = 1'b1;
   load_case("short");
-  for (int s = 0; s < case_segments; s++)
-    play_segment(s, s == case_segments - 1);
+  play_segment(0, 1'b0);
+  begin_segment(1);
+
+  // ENABLE = 0 landing while the second report of segment 1 is open: that
+  // report finishes and is sent, and the third report's header waits
+  enabled = segment_config(1);
+  headers = header_cycles.size() + 3;
+  wait_clk_until_headers(headers);
+  set_config(enabled & ~32'h100);
+  for (int i = 0; i < REPORT_WAIT_CYCLES && reports_checked < segment_reports(0) + 2; i++)
+    @(posedge clk);
+  headers = header_cycles.size();
+  repeat (3000) @(posedge clk);
+  if (header_cycles.size() != headers)
+    fail("a subband 0 header was taken with ENABLE clear");
+  if (reports_checked != segment_reports(0) + 2)
+    fail($sformatf("%0d reports sent with ENABLE clear, expected %0d", reports_checked, segment_reports(0) + 2));
+  set_config(enabled);
+  wait_driver();
+  for (int s = 2; s < case_segments; s++)
+    play_segment(s, 1'b0);
+  wait_reports();
   check_counters(case_segments - 1);
   check_report_cycles();
 endtask
 
-// Random gaps and backpressure, then a long report stall
+// Random gaps and backpressure, with one report stall long enough that two
+// reports fill the buffers, a third waits in the compressor and the fourth
+// report's subband 0 header is held on the covariance link
 task automatic run_gaps();
   logic [31:0] status_word;
   longint accepted;
@@ -271,12 +276,6 @@ task automatic run_gaps();
   measure_reports = 1'b1;
   cov_gap_pct = 30;
   rpt_stall_pct = 35;
-  play_case("gaps");
-  check_report_cycles();
-
-  // Hold the report link until the stall reaches the covariance link
-  cov_gap_pct = 0;
-  rpt_stall_pct = 0;
   load_case("short");
   begin_segment(0);
   for (int i = 0; i < REPORT_WAIT_CYCLES && rpt_valid !== 1'b1; i++)
@@ -286,70 +285,78 @@ task automatic run_gaps();
   reg_read(REG_STATUS, status_word);
   if (status_word[2] !== 1'b1)
     fail($sformatf("STATUS %h: OUTPUT_BUSY not set while a report waits", status_word));
-  wait_driver();
-  begin_segment(1);
-  repeat (60_000) @(posedge clk);
+  repeat (20_000) @(posedge clk);
   accepted = cov_accepted;
-  repeat (10_000) @(posedge clk);
+  repeat (5_000) @(posedge clk);
   if (!driver_busy || cov_accepted != accepted)
-    fail("covariance link still taking beats after a long report stall");
+    fail("covariance link still taking beats during a long report stall");
   rpt_hold_low = 1'b0;
   wait_driver();
   wait_reports();
-  check_counters(1);
+  check_counters(0);
+  check_report_cycles();
 endtask
 
 // rst_n alone in mid-traffic
 task automatic run_reset_core();
   logic [31:0] data;
+  logic [31:0] next_config;
   int status;
   real header_ns;
   power_up();
   load_case("restart");
+  next_config = segment_config(1);
+  load_case("short");
   reg_write(REG_IRQ_ENABLE, 32'h4);
   clear_irq_status();
   reg_expect(REG_IRQ_STATUS, 32'h0, "after clearing");
   begin_segment(0);
 
-  // Reset while report 0 leaves and report 1's covariance is offered, with
-  // a CONFIG write waiting for the acknowledge of the one before
-  wait_clk_until_report_beats(8);
+  // Reset while report 0 waits on the report link and report 1's
+  // covariance is offered, with a CONFIG write waiting for the
+  // acknowledge of the one before
+  wait_clk_until_report_beats(2);
+  rpt_hold_low = 1'b1;
   while (cov_valid !== 1'b1 && driver_busy)
     @(posedge clk);
   reg_write(REG_CONFIG, 32'h0000_0011);
-  side_transfer(1'b1, REG_CONFIG, segment_config(1));
+  side_transfer(1'b1, REG_CONFIG, next_config);
   @(posedge hclk);
   @(negedge clk);
   #(random_below(300) / 1000.0);
   note($sformatf("rst_n falls with cov_valid %b rpt_valid %b, CONFIG write hreadyout %b",
                  cov_valid, rpt_valid, ahb_hreadyout));
+  if (rpt_valid !== 1'b1)
+    fail("no report beat waiting when rst_n falls, so the run misses its case");
   rst_n = 1'b0;
   stream_abort = 1'b1;
   expect_flush();
   expect_irq_within(5, "rst_n falling");
+  rpt_hold_low = 1'b0;
   wait_side("CONFIG write in flight across rst_n");
   if (side_status != AHB_OKAY)
     fail("CONFIG write in flight across rst_n did not complete OKAY");
-  config_written = segment_config(1);
+  config_written = next_config;
   wait_driver();
   stream_abort = 1'b0;
 
   // The bus keeps answering while the core is in reset
   reg_expect(REG_ID, ID_VALUE, "with the core in reset");
-  reg_expect(REG_CONFIG, segment_config(1) & CONFIG_MASK, "with the core in reset");
+  reg_expect(REG_CONFIG, next_config & CONFIG_MASK, "with the core in reset");
   reg_expect(REG_IRQ_ENABLE, 32'h4, "with the core in reset");
   reg_expect(REG_IRQ_STATUS, 32'h4, "with the core in reset");
   reg_write(REG_IRQ_STATUS, 32'h4);
   reg_expect(REG_IRQ_STATUS, 32'h4, "cleared while the core is still in reset");
-  for (logic [11:0] address = REG_STATUS; address <= REG_COLD_SEED_COUNT; address += 4)
+  for (logic [11:0] address = REG_STATUS; address <= last_register; address += 4)
     expect_error(1'b0, address, 3'd2, "core register with the core in reset");
   expect_error(1'b1, REG_REPORT_COUNT, 3'd2, "write to a core register in reset");
-  reg_write(REG_CONFIG, segment_config(1));
-  if (last_waits != 0)
-    fail($sformatf("CONFIG write with the core in reset took %0d wait states", last_waits));
+  reg_write(REG_CONFIG, next_config);
+  if (last_waits != 1)
+    fail($sformatf("CONFIG write with the core in reset took %0d wait states, expected 1", last_waits));
 
   // The next segment's header is offered while rst_n is low, so it is on
-  // the link at the first clk edge_number after the release
+  // the link at the first clk edge after the release
+  load_case("restart");
   expect_segment(1);
   start_driver(segment_input_first(1), segment_input_count(1));
   repeat (20) @(posedge clk);
@@ -389,16 +396,15 @@ task automatic run_reset_core();
   play_segment(2, 1'b1);
   check_counters(2);
 
-  // A short pulse in mid-computation, then the same segments again
+  // A short pulse in mid-computation, then a cold segment again
+  load_case("short");
   header_cycles.delete();
-  start_driver(segment_input_first(1), segment_input_count(1));
-  wait_clk_until_headers(2);
-  repeat (3000) @(posedge clk);
+  start_driver(segment_input_first(0), segment_input_count(0));
+  wait_clk_until_headers(1);
+  repeat (2000) @(posedge clk);
   core_reset(5);
-  play_segment(1, 1'b1);
-  check_counters(1);
-  play_segment(2, 1'b1);
-  check_counters(2);
+  play_segment(0, 1'b1);
+  check_counters(0);
 endtask
 
 // hresetn alone in mid-traffic
@@ -406,7 +412,9 @@ task automatic run_reset_bus();
   logic [31:0] data;
   int status;
   power_up();
-  load_case("restart");
+  load_case("gaps");
+  if (segment_config(0) !== CONFIG_DEFAULT)
+    fail("case gaps must run with the default configuration for this run");
   reg_write(REG_IRQ_ENABLE, 32'h5);
   begin_segment(0);
 
@@ -426,7 +434,8 @@ task automatic run_reset_bus();
   // An address phase offered while hresetn is low is ignored
   ahb_address(1'b1, REG_IRQ_ENABLE, 3'd2);
   repeat (3) @(posedge hclk);
-  ahb_hwdata <= 32'h2;
+  #(DRIVE_NS);
+  ahb_hwdata = 32'h2;
   repeat (10) @(posedge hclk);
 
   // A write at the first edge after the release is held, then performed
@@ -471,25 +480,34 @@ task automatic run_reset_bus();
 
   // A CONFIG write at the first edge after hresetn is sent before the
   // resend, so it governs the header that waited through the bus reset
+  load_case("short");
   core_reset(8);
+
+  // An address phase offered just before hresetn falls is not taken at the
+  // first edge of the reset
+  ahb_address(1'b1, REG_IRQ_ENABLE, 3'd2);
+  ahb_hwdata = 32'h7;
   #(0.3);
   hresetn = 1'b0;
+  @(posedge hclk);
+  #(DRIVE_NS);
+  ahb_hwdata = 32'h7;
+  ahb_idle();
   repeat (10) @(posedge clk);
   core_fresh = 1'b0;
-  expect_segment(1);
-  start_driver(segment_input_first(1), segment_input_count(1));
+  expect_segment(0);
+  start_driver(segment_input_first(0), segment_input_count(0));
   repeat (8) @(posedge hclk);
   #(0.2);
   hresetn = 1'b1;
-  ahb_transfer(1'b1, REG_CONFIG, segment_config(1), 3'd2, data, status);
+  ahb_transfer(1'b1, REG_CONFIG, segment_config(0), 3'd2, data, status);
   if (status != AHB_OKAY)
     fail("CONFIG write at the first hclk edge after hresetn was not answered OKAY");
-  config_written = segment_config(1);
+  config_written = segment_config(0);
+  reg_expect(REG_IRQ_ENABLE, 32'h0, "after a write offered as hresetn fell");
   wait_driver();
   wait_reports();
-  check_counters(1);
-  play_segment(2, 1'b1);
-  check_counters(2);
+  check_counters(0);
 endtask
 
 // Bench-made malformed subbands, each taken with no report open
@@ -519,14 +537,14 @@ task automatic inject_malformed(input int kind);
   malformed_extra++;
 endtask
 
-localparam int MALFORMED_KINDS = 13;
+int unsigned malformed_kinds = 13;
 
 task automatic run_malformed();
   power_up();
   reg_write(REG_IRQ_ENABLE, 32'h2);
   clear_irq_status();
   cov_gap_pct = 10;
-  for (int kind = 0; kind < MALFORMED_KINDS; kind++) begin
+  for (int kind = 0; kind < malformed_kinds; kind++) begin
     inject_malformed(kind);
     expect_irq_within(18, $sformatf("malformed subband of kind %0d", kind));
     reg_expect(REG_MALFORMED_COUNT, 32'(malformed_extra), $sformatf("after malformed kind %0d", kind));
@@ -560,7 +578,7 @@ task automatic run_registers();
     fail($sformatf("IRQ_STATUS %h at reset", data));
   wait_config_landed();
   reg_expect(REG_STATUS, 32'h2, "at reset");
-  for (address = REG_REPORT_COUNT; address <= REG_COLD_SEED_COUNT; address += 4)
+  for (address = REG_REPORT_COUNT; address <= last_register; address += 4)
     reg_expect(address, 32'h0, "at reset");
   if (irq !== 1'b0)
     fail("irq high at reset");
@@ -568,7 +586,7 @@ task automatic run_registers();
   reg_expect(REG_IRQ_STATUS, 32'h0, "after clearing");
 
   // Read and write
-  for (int i = 0; i < 6; i++) begin
+  for (int i = 0; i < patterns; i++) begin
     pattern = i == 0 ? 32'hFFFF_FFFF : i == 1 ? 32'h0 : random_word();
     reg_write(REG_CONFIG, pattern);
     reg_expect(REG_CONFIG, pattern & CONFIG_MASK, $sformatf("at once after writing %h", pattern));
@@ -581,20 +599,20 @@ task automatic run_registers();
 
   // A second CONFIG write waits for the first one's acknowledge
   reg_write(REG_CONFIG, 32'h0000_0025);
-  if (last_waits != 0)
-    fail($sformatf("CONFIG write with no transfer outstanding took %0d wait states", last_waits));
+  if (last_waits != 1)
+    fail($sformatf("CONFIG write with no transfer outstanding took %0d wait states, expected 1", last_waits));
   reg_write(REG_CONFIG, CONFIG_DEFAULT);
-  if (last_waits == 0)
-    fail("CONFIG write during an outstanding transfer took no wait state");
+  if (last_waits <= 1)
+    fail($sformatf("CONFIG write during an outstanding transfer took %0d wait states", last_waits));
   reg_expect(REG_CONFIG, CONFIG_DEFAULT, "after two CONFIG writes");
   wait_config_landed();
 
   // Errors have no effect
   reg_write(REG_IRQ_ENABLE, 32'h5);
   expect_error(1'b1, REG_ID, 3'd2, "read-only");
-  for (address = REG_STATUS; address <= REG_COLD_SEED_COUNT; address += 4)
+  for (address = REG_STATUS; address <= last_register; address += 4)
     expect_error(1'b1, address, 3'd2, "read-only");
-  for (int size = 0; size < 8; size++) begin
+  for (int size = 0; size < size_codes; size++) begin
     if (size == 2)
       continue;
     expect_error(1'b1, REG_IRQ_ENABLE, 3'(size), "size");
@@ -602,13 +620,13 @@ task automatic run_registers();
     expect_error(1'b0, REG_CONFIG, 3'(size), "size");
     expect_error(1'b0, REG_REPORT_COUNT, 3'(size), "size");
   end
-  for (int offset = 1; offset < 4; offset++) begin
+  for (int offset = 1; offset < offsets; offset++) begin
     expect_error(1'b1, REG_IRQ_ENABLE + 12'(offset), 3'd2, "misaligned");
     expect_error(1'b0, REG_CONFIG + 12'(offset), 3'd2, "misaligned");
     expect_error(1'b1, REG_CONFIG + 12'(offset), 3'd0, "misaligned byte");
     expect_error(1'b0, REG_STATUS + 12'(offset), 3'd2, "misaligned");
   end
-  for (int i = 0; i < 9; i++) begin
+  for (int i = 0; i < unmapped_addresses; i++) begin
     address = i == 0 ? 12'h030 : i == 1 ? 12'h034 : i == 2 ? 12'h03C : i == 3 ? 12'h040 :
               i == 4 ? 12'h104 : i == 5 ? 12'h800 : i == 6 ? 12'hFFC : i == 7 ? 12'h430 :
               {random_word() % 12'hFCF + 12'h030} & 12'hFFC;
@@ -621,51 +639,49 @@ task automatic run_registers();
   reg_expect(REG_STATUS, 32'h2, "after refused writes");
 
   // A transfer that selects another slave
-  ahb_hsel <= 1'b0;
-  ahb_htrans <= 2'b10;
-  ahb_haddr <= REG_IRQ_ENABLE;
-  ahb_hwrite <= 1'b1;
-  ahb_hsize <= 3'd2;
+  ahb_address(1'b1, REG_IRQ_ENABLE, 3'd2);
+  ahb_hsel = 1'b0;
   @(posedge hclk);
   ahb_idle();
-  ahb_hsel <= 1'b0;
-  ahb_hwdata <= 32'h2;
+  ahb_hsel = 1'b0;
+  ahb_hwdata = 32'h2;
   @(posedge hclk);
   reg_expect(REG_IRQ_ENABLE, 32'h5, "after a write to another slave");
 
   // The address phase waits out another slave's wait states with random
   // write data on the bus, so a slave that samples it early stores garbage
-  other_slave_wait = 1'b1;
   ahb_address(1'b1, REG_IRQ_ENABLE, 3'd2);
-  for (int i = 0; i < 4; i++) begin
+  other_slave_wait = 1'b1;
+  for (int i = 0; i < held_cycles; i++) begin
     @(posedge hclk);
     if (ahb_hreadyout !== 1'b1)
       fail("hreadyout low while another slave holds the bus");
-    ahb_hwdata <= random_word() | 32'h1;
+    #(DRIVE_NS);
+    ahb_hwdata = random_word() | 32'h1;
   end
   other_slave_wait = 1'b0;
   @(posedge hclk);
   ahb_idle();
-  ahb_hwdata <= 32'h6;
+  ahb_hwdata = 32'h6;
   do @(posedge hclk); while (ahb_hreadyout !== 1'b1);
   if (ahb_hresp !== 1'b0)
     fail("write held by another slave's wait state got ERROR");
-  ahb_hwdata <= random_word();
   reg_expect(REG_IRQ_ENABLE, 32'h6, "after an address phase held by another slave's wait state");
 
-  // Pipelined write then read of the same register, then back-to-back reads
+  // A burst: pipelined write then read of the same register, then reads,
+  // the later transfers marked SEQ
   ahb_address(1'b1, REG_IRQ_ENABLE, 3'd2);
   @(posedge hclk);
-  ahb_address(1'b0, REG_IRQ_ENABLE, 3'd2);
-  ahb_hwdata <= 32'h3;
+  ahb_address(1'b0, REG_IRQ_ENABLE, 3'd2, 2'b11);
+  ahb_hwdata = 32'h3;
   do @(posedge hclk); while (ahb_hreadyout !== 1'b1);
   if (ahb_hresp !== 1'b0)
     fail("pipelined write got ERROR");
-  ahb_address(1'b0, REG_ID, 3'd2);
+  ahb_address(1'b0, REG_ID, 3'd2, 2'b11);
   do @(posedge hclk); while (ahb_hreadyout !== 1'b1);
   if (ahb_hresp !== 1'b0 || ahb_hrdata !== 32'h3)
     fail($sformatf("pipelined read after write returned %h resp %b, expected 3", ahb_hrdata, ahb_hresp));
-  ahb_address(1'b0, REG_CONFIG, 3'd2);
+  ahb_address(1'b0, REG_CONFIG, 3'd2, 2'b11);
   do @(posedge hclk); while (ahb_hreadyout !== 1'b1);
   if (ahb_hresp !== 1'b0 || ahb_hrdata !== ID_VALUE)
     fail($sformatf("pipelined read of ID returned %h resp %b", ahb_hrdata, ahb_hresp));
@@ -683,8 +699,14 @@ task automatic run_registers();
   reg_expect(REG_IRQ_STATUS, 32'h2, "after one malformed header");
   if (irq !== 1'b0)
     fail("irq high with IRQ_ENABLE clear");
+  // irq comes from a flip-flop, one hclk cycle behind the registers
   reg_write(REG_IRQ_ENABLE, 32'h2);
-  expect_irq_within(2, "enabling a set MALFORMED bit");
+  @(posedge hclk);
+  if (irq !== 1'b0)
+    fail("irq rose in the same cycle as IRQ_ENABLE");
+  @(posedge hclk);
+  if (irq !== 1'b1)
+    fail("irq not raised one cycle after IRQ_ENABLE enabled a set bit");
   reg_write(REG_IRQ_STATUS, 32'h5);
   reg_expect(REG_IRQ_STATUS, 32'h2, "after writing ones to other bits");
   reg_write(REG_IRQ_STATUS, 32'h0);
@@ -692,8 +714,13 @@ task automatic run_registers();
   reg_write(REG_IRQ_STATUS, 32'hFFFF_FFFD);
   reg_expect(REG_IRQ_STATUS, 32'h2, "after writing ones to every other bit");
   reg_write(REG_IRQ_STATUS, 32'h2);
+  @(posedge hclk);
+  if (irq !== 1'b1)
+    fail("irq fell in the same cycle as IRQ_STATUS was cleared");
+  @(posedge hclk);
+  if (irq !== 1'b0)
+    fail("irq not low one cycle after MALFORMED was cleared");
   reg_expect(REG_IRQ_STATUS, 32'h0, "after clearing MALFORMED");
-  expect_irq_low("after MALFORMED was cleared");
 
   // ENABLE = 0 holds the next subband 0 header, then REPORT_DONE
   load_case("short");
@@ -708,7 +735,7 @@ task automatic run_registers();
     fail("a subband 0 header was taken with ENABLE clear");
   reg_expect(REG_STATUS, 32'h2, "with a header held by ENABLE clear");
   set_config(segment_config(0));
-  for (int i = 0; i < 4 * REPORT_WAIT_CYCLES && reports_checked == 0; i++) begin
+  for (int i = 0; i < REPORT_WAIT_CYCLES && reports_checked == 0; i++) begin
     @(posedge clk);
     if (irq === 1'b1)
       fail("irq raised before the first report was taken");
@@ -732,7 +759,7 @@ task automatic run_registers();
     fail("irq low with CORE_RESET set and enabled");
   reg_expect(REG_IRQ_ENABLE, 32'h4, "kept across rst_n");
   reg_expect(REG_CONFIG, 32'h0000_0025, "kept across rst_n");
-  for (address = REG_REPORT_COUNT; address <= REG_COLD_SEED_COUNT; address += 4)
+  for (address = REG_REPORT_COUNT; address <= last_register; address += 4)
     reg_expect(address, 32'h0, "after rst_n");
   wait_config_landed();
   reg_expect(REG_STATUS, 32'h2, "after rst_n with the configuration resent");

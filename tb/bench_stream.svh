@@ -1,7 +1,10 @@
 // Covariance driver, report checker and stream link checks
 
+// Longest waits for a beat to be taken and for the next report beat. A new
+// report's first header waits for the previous report's tail, so the gap
+// between two reports' beats is one report time (at most 309,657 cycles).
 localparam int READY_WAIT_CYCLES = 150_000;
-localparam int REPORT_WAIT_CYCLES = 150_000;
+localparam int REPORT_WAIT_CYCLES = 340_000;
 
 // Driver state
 logic cov_mark_header = 1'b0;
@@ -17,9 +20,6 @@ int rpt_stall_left = 0;
 // Checker state
 int expect_lines [$];
 int report_beat = 0;
-int reports_checked = 0;
-longint cov_accepted = 0;
-longint rpt_accepted = 0;
 longint last_rpt_cycle = 0;
 bit measure_reports = 1'b0;
 longint report_starts [$];
@@ -34,11 +34,12 @@ int rst_low_edges = 0;
 
 // Idle cycles carry random data, so a port that samples without cov_valid is caught
 task automatic cov_idle();
-  cov_valid <= 1'b0;
-  cov_data <= random_beat();
-  cov_last <= (random_below(4) == 0);
-  cov_mark_header <= 1'b0;
-  cov_mark_start <= 1'b0;
+  #(DRIVE_NS);
+  cov_valid = 1'b0;
+  cov_data = random_beat();
+  cov_last = random_below(4) == 0;
+  cov_mark_header = 1'b0;
+  cov_mark_start = 1'b0;
 endtask
 
 // One beat offered until accepted, or until an abort or time-out
@@ -46,11 +47,12 @@ task automatic cov_send(input logic [255:0] data, input logic last, input bit he
                         output bit sent);
   int waited = 0;
   sent = 1'b0;
-  cov_valid <= 1'b1;
-  cov_data <= data;
-  cov_last <= last;
-  cov_mark_header <= header;
-  cov_mark_start <= start;
+  #(DRIVE_NS);
+  cov_valid = 1'b1;
+  cov_data = data;
+  cov_last = last;
+  cov_mark_header = header;
+  cov_mark_start = start;
   forever begin
     @(posedge clk);
     if (cov_ready === 1'b1) begin
@@ -138,18 +140,19 @@ endtask
 initial begin
   forever begin
     @(posedge clk);
+    #(DRIVE_NS);
     if (rpt_hold_low) begin
-      rpt_ready <= 1'b0;
+      rpt_ready = 1'b0;
     end else if (rpt_stall_pct == 0) begin
-      rpt_ready <= 1'b1;
+      rpt_ready = 1'b1;
     end else if (rpt_stall_left > 0) begin
-      rpt_ready <= 1'b0;
+      rpt_ready = 1'b0;
       rpt_stall_left--;
     end else if (random_below(2000) == 0) begin
       rpt_stall_left = 200 + random_below(4000);
-      rpt_ready <= 1'b0;
+      rpt_ready = 1'b0;
     end else begin
-      rpt_ready <= random_below(100) >= rpt_stall_pct;
+      rpt_ready = random_below(100) >= rpt_stall_pct;
     end
   end
 end

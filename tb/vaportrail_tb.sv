@@ -109,21 +109,78 @@ module vaportrail_tb;
     forever #(hclk_half_ns) hclk = ~hclk;
   end
 
-  // Run dispatch
+  // Run dispatch, one process a run to keep each compiled process small
   initial begin
     #(0.002);
-    case (test)
-      "workload":   run_workload();
-      "gaps":       run_gaps();
-      "reset_core": run_reset_core();
-      "reset_bus":  run_reset_bus();
-      "buffers":    run_buffers();
-      "malformed":  run_malformed();
-      "registers":  run_registers();
-      "crossing":   run_crossing();
-      default:      fail($sformatf("unknown run %s", test));
-    endcase
-    finish_run();
+    if (!(test inside {"workload", "gaps", "reset_core", "reset_bus", "buffers", "malformed", "registers",
+                       "crossing"})) begin
+      fail($sformatf("unknown run %s", test));
+      finish_run();
+    end
+  end
+
+  initial begin
+    #(0.002);
+    if (test == "workload") begin
+      run_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #(0.002);
+    if (test == "gaps") begin
+      run_gaps();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #(0.002);
+    if (test == "reset_core") begin
+      run_reset_core();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #(0.002);
+    if (test == "reset_bus") begin
+      run_reset_bus();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #(0.002);
+    if (test == "buffers") begin
+      run_buffers();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #(0.002);
+    if (test == "malformed") begin
+      run_malformed();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #(0.002);
+    if (test == "registers") begin
+      run_registers();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #(0.002);
+    if (test == "crossing") begin
+      run_crossing();
+      finish_run();
+    end
   end
 
   // Overall time limit

@@ -74,10 +74,14 @@ def short():
     first = Segment(True, config_word(2, 1))
     for report in range(4):
         first.report(slow_report(channel, report, 1))
-    second = Segment(False, config_word(3, 4))
+    second = Segment(False, config_word(3, 2))
     for report, count in zip(range(4, 7), (2, 3, 2)):
         second.report(slow_report(channel, report, count))
-    return [first, second]
+    third = Segment(False, config_word(2, 1))
+    third.report(slow_report(channel, 7, 1))
+    fourth = Segment(False, config_word(3, 2))
+    fourth.report(slow_report(channel, 8, 1))
+    return [first, second, third, fourth]
 
 
 def malformed():
@@ -118,27 +122,27 @@ def malformed():
 
 def crossing():
     segment = Segment(True, config_word(4, 4))
-    segment.report([channels.crossing(n, 4) for n in range(4)])
+    segment.report([channels.crossing(n, 3, center=0.5) for n in range(3)])
     return [segment]
 
 
 def zero_reference():
     segment = Segment(True, config_word(2, 4))
-    segment.report([channels.zero_reference()] * 2)
+    segment.report([channels.zero_reference()])
     return [segment]
 
 
 def review_silent():
     segment = Segment(True, config_word(2, 4))
-    segment.report([channels.silent_last_port()] * 2)
+    segment.report([channels.silent_last_port()])
     return [segment]
 
 
 def review_rank():
     segment = Segment(True, config_word(2, 4))
-    segment.report([channels.full_rank()] * 2)
+    segment.report([channels.full_rank()])
     segment.report([channels.rank_three(), channels.full_rank()])
-    segment.report([channels.full_rank()] * 2)
+    segment.report([channels.full_rank()])
     return [segment]
 
 

@@ -19,6 +19,7 @@ module aligner_tb;
   vt_aligner dut (
     .clk             (clk),
     .reset_n         (reset_n),
+    .scan_en         (1'b0),
     .align_request   (align_request),
     .align_reference (align_reference),
     .align_valid     (align_valid),

@@ -42,6 +42,7 @@ module compressor_tb;
   vt_compressor dut (
     .clk               (clk),
     .reset_n           (reset_n),
+    .scan_en           (1'b0),
     .report_begin      (report_begin),
     .report_count_n3   (report_count_n3),
     .report_keep_m1    (report_keep_m1),
@@ -67,6 +68,7 @@ module compressor_tb;
 
   // Every table entry through a table of its own
   reg [4:0]   table_count = 5'd1;
+  reg         table_start = 1'b0;
   reg         table_request = 1'b0;
   reg [4:0]   table_index = 5'd0;
   wire [35:0] table_twiddle;
@@ -74,7 +76,9 @@ module compressor_tb;
   vt_twiddle_table u_table (
     .clk           (clk),
     .reset_n       (reset_n),
-    .subband_count (table_count),
+    .scan_en       (1'b0),
+    .start         (table_start),
+    .start_count   (table_count),
     .request       (table_request),
     .index         (table_index),
     .twiddle       (table_twiddle)
@@ -233,6 +237,7 @@ module compressor_tb;
   reg      reset_first;
   integer  address;
   reg [159:0] header;
+  reg [159:0] kept_mask;
 
   task automatic play_report;
     begin
@@ -290,7 +295,9 @@ module compressor_tb;
         end
         wait_for(1'b1, "bins_ready");
         twiddle_checking = 1'b0;
-        if (kept_bins !== lines[position]) begin
+        // Layers at or above L keep the bins of an earlier report
+        kept_mask = ~(160'd0) >> (160 - 40 * layers);
+        if ((kept_bins & kept_mask) !== (lines[position] & kept_mask)) begin
           $display("FAIL report %0d: kept bins %h, expected %h", report, kept_bins, lines[position]);
           errors = errors + 1;
         end
@@ -342,18 +349,19 @@ module compressor_tb;
     // Every twiddle, back to back
     table_errors = 0;
     for (n = 1; n < 20; n = n + 1) begin
-      for (m = 0; m < n + 2; m = m + 1) begin
+      for (m = 0; m < n + 3; m = m + 1) begin
         @(negedge clk);
-        if (m >= 2) begin
-          entry = twiddles[table_line(n, m - 2)];
-          if (table_twiddle !== entry[35:0] || entry[45:41] != n || entry[40:36] != m - 2) begin
-            $display("FAIL table n3 %0d m %0d: %h, expected %h", n, m - 2, table_twiddle, entry[35:0]);
+        if (m >= 3) begin
+          entry = twiddles[table_line(n, m - 3)];
+          if (table_twiddle !== entry[35:0] || entry[45:41] != n || entry[40:36] != m - 3) begin
+            $display("FAIL table n3 %0d m %0d: %h, expected %h", n, m - 3, table_twiddle, entry[35:0]);
             table_errors = table_errors + 1;
           end
         end
         table_count = n;
-        table_request = m < n;
-        table_index = m;
+        table_start = m == 0;
+        table_request = (m >= 1) & (m <= n);
+        table_index = m - 1;
       end
     end
     errors = errors + table_errors;

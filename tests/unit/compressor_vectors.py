@@ -1,5 +1,13 @@
 #!/usr/bin/env python3
-"""Writes the unit-bench vectors of the aligner and compressor from the model."""
+"""Writes the unit-bench vectors of the aligner and compressor from the model.
+
+All files are hex, one value a line. aligner.hex starts with the count, then
+{weak, factor, reference} per reference (36-bit complex fields as {im, re}).
+twiddle.hex holds {N3, m, twiddle} for every N3 and m. compressor.hex starts
+with the report count; each report is a header line (fields in report_lines),
+its first-pass coefficients, the expected kept bins, its second-pass
+coefficients and the expected words, padded to an even count.
+"""
 
 import math
 import os

@@ -48,6 +48,7 @@ module ingest_tb;
     .clk (clk),
     .reset_n (reset_n),
     .port_reset_in_n (reset_n),
+    .scan_en (1'b0),
     .cov_valid (cov_valid),
     .cov_ready (cov_ready),
     .cov_data (cov_data),

@@ -14,7 +14,7 @@ unit: unit-wrappers $(INGEST_RUNS) unit-report unit-registers
 $(INGEST_RUNS): unit-ingest_%:
 	mkdir -p $(UNIT_BUILD)
 	$(VERILATOR_UNIT) -GLANES=$* --top-module ingest_tb --Mdir $(UNIT_BUILD)/ingest_$* \
-	  tests/unit/ingest_tb.sv rtl/vt_ingest.v rtl/vt_reset_sync.v $(UNIT_CELLS) > $(UNIT_BUILD)/ingest_$*.build.log 2>&1 || \
+	  tests/unit/ingest_tb.sv rtl/vt_ingest.v rtl/vt_reset_sync.v rtl/vt_clock_gate.v $(UNIT_CELLS) > $(UNIT_BUILD)/ingest_$*.build.log 2>&1 || \
 	  (tail -20 $(UNIT_BUILD)/ingest_$*.build.log; exit 1)
 	$(UNIT_BUILD)/ingest_$*/Vingest_tb | tee $(UNIT_BUILD)/ingest_$*.log
 	grep -q "^UNIT PASS" $(UNIT_BUILD)/ingest_$*.log
