@@ -44,7 +44,7 @@ bits) and ``u`` and ``w`` (22 bits, 20 fraction bits). With
    flag is set. Otherwise ``f = (rnd(u, 4), rnd(w, 4))``.
 
 After the steps ``x`` is about ``16 K |vn_0|``, so the weak test is
-``|vn_0| < 2^-8``, 24 dB below the entry of a vector whose 32 entries are
+``|vn_0| < 2^-8``, 33 dB below the entry of a vector whose 32 entries are
 equal. A weak vector is stored unrotated, and the sequencer counts it in
 WEAK_REF_COUNT and sets the layer's weak-reference flag in the report. For
 references above 0.05 the factor is within 6 units (of 2^16) of the exact
@@ -174,11 +174,13 @@ shifters and four adders. Each shifter has its own copy of the iteration count
 and the unit rotation its own copy of the direction, so that their fan-out
 does not lengthen the loop. The reference is turned into the right half-plane
 and loaded in the request cycle, and the factor is held until the next
-request.
+request. The working registers sit behind a clock gate that is open only
+while a request is loaded or rotated.
 
 =================== ===== ====== ==============================================
 port                bits  dir    meaning
 =================== ===== ====== ==============================================
+``scan_en``         1     in     scan shift, to the clock gates
 ``align_request``   1     in     pulse, the reference is taken in this cycle
 ``align_reference`` 36    in     ``{b, a}``, used only in the request cycle
 ``align_valid``     1     out    pulse exactly 19 cycles after the request
@@ -212,6 +214,11 @@ order. After the last word (and the pad word) the compressor commits the
 report, pulses ``report_written`` and is ready for the next
 ``report_begin``.
 
+Every register group that loads on an enable sits behind its own clock gate,
+and the stages of the coefficient pipeline are clocked only for a valid
+coefficient, so the compressor draws little power while the lanes track the
+subbands.
+
 The twiddle table (``vt_twiddle_table``) answers the sequencer's requests
 two cycles later for the N3 captured at ``report_begin``. Requests must
 therefore start in the cycle after ``report_begin`` at the earliest.
@@ -219,6 +226,7 @@ therefore start in the cycle after ``report_begin`` at the earliest.
 ======================= ===== ====== ==============================================
 port                    bits  dir    meaning
 ======================= ===== ====== ==============================================
+``scan_en``             1     in     scan shift, to the clock gates
 ``report_begin``        1     in     pulse, only while no report is in the compressor
 ``report_count_n3``     5     in     N3, taken with ``report_begin``
 ``report_keep_m1``      3     in     KEEP_M1 of the report
@@ -235,8 +243,9 @@ port                    bits  dir    meaning
 ``bins_ready``          1     out    level from the end of the header writes to
                                      the commit
 ``kept_bins``           160   out    bin of layer l, slot m in bits
-                                     [5(8l+m)+4:5(8l+m)], zero for m >= M
-``report_written``      1     out    pulse after the commit
+                                     [5(8l+m)+4:5(8l+m)], zero for m >= M,
+                                     undefined for l >= L
+``report_written``      1     out    pulse with ``report_commit``
 ``report_free``         1     in     a report buffer is free for writing
 ``report_write``        1     out    word write strobe
 ``report_address``      8     out    word address

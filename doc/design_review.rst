@@ -9,7 +9,7 @@ those fixes. Every fix is now part of the *Specification* and the
 *Interface*.
 
 The last column names the testbench run, model check or flow run that covers
-the case. The testbench runs are described in the testbench's own README.
+the case. The testbench runs are described in *Top-level testbench*.
 
 .. list-table::
    :header-rows: 1

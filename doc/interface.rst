@@ -827,8 +827,14 @@ either outcome.
    * - ``rpt_ready`` held low while reports keep arriving
      - both report buffers fill, the compressor waits, then ``cov_ready``
        stays low for the next subband 0 header, and nothing is lost
+   * - ``hresetn`` asserted while a CONFIG write waits
+     - the write is dropped, CONFIG returns to its reset value, and the
+       default configuration is resent after the bus side leaves reset
    * - IRQ_STATUS write of 1 in the cycle its event sets the bit
      - the bit stays set
+   * - REPORT_DONE or MALFORMED event close to ``rst_n`` falling
+     - the order is free, and the bit may or may not be set, but a core
+       reset never sets either bit by itself
    * - REPORT_DONE or MALFORMED event in the core while ``hresetn`` is low
      - lost (REPORT_COUNT and MALFORMED_COUNT still count it)
    * - ``rst_n`` and ``hresetn`` both low

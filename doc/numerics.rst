@@ -262,7 +262,8 @@ subband-0 copy is zero: subband 0 of the next report tests ``copy_valid``, never
 An empty layer counts nothing and its aligner is not run.
 
 A report abandoned after a malformed subband keeps the copies and flags of its subbands that
-were taken in full.
+were taken in full. A layer that a report does not compute (LAYERS_M1 below it) keeps its copy and
+both flags, so it resumes from that copy when a later report computes it again.
 
 Deflation
 ---------
