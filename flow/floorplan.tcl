@@ -76,3 +76,35 @@ foreach flop [$block getInsts] {
     incr swapped
 }
 puts "scan flops: $swapped swapped in"
+
+# Central units
+# The hub, scalar unit, aligner and sequencer serve every lane, so they stand together in the middle
+# of the lane field, just west of the keep-out, in a fence that spans the band between the macro
+# rows and is wide enough for half density. Other cells may share it.
+set members {}
+set member_area 0.0
+foreach inst [$block getInsts] {
+    if {![regexp {^(u_hub|u_scalar|u_aligner|u_sequencer)\.} [$inst getName]]} continue
+    lappend members $inst
+    set master [$inst getMaster]
+    set member_area [expr {$member_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+}
+set macro_height 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set macro_height [expr {max($macro_height, [[$inst getMaster] getHeight] / double($dbu))}]
+    }
+}
+set core [$block getCoreArea]
+set fence_ly [expr {ceil(([$core yMin] / double($dbu) + $macro_height + 2.0) / $row) * $row}]
+set fence_uy [expr {floor(([$core yMax] / double($dbu) - $macro_height - 2.0) / $row) * $row}]
+set fence_width [expr {ceil($member_area / 0.5 / ($fence_uy - $fence_ly) / $site) * $site}]
+set fence_ux [expr {$keepout_lx - 1.08}]
+set fence_lx [expr {$fence_ux - $fence_width}]
+set region [odb::dbRegion_create $block central_units]
+odb::dbBox_create $region {*}[lmap value [list $fence_lx $fence_ly $fence_ux $fence_uy] { expr {round($value * $dbu)} }]
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region central_units]
+foreach inst $members { $group addInst $inst }
+puts [format "central units: %d cells in x %.3f-%.3f um, y %.3f-%.3f um" [llength $members] \
+    $fence_lx $fence_ux $fence_ly $fence_uy]

@@ -246,7 +246,7 @@ proc chain_loads {net} {
         set master [[$inst getMaster] getName]
         if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
             lappend found [list flop $inst]
-        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
             lappend found {*}[chain_loads [[$inst findITerm Y] getNet]]
         }
     }
