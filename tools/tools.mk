@@ -42,7 +42,7 @@ $(FLOW_REPORTS)/cells_by_unit.txt: $(FLOW_RESULTS)/synth.v scripts/cell_count.tc
 
 # The flow takes the netlist as given, so its own synthesis steps are skipped; the constraints
 # are read from the project through a one-line file.
-$(ORFS_RESULTS)/1_2_yosys.v: $(FLOW_RESULTS)/synth.v
+$(ORFS_RESULTS)/1_2_yosys.v: $(FLOW_RESULTS)/synth.v | $(FLOW_REPORTS)/cells_by_unit.txt
 	mkdir -p $(ORFS_RESULTS)
 	cp $< $@
 	echo "source $(abspath constraints/vaportrail_func.sdc)" > $(ORFS_RESULTS)/1_2_yosys.sdc
@@ -63,7 +63,7 @@ $(ORFS_RESULTS)/2_floorplan.odb: $(ORFS_RESULTS)/2_3_floorplan_tapcell.odb flow/
 	$(ORFS_STEP) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 $(ORFS_RESULTS)/3_1_place_gp_skip_io.odb: $(ORFS_RESULTS)/2_floorplan.odb flow/scan_chains.tcl
 	$(ORFS_STEP) do-3_1_place_gp_skip_io do-3_2_place_iop
-$(ORFS_RESULTS)/3_place.odb: $(ORFS_RESULTS)/3_1_place_gp_skip_io.odb
+$(ORFS_RESULTS)/3_place.odb: $(ORFS_RESULTS)/3_1_place_gp_skip_io.odb flow/place_repair.tcl
 	$(ORFS_STEP) do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 floorplan: $(ORFS_RESULTS)/2_floorplan.odb
@@ -86,8 +86,10 @@ runs/vaportrail_placed.png: $(FLOW_RESULTS)/placed.def flow/picture.tcl
 
 # Floorplan and scan check
 check-floorplan: $(FLOW_RESULTS)/placed.def
-	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< CONFIG=flow/config.mk OUTLINE=$(FLOW_BUILD)/outline.mk \
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< CONFIG=flow/config.mk \
 	    $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< $(OPENROAD) -exit -no_init scripts/cell_count.tcl \
+	    | tee $(FLOW_REPORTS)/placed_cells_by_unit.txt
 
 signoff-early: $(FLOW_RESULTS)/placed.def
 	signoff run signoff/vaportrail.toml --early $< --out build/signoff-early
