@@ -26,5 +26,6 @@ clean:
 include model/model.mk
 include tests/unit/unit.mk
 include tests/unit/compression.mk
+include tests/unit/scalar.mk
 include tb/bench.mk
 include tools/tools.mk

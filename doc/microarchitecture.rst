@@ -10,6 +10,11 @@ element" touches a different row in every lane. Results come back to the hub as 
 turns sums into the quotient, shifts, reciprocals and inverse square roots that steer the next
 commands. The arithmetic is the one in *Numerics*, bit for bit.
 
+Both trees take two cycles. Their first stage sits right behind the long wires from the lanes, so it
+only compresses each group of four partials to a sum and a carry row (and compares pairs of
+magnitudes); the second stage adds and registers the sum, and also keeps it rounded 16 bits down
+for the back solve's broadcast.
+
 Rows and slots
 --------------
 
@@ -28,10 +33,11 @@ Lane
 ----
 
 A lane holds per slot a 2 x 40-bit row sum, an 18-bit complex vector entry, an 18-bit complex held
-entry, the current and the next 22-bit complex multiplier of the factorization, and the 24-bit
-reciprocal of its own pivot. The row sums carry y, z, u and w of the solve steps and, during a
-factorization, the 22-bit column entries of the next step. Every slot register group sits behind its
-own clock gate.
+entry, and the current and the next 22-bit complex multiplier of the factorization. The row sums
+carry y, z, u and w of the solve steps and, during a factorization, the 22-bit column entries of the
+next step. The reciprocal of a row's pivot is kept in the row's diagonal word of the working matrix,
+which the factorization no longer needs once the pivot is known. Every slot register group sits
+behind its own clock gate, and ingest's writes are registered once at the lane.
 
 .. list-table:: Lane pipeline
    :header-rows: 1
@@ -55,57 +61,61 @@ own clock gate.
      - complex combine of the four products, accumulate and saturate to 40 bits; real-mode products
        rounded by the reciprocal's shift
    * - C6
-     - rounding shift of the result, shared by every output width; pivot diagonal with its own
-       fixed rounder
-   * - C7
-     - saturation to 32, 22, 18 or 16 bits; write back to a slot register or an SRAM (the macro
-       takes the write in the next cycle)
+     - rounding shift of the result, shared by every output width, saturation to 32, 22, 18 or
+       16 bits and write back to a slot register or an SRAM (the macro takes the write in the next
+       cycle); the pivot diagonal has its own fixed rounder
 
 In real mode the four multipliers take one real broadcast operand and two complex entries, so the
 pivot's reciprocal scales two column entries a cycle. Conjugation of either operand costs nothing:
-it only changes how the four products are combined at C5. The accumulator's start (running value,
-a row sum, zero, or a memory word) is chosen at C4, which leaves C5 with one add and the saturation.
+it only changes the signs of the four products at C5, where the start and two products meet in one
+three-input sum. The accumulator's start (running value, a row sum, zero, or a memory word) is
+chosen at C4, which leaves C5 with that sum and the saturation.
 
 Commands
 --------
 
-A command is 90 bits wide. The sequencer packs it and the lanes decode it at C0, so only two narrow
-control words travel down the lane pipeline.
+A command is split by the stage that uses it. The sequencer sends the C0 part (41 bits) with the
+command and the C2, C4, C5 and C6 parts (36, 11, 18 and 30 bits) two, four, five and six cycles later
+from its own delay lines; the hub registers each part once and every lane registers it once more.
+A lane therefore carries down its pipeline only what depends on its own rows: the row test, whether
+the command meets the row's diagonal, whether the lane owns the element or the forwarded row, and
+the column of a read at the row's own diagonal.
 
 .. list-table:: Command fields
    :header-rows: 1
-   :widths: 22 10 68
+   :widths: 12 28 60
 
-   * - field
-     - bits
-     - meaning
-   * - valid, slot, other slot, element, condition
-     - 1, 3, 3, 5, 2
-     - the slot worked on, the slot gathered from (or the owner's slot), the element j and the row test
-   * - read, buffer, half, column, diagonal read, store address
-     - 2, 1, 1, 5, 1, 8
-     - memory read: covariance buffer, working matrix or vector store, at column j or at the row's
-       own diagonal
-   * - write, buffer, half, column, data
-     - 2, 1, 1, 5, 2
-     - write back: memory, and whether the word is the result or the current multiplier
-   * - A, B, conjugate A, conjugate B, negate, accumulator start
-     - 3, 3, 1, 1, 1, 3
-     - operands and how the product meets the accumulator
-   * - destination, shift A, shift R
-     - 4, 6, 6
-     - where the result goes, and the two rounding shifts
-   * - gather, gather shift
-     - 3, 6
-     - what the lane offers the hub at C0
-   * - real, step, emit, last, sigma, capture, capture next, maximum clear
-     - 1, 1, 1, 1, 1, 3, 1, 1
-     - pair scaling, step change of multipliers, partial sum out, pivot loop marker, shifted
-       diagonal, broadcast capture
+   * - part
+     - fields
+     - use
+   * - C0
+     - valid, slot, other slot, element, condition, read, buffer, half, column, diagonal read,
+       store address, gather, real, step, capture next, accumulator start
+     - row test, early SRAM read, gather register, step copy of the held column
+   * - C2
+     - slot, other slot, A, B, shift A, real, sigma, step, capture, late read, shift R
+     - operand select, broadcast captures, late SRAM read, the real-mode shift
+   * - C4
+     - slot, other slot, accumulator start, sigma, operand shift
+     - the accumulator's start, with sigma off the diagonal
+   * - C5
+     - slot, accumulator start, conjugations, negate, destination, emit, last, maximum clear, real
+     - accumulate, partial sum, maximum, real-mode results
+   * - C6
+     - slot, accumulator start, destination, shift R, write memory, buffer, address, data
+     - rounding, saturation and write back
+
+The operand A is a memory word, the vector entry, the row sum (shifted by the vector's exponent), the
+column entry, the multiplier, a stored 16-bit entry, the held entry or the broadcast as a real
+22-bit value. The operand B is the broadcast, the vector entry, the held entry, the row's reciprocal
+from its diagonal word, the row sum (shifted), or the broadcast for the row after the element and the
+held entry elsewhere. The accumulator starts from zero, its running value, the row sum, the owner's
+row sum of the element, the shifted covariance word (W << 12, sigma off the diagonal) or the buffer
+word for deflation ((B << 2) - 1, so that rounding the result by two gives B - rnd(t, 2)).
 
 The hub's broadcast register takes, per command, the gathered lane value, the scalar unit's
-reciprocal, the aligner's factor, the compressor's twiddle, the converted hub sum (18 bits, 16 down),
-a 36-bit segment of the hub sum, or a constant from the sequencer.
+reciprocal, the aligner's factor, the compressor's twiddle, the hub sum 16 bits down, a 36-bit
+segment of the hub sum, or a constant from the sequencer.
 
 Schedule of a layer
 -------------------
@@ -138,7 +148,8 @@ from its owner's held register, and every lane updates its rows i >= j: W_ij -= 
 reading W_ij from the working matrix (from the covariance buffer in step 0, with sigma taken off the
 diagonal) and writing it back. The first element of the step, j = k+1, is the look-ahead: its results
 go to the row sums as the next column and, on the diagonal, to the pivot register, and in the same
-command the current multiplier l_ik is written to the working matrix as L. Element j costs one
+command the current multiplier l_ik is written to the working matrix as L. The step command that
+follows each pivot writes the pivot's reciprocal into the pivot row's diagonal word. Element j costs one
 command for each slot that holds a row >= j, which with the zigzag order is within one of the mean
 in every lane.
 
@@ -160,7 +171,7 @@ The look-ahead command starts the pivot loop of pivot k+1, which runs beside the
      - 2
    * - last two entries of a lane's four rows
      - 1
-   * - total at 8 lanes (at 4 lanes, four pairs: 15)
+   * - total at 8 lanes (at 4 and 5 lanes, four pairs: 15)
      - 13
 
 The hub measures every pivot from the diagonal register's write to the last scaled pair in every
@@ -228,10 +239,11 @@ Cycle budget
 ------------
 
 ``model/cycles.py`` simulates the factorization command by command as the sequencer issues it and
-counts the other phases from their command counts and waits. At 8 lanes it gives 15,456 cycles a
-subband and 302,745 a 19-subband report; the RTL measures 15,411 for a warm subband, 15,685 for the
-cold first subband and 302,124 for the first report of the workload case, against the ceiling of
-15,700 and the limit of 309,657.
+counts the other phases from their command counts and waits. At 8 lanes it gives 15,268 cycles
+a subband and 299,173 a 19-subband report; the RTL measures 15,411 for a warm subband, 15,685 for
+the cold first subband and 302,126 for the first report of the workload case, against the ceiling
+of 15,700 and the limit of 309,657. At 4 lanes a subband takes 23,813 cycles and at 10 lanes 17,437,
+so only 8 lanes meet the budget.
 
 .. list-table:: One warm subband at 8 lanes, as measured
    :header-rows: 1

@@ -349,10 +349,9 @@ last entry in every lane, on every pivot.
 Cycle budget
 ~~~~~~~~~~~~
 
-The cycle model (``model/cycles.py``) schedules every phase from the
-pipeline latencies of the units, and gives these figures for 8 lanes, 4
-layers, N3 = 19 and M = 8. They are estimates until the workload run
-measures them.
+The cycle model (``model/cycles.py``) issues the sequencer's commands one by
+one with the pipeline latencies of the units, and gives these figures for 8
+lanes, 4 layers, N3 = 19 and M = 8.
 
 .. list-table::
    :header-rows: 1
@@ -361,27 +360,27 @@ measures them.
    * - phase, one subband of four layers
      - cycles
    * - deflation (layers 1 to 3)
-     - 411
-   * - matrix-vector pass
-     - 544
+     - 456
+   * - seed and matrix-vector pass
+     - 556
    * - quotient and shift
-     - 176
+     - 348
    * - factorizations (two a layer)
-     - 8,616
+     - 9,328
    * - forward solves
-     - 1,536
+     - 1,552
    * - block-exponent renormalizations
-     - 176
+     - 384
    * - diagonal scalings
-     - 56
+     - 40
    * - back solves
-     - 2,560
+     - 1,896
    * - normalizations and quotient updates
-     - 360
+     - 704
    * - alignment and store
-     - 152
+     - 192
    * - subband
-     - 14,587
+     - 15,456
 
 .. list-table::
    :header-rows: 1
@@ -392,28 +391,24 @@ measures them.
    * - ingest of the first subband
      - 526
    * - 19 subbands
-     - 277,153
+     - 293,664
    * - DFT energy pass
-     - 6,087
+     - 5,816
    * - bin selection
-     - 64
+     - 100
    * - DFT coefficient pass
-     - 2,435
-   * - coefficient hand-off to the quantizer
-     - 1,024
-   * - report drain
-     - 242
+     - 2,472
+   * - report packing and drain
+     - 167
    * - report
-     - 287,531
+     - 302,745
 
-The factorizations take 59% of a subband. The subband limit is 16,000
-cycles, and the report limit of 0.28 ms is 309,657 cycles, which the model
-meets with 7.1% to spare. Everything but the subbands adds up to 10,378
-cycles, so solving 19 S + 10,378 = 309,657 gives S = 15,751. The design
-ceiling is therefore about 15,700 cycles a subband, not 16,000. A full report
-uses 0.26 ms of the 0.5 ms slot. Ingest's own testbench measured 600 cycles
-from a header to the subband being taken at 8 lanes, 74 more than the model,
-which still leaves 7.1%.
+The factorizations take 60% of a subband. The subband limit is 16,000
+cycles, and the report limit of 0.28 ms is 309,657 cycles. Everything but the
+subbands adds up to 9,081 cycles, so solving 19 S + 9,081 = 309,657 gives
+S = 15,820, and the design ceiling is about 15,700 cycles a subband rather than
+16,000. The model's report leaves 2.2% of the limit, and a full report uses
+0.27 ms of the 0.5 ms slot.
 
 Ingest holds a new report's subband 0 header until the previous report has
 left the core, that is, until its DFT tail has ended, so the report time

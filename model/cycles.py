@@ -10,8 +10,8 @@ PORTS = 32
 RECIPROCAL = 6          # scalar unit: floor, normalize, seed table, one Newton step, pack
 REDUCE_WAIT = 9         # last command to the hub's sum or maximum, less the start register
 SHORT_OPERATION = 2     # single-cycle scalar operation, start to done
-ROOT_OPERATION = 30     # inverse square root with two Newton steps, and the square root
-UPDATE_OPERATION = 8    # quotient update after the normalization
+ROOT_OPERATION = 17     # inverse square root with two Newton steps, and the square root
+UPDATE_OPERATION = 4    # quotient update after the normalization
 ALIGN = 24              # aligner request to the rotation factor in the lanes
 PIVOT_LOOP_LIMIT = 15
 

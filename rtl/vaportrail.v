@@ -38,7 +38,7 @@ module vaportrail #(
   output [15:0]  scan_out
 );
 
-  localparam COMMAND_WIDTH = 84;
+  localparam COMMAND_WIDTH = 41;
 
   assign scan_out = 16'd0;
 
@@ -174,9 +174,17 @@ module vaportrail #(
   // Sequencer, hub and scalar unit
   wire [COMMAND_WIDTH-1:0] command;
   wire [COMMAND_WIDTH-1:0] lane_command;
+  wire [35:0]              stage_2;
+  wire [10:0]              stage_4;
+  wire [17:0]              stage_5;
+  wire [29:0]              stage_6;
+  wire [35:0]              lane_stage_2;
+  wire [10:0]              lane_stage_4;
+  wire [17:0]              lane_stage_5;
+  wire [29:0]              lane_stage_6;
   wire [2:0]               broadcast_select;
   wire [3:0]               gather_lane;
-  wire [5:0]               sum_shift;
+  wire [1:0]               sum_segment;
   wire [35:0]              sequencer_value;
   wire [35:0]              broadcast;
   wire [35:0]              gathered;
@@ -247,9 +255,13 @@ module vaportrail #(
     .cov_hold             (cov_hold),
     .report_start_allowed (report_start_allowed),
     .command              (command),
+    .stage_2              (stage_2),
+    .stage_4              (stage_4),
+    .stage_5              (stage_5),
+    .stage_6              (stage_6),
     .broadcast_select     (broadcast_select),
     .gather_lane          (gather_lane),
-    .sum_shift            (sum_shift),
+    .sum_segment          (sum_segment),
     .sequencer_value      (sequencer_value),
     .sum                  (sum_real),
     .maximum_row          (maximum[4:0]),
@@ -299,9 +311,13 @@ module vaportrail #(
     .clk                (clk),
     .reset_n            (rst_sync_n),
     .command            (command),
+    .stage_2            (stage_2),
+    .stage_4            (stage_4),
+    .stage_5            (stage_5),
+    .stage_6            (stage_6),
     .broadcast_select   (broadcast_select),
     .gather_lane        (gather_lane),
-    .sum_shift          (sum_shift),
+    .sum_segment        (sum_segment),
     .sequencer_value    (sequencer_value),
     .lane_gather        (lane_gather),
     .scalar_value       (reciprocal_value),
@@ -312,6 +328,10 @@ module vaportrail #(
     .lane_pivot_written (lane_pivot_written),
     .lane_scaled_last   (lane_scaled_last),
     .lane_command       (lane_command),
+    .lane_stage_2       (lane_stage_2),
+    .lane_stage_4       (lane_stage_4),
+    .lane_stage_5       (lane_stage_5),
+    .lane_stage_6       (lane_stage_6),
     .broadcast          (broadcast),
     .gathered           (gathered),
     .sum_real           (sum_real),
@@ -356,6 +376,10 @@ module vaportrail #(
         .reset_n       (rst_sync_n),
         .scan_en       (scan_en),
         .command       (lane_command),
+        .stage_2       (lane_stage_2),
+        .stage_4       (lane_stage_4),
+        .stage_5       (lane_stage_5),
+        .stage_6       (lane_stage_6),
         .broadcast     (broadcast),
         .ingest_valid  (cov_write_valid[k]),
         .ingest_buffer (cov_write_buffer[k]),

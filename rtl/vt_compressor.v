@@ -191,18 +191,32 @@ module vt_compressor (
     end
   end
 
-  // Amplitude against the layer peak, 3 dB a step
-  wire [35:0] peak = peaks[36*layer +: 36];
+  // Peak of the coming coefficient's layer, chosen when the layer count moves so
+  // that the amplitude stage starts from a register
+  wire [1:0] next_layer = (measured_valid & last_port & last_group) ? (last_layer ? 2'd0 : layer + 2'd1) : layer;
 
-  reg [2:0] steps;
-  integer   j;
+  reg [35:0] peak;
 
-  always @(*) begin
-    steps = 3'd0;
-    for (j = 1; j < 8; j = j + 1) begin
-      steps = steps + {2'd0, measured_energy <= (peak >> j)};
-    end
+  always @(posedge clk) begin
+    peak <= peaks[36*next_layer +: 36];
   end
+
+  // Amplitude against the layer peak, 3 dB a step. The tests are monotone in j,
+  // so their count is read off the thermometer code directly.
+  wire [7:1] below;
+
+  genvar j;
+  generate
+    for (j = 1; j < 8; j = j + 1) begin : g_threshold
+      assign below[j] = measured_energy <= (peak >> j);
+    end
+  endgenerate
+
+  wire [2:0] steps;
+
+  assign steps[2] = below[4];
+  assign steps[1] = (below[2] & !below[4]) | below[6];
+  assign steps[0] = (below[1] & !below[2]) | (below[3] & !below[4]) | (below[5] & !below[6]) | below[7];
 
   reg       code_valid;
   reg [6:0] code;
@@ -213,7 +227,7 @@ module vt_compressor (
     end else begin
       code_valid <= measured_valid & bins_ready;
     end
-    code <= {measured_phase, 3'd7 - steps};
+    code <= {measured_phase, ~steps};
   end
 
   // Second pass words

@@ -6,16 +6,20 @@
 // in a two-stage adder tree and finds the largest lane magnitude in a two-stage maximum tree.
 module vt_hub #(
   parameter LANES = 8,
-  parameter COMMAND_WIDTH = 64
+  parameter COMMAND_WIDTH = 41
 ) (
   input                          clk,
   input                          reset_n,
 
   // Sequencer side
   input      [COMMAND_WIDTH-1:0] command,
+  input      [35:0]              stage_2,
+  input      [10:0]              stage_4,
+  input      [17:0]              stage_5,
+  input      [29:0]              stage_6,
   input      [2:0]               broadcast_select,
   input      [3:0]               gather_lane,
-  input      [5:0]               sum_shift,
+  input      [1:0]               sum_segment,
   input      [35:0]              sequencer_value,
 
   // Sources of the broadcast operand
@@ -34,6 +38,10 @@ module vt_hub #(
 
   // To the lanes
   output reg [COMMAND_WIDTH-1:0] lane_command,
+  output reg [35:0]              lane_stage_2,
+  output reg [10:0]              lane_stage_4,
+  output reg [17:0]              lane_stage_5,
+  output reg [29:0]              lane_stage_6,
   output reg [35:0]              broadcast,
 
   // To the scalar unit, the aligner, the compressor and the sequencer
@@ -56,12 +64,20 @@ module vt_hub #(
   integer lane;
   integer group;
 
-  // Command register
+  // Command registers, one for each part of a command
   always @(posedge clk) begin
     if (!reset_n) begin
       lane_command <= {COMMAND_WIDTH{1'b0}};
+      lane_stage_2 <= 36'd0;
+      lane_stage_4 <= 11'd0;
+      lane_stage_5 <= 18'd0;
+      lane_stage_6 <= 30'd0;
     end else begin
       lane_command <= command;
+      lane_stage_2 <= stage_2;
+      lane_stage_4 <= stage_4;
+      lane_stage_5 <= stage_5;
+      lane_stage_6 <= stage_6;
     end
   end
 
@@ -77,40 +93,75 @@ module vt_hub #(
     end
   end
 
-  // Adder tree, first stage: groups of four lanes
-  reg [45:0] group_real [0:GROUPS-1];
-  reg [45:0] group_imaginary [0:GROUPS-1];
-  reg [45:0] group_real_next [0:GROUPS-1];
-  reg [45:0] group_imaginary_next [0:GROUPS-1];
-  reg [39:0] group_maximum [0:GROUPS-1];
-  reg [39:0] group_maximum_next [0:GROUPS-1];
+  // Adder tree, first stage: each group of four lanes is compressed to a sum and a carry row
+  // without carry propagation, because the partials arrive from across the die in this cycle.
+  localparam PAIRS = (LANES + 1) / 2;
+
+  reg [45:0] group_sum_real [0:GROUPS-1];
+  reg [45:0] group_carry_real [0:GROUPS-1];
+  reg [45:0] group_sum_imaginary [0:GROUPS-1];
+  reg [45:0] group_carry_imaginary [0:GROUPS-1];
+  reg [45:0] next_sum_real [0:GROUPS-1];
+  reg [45:0] next_carry_real [0:GROUPS-1];
+  reg [45:0] next_sum_imaginary [0:GROUPS-1];
+  reg [45:0] next_carry_imaginary [0:GROUPS-1];
+  reg [45:0] term_real [0:3];
+  reg [45:0] term_imaginary [0:3];
+  reg [45:0] first_sum;
+  reg [45:0] first_carry;
+  reg [39:0] pair_maximum [0:PAIRS-1];
+  reg [39:0] next_pair_maximum [0:PAIRS-1];
+  reg [39:0] first_value;
+  reg [39:0] second_value;
+  integer member;
+  integer source;
+  integer pair;
 
   always @* begin
-    for (group = 0; group < GROUPS; group = group + 1) begin
-      group_real_next[group] = 46'd0;
-      group_imaginary_next[group] = 46'd0;
-      group_maximum_next[group] = 40'd0;
-    end
-    for (lane = 0; lane < LANES; lane = lane + 1) begin
-      group_real_next[lane / 4] = group_real_next[lane / 4]
-                                + {{6{lane_partial[80*lane + 39]}}, lane_partial[80*lane +: 40]};
-      group_imaginary_next[lane / 4] = group_imaginary_next[lane / 4]
-                                     + {{6{lane_partial[80*lane + 79]}}, lane_partial[80*lane + 40 +: 40]};
-      if (lane_magnitude[40*lane +: 40] > group_maximum_next[lane / 4]) begin
-        group_maximum_next[lane / 4] = lane_magnitude[40*lane +: 40];
+    for (pair = 0; pair < GROUPS; pair = pair + 1) begin
+      for (member = 0; member < 4; member = member + 1) begin
+        source = 4 * pair + member;
+        if (source < LANES) begin
+          term_real[member] = {{6{lane_partial[80*source + 39]}}, lane_partial[80*source +: 40]};
+          term_imaginary[member] = {{6{lane_partial[80*source + 79]}}, lane_partial[80*source + 40 +: 40]};
+        end else begin
+          term_real[member] = 46'd0;
+          term_imaginary[member] = 46'd0;
+        end
       end
+      first_sum = term_real[0] ^ term_real[1] ^ term_real[2];
+      first_carry = ((term_real[0] & term_real[1]) | (term_real[0] & term_real[2]) | (term_real[1] & term_real[2])) << 1;
+      next_sum_real[pair] = first_sum ^ first_carry ^ term_real[3];
+      next_carry_real[pair] = ((first_sum & first_carry) | (first_sum & term_real[3]) | (first_carry & term_real[3])) << 1;
+      first_sum = term_imaginary[0] ^ term_imaginary[1] ^ term_imaginary[2];
+      first_carry = ((term_imaginary[0] & term_imaginary[1]) | (term_imaginary[0] & term_imaginary[2]) | (term_imaginary[1] & term_imaginary[2])) << 1;
+      next_sum_imaginary[pair] = first_sum ^ first_carry ^ term_imaginary[3];
+      next_carry_imaginary[pair] = ((first_sum & first_carry) | (first_sum & term_imaginary[3]) | (first_carry & term_imaginary[3])) << 1;
+    end
+
+    // Maximum tree, first stage: pairs of lanes
+    for (pair = 0; pair < PAIRS; pair = pair + 1) begin
+      first_value = lane_magnitude[80*pair +: 40];
+      second_value = (2 * pair + 1 < LANES) ? lane_magnitude[80*pair + 40 +: 40] : 40'd0;
+      next_pair_maximum[pair] = (second_value > first_value) ? second_value : first_value;
     end
   end
+
+  integer stage_index;
 
   always @(posedge clk) begin
-    for (group = 0; group < GROUPS; group = group + 1) begin
-      group_real[group] <= group_real_next[group];
-      group_imaginary[group] <= group_imaginary_next[group];
-      group_maximum[group] <= group_maximum_next[group];
+    for (stage_index = 0; stage_index < GROUPS; stage_index = stage_index + 1) begin
+      group_sum_real[stage_index] <= next_sum_real[stage_index];
+      group_carry_real[stage_index] <= next_carry_real[stage_index];
+      group_sum_imaginary[stage_index] <= next_sum_imaginary[stage_index];
+      group_carry_imaginary[stage_index] <= next_carry_imaginary[stage_index];
+    end
+    for (stage_index = 0; stage_index < PAIRS; stage_index = stage_index + 1) begin
+      pair_maximum[stage_index] <= next_pair_maximum[stage_index];
     end
   end
 
-  // Adder tree, second stage
+  // Adder and maximum trees, second stage
   reg [47:0] total_real;
   reg [47:0] total_imaginary;
   reg [39:0] total_maximum;
@@ -120,33 +171,44 @@ module vt_hub #(
     total_imaginary = 48'd0;
     total_maximum = 40'd0;
     for (group = 0; group < GROUPS; group = group + 1) begin
-      total_real = total_real + {{2{group_real[group][45]}}, group_real[group]};
-      total_imaginary = total_imaginary + {{2{group_imaginary[group][45]}}, group_imaginary[group]};
-      if (group_maximum[group] > total_maximum) begin
-        total_maximum = group_maximum[group];
+      total_real = total_real + {{2{group_sum_real[group][45]}}, group_sum_real[group]}
+                 + {{2{group_carry_real[group][45]}}, group_carry_real[group]};
+      total_imaginary = total_imaginary + {{2{group_sum_imaginary[group][45]}}, group_sum_imaginary[group]}
+                      + {{2{group_carry_imaginary[group][45]}}, group_carry_imaginary[group]};
+    end
+    for (group = 0; group < PAIRS; group = group + 1) begin
+      if (pair_maximum[group] > total_maximum) begin
+        total_maximum = pair_maximum[group];
       end
     end
   end
+
+  // The sum is also kept rounded 16 bits down (the back solve's broadcast operand), so that only a
+  // saturation stands between these registers and the broadcast register across the hub.
+  wire [47:0] total_real_rounding = total_real + 48'd32768;
+  wire [47:0] total_imaginary_rounding = total_imaginary + 48'd32768;
+  reg  [31:0] rounded_real;
+  reg  [31:0] rounded_imaginary;
 
   always @(posedge clk) begin
     sum_real <= total_real;
     sum_imaginary <= total_imaginary;
     maximum <= total_maximum;
+    rounded_real <= total_real_rounding[47:16];
+    rounded_imaginary <= total_imaginary_rounding[47:16];
   end
 
-  // Sum converted to a broadcast operand: shift right, round half up, saturate to 18 bits
+  // Sum converted to a broadcast operand: 16 bits down, rounded half up, saturated to 18 bits
   wire [17:0] sum_real_operand;
   wire [17:0] sum_imaginary_operand;
 
-  vt_round #(.IN_WIDTH(48), .OUT_WIDTH(18)) u_round_real (
-    .value  (sum_real),
-    .shift  (sum_shift),
+  vt_saturate #(.IN_WIDTH(32), .OUT_WIDTH(18)) u_round_real (
+    .value  (rounded_real),
     .result (sum_real_operand)
   );
 
-  vt_round #(.IN_WIDTH(48), .OUT_WIDTH(18)) u_round_imaginary (
-    .value  (sum_imaginary),
-    .shift  (sum_shift),
+  vt_saturate #(.IN_WIDTH(32), .OUT_WIDTH(18)) u_round_imaginary (
+    .value  (rounded_imaginary),
     .result (sum_imaginary_operand)
   );
 
@@ -165,7 +227,7 @@ module vt_hub #(
         SELECT_SUM: broadcast <= {sum_imaginary_operand, sum_real_operand};
         SELECT_SEQUENCER: broadcast <= sequencer_value;
         SELECT_SUM_SEGMENT: begin
-          case (sum_shift[1:0])
+          case (sum_segment)
             2'd0: broadcast <= sum_real[35:0];
             2'd1: broadcast <= {sum_imaginary[31:0], sum_real[39:36]};
             default: broadcast <= {28'd0, sum_imaginary[39:32]};
@@ -197,8 +259,8 @@ module vt_hub #(
   end
 
   always @(posedge clk) begin
-    if (reset_n & pivot_open & (&lane_scaled_last) & (pivot_age > 5'd15)) begin
-      $error("pivot loop took %0d cycles", pivot_age);
+    if (reset_n & pivot_open & (&lane_scaled_last)) begin
+      assert (pivot_age <= 5'd15) else $error("pivot loop took %0d cycles", pivot_age);
     end
   end
 

@@ -1,8 +1,10 @@
-// Ingest takes subbands from the covariance link through an input register that acts as a skid
-// buffer in front of the held beat, and checks each header in one cycle. A data beat is held while its entries are written one per cycle, each
-// into its own row and its conjugate into the mirrored row, both in the same cycle unless one lane
-// owns both rows. The lanes' two covariance buffers alternate by a pointer with an owner bit each,
-// so a subband waits until the sequencer has released the buffer it needs.
+// Ingest takes subbands from the covariance link through an input register that acts as a
+// skid buffer in front of the held beat, and checks each header. A data beat is held while its
+// entries are written one per cycle, each into its own row and its conjugate into the mirrored
+// row, both in the same cycle unless one lane owns both rows. The lanes' two covariance buffers
+// alternate by a pointer with an owner bit each, so a subband waits until the sequencer has
+// released the buffer it needs. Writes leave through a shared register stage and then one
+// register set per lane, which is placed next to its lane.
 module vt_ingest #(
   parameter LANES = 8
 ) (
@@ -114,7 +116,7 @@ module vt_ingest #(
   reg        abandon_pending;
   reg        fill_pointer;
   reg [1:0]  owner;
-  reg        complete_delayed;
+  reg        complete_pending;
 
   // row and column of the entry being written, with their lanes and slots decoded a cycle ahead
   reg [4:0]       entry_row;
@@ -179,14 +181,16 @@ module vt_ingest #(
   assign header_bad = held_valid & held_header & header_checked & !header_ok;
 
   // data beat state
+  wire stall;
+  wire shared_busy;
   wire data_beat;
   wire at_last_beat;
   wire data_malformed;
-  wire issue;
+  wire writing;
   assign data_beat = held_valid & !held_header;
   assign at_last_beat = (beat_count == 7'd65);
   assign data_malformed = data_beat & filling & (held_last != at_last_beat);
-  assign issue = data_beat & filling & !data_malformed & !cov_hold[fill_pointer];
+  assign writing = data_beat & filling & !data_malformed & !cov_hold[fill_pointer] & !stall;
 
   // The entry goes to its own row and, unless it is diagonal, its conjugate to the mirrored
   // row. When one lane owns both rows the mirror takes a second cycle.
@@ -198,9 +202,9 @@ module vt_ingest #(
   wire        subband_complete;
   wire        held_release;
   assign entry = held_data[32*entry_index +: 32];
-  assign direct_now = issue & !mirror_phase;
-  assign mirror_now = issue & !diagonal & (mirror_phase | !conflict);
-  assign entry_done = issue & (mirror_phase | !conflict);
+  assign direct_now = writing & !mirror_phase;
+  assign mirror_now = writing & !diagonal & (mirror_phase | !conflict);
+  assign entry_done = writing & (mirror_phase | !conflict);
   assign beat_done = entry_done & (entry_index == 3'd7);
   assign subband_complete = beat_done & at_last_beat;
   assign held_release = (held_header & header_checked) | (!held_header & (!filling | data_malformed | beat_done));
@@ -222,7 +226,7 @@ module vt_ingest #(
   assign data_mode_next = transfer ? !cov_last : !header_next;
   assign header_accept = !skid_valid & !held_valid & !transfer
                        & (report_active | (cfg_landed & cfg_enable & report_start_allowed))
-                       & !owner[fill_pointer] & !complete_delayed & !subband_ready & !abandon_pending
+                       & !owner[fill_pointer] & !complete_pending & !subband_ready & !abandon_pending
                        & !cov_hold[fill_pointer];
   assign ready_next = data_mode_next ? (!skid_valid_next & !cov_hold[fill_pointer]) : header_accept;
 
@@ -329,7 +333,7 @@ module vt_ingest #(
     end
   end
 
-  // header check
+  // header check result
   always @(posedge clk) begin
     if (!reset_n) begin
       header_checked <= 1'b0;
@@ -387,17 +391,16 @@ module vt_ingest #(
   end
 
   // buffer ownership and the subband handed to the sequencer
-  // subband_ready rises one cycle after the last write has left, so that write is already in
-  // the lane's input register when the sequencer sees the subband.
+  // subband_ready rises once the last write has left the lane stage, so that write is already
+  // in the lane's macro input when the sequencer sees the subband.
   always @(posedge clk) begin
     if (!reset_n) begin
       fill_pointer <= 1'b0;
       owner <= 2'b00;
-      complete_delayed <= 1'b0;
+      complete_pending <= 1'b0;
       subband_ready <= 1'b0;
       subband_buffer <= 1'b0;
     end else begin
-      complete_delayed <= subband_complete;
       if (buffer_release) begin
         owner[buffer_release_id] <= 1'b0;
       end
@@ -405,8 +408,11 @@ module vt_ingest #(
         owner[fill_pointer] <= 1'b1;
         fill_pointer <= !fill_pointer;
         subband_buffer <= fill_pointer;
+        complete_pending <= 1'b1;
+      end else if (complete_pending & !shared_busy & !(|cov_write_valid)) begin
+        complete_pending <= 1'b0;
       end
-      if (complete_delayed) begin
+      if (complete_pending & !shared_busy & !(|cov_write_valid)) begin
         subband_ready <= 1'b1;
       end else if (subband_take) begin
         subband_ready <= 1'b0;
@@ -436,55 +442,91 @@ module vt_ingest #(
     end
   end
 
-  // lane write ports
-  reg [15:0]          write_in_phase;
-  reg [17*LANES-1:0]  write_quadrature;
-  wire [16:0]         quadrature;
-  wire [16:0]         quadrature_direct;
-  wire [16:0]         quadrature_mirror;
+  // lane write ports, shared stage: the entry, both quadrature signs and the lanes it goes to
+  wire [16:0] quadrature;
   assign quadrature = {entry[31], entry[31:16]};
-  assign quadrature_direct = diagonal ? 17'd0 : quadrature;
-  assign quadrature_mirror = 17'd0 - quadrature;
+
+  reg [LANES-1:0] shared_direct;
+  reg [LANES-1:0] shared_mirror;
+  reg             shared_buffer;
+  reg [15:0]      shared_in_phase;
+  reg [16:0]      shared_quadrature_direct;
+  reg [16:0]      shared_quadrature_mirror;
+  reg [2:0]       shared_direct_slot;
+  reg [2:0]       shared_mirror_slot;
+  reg [4:0]       shared_row;
+  reg [4:0]       shared_column;
+
+  // A write waiting in the shared stage for a held buffer stops the stage and the entry walk.
+  assign shared_busy = |(shared_direct | shared_mirror);
+  assign stall = shared_busy & cov_hold[shared_buffer];
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      shared_direct <= {LANES{1'b0}};
+      shared_mirror <= {LANES{1'b0}};
+    end else if (!stall) begin
+      shared_direct <= direct_select & {LANES{direct_now}};
+      shared_mirror <= mirror_select & {LANES{mirror_now}};
+    end
+  end
+
+  wire shared_clock;
+
+  vt_clock_gate u_shared_gate (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .enable    (writing),
+    .scan_en   (scan_en),
+    .gated_clk (shared_clock)
+  );
+
+  always @(posedge shared_clock) begin
+    shared_buffer <= fill_pointer;
+    shared_in_phase <= entry[15:0];
+    shared_quadrature_direct <= diagonal ? 17'd0 : quadrature;
+    shared_quadrature_mirror <= 17'd0 - quadrature;
+    shared_direct_slot <= direct_slot;
+    shared_mirror_slot <= mirror_slot;
+    shared_row <= entry_row;
+    shared_column <= entry_column;
+  end
+
+  // lane stage: one register set per lane
+  reg [16*LANES-1:0] write_in_phase;
+  reg [17*LANES-1:0] write_quadrature;
 
   genvar lane;
   generate
     for (lane = 0; lane < LANES; lane = lane + 1) begin : g_write
-      wire to_direct;
-      wire to_mirror;
-      assign to_direct = direct_now & direct_select[lane];
-      assign to_mirror = mirror_now & mirror_select[lane];
-
       always @(posedge clk) begin
         if (!reset_n) begin
           cov_write_valid[lane] <= 1'b0;
         end else begin
-          cov_write_valid[lane] <= to_direct | to_mirror;
+          cov_write_valid[lane] <= !stall & (shared_direct[lane] | shared_mirror[lane]);
         end
       end
 
       always @(posedge clk) begin
-        cov_write_buffer[lane] <= fill_pointer;
-        if (to_mirror) begin
-          cov_write_slot[3*lane +: 3] <= mirror_slot;
-          cov_write_column[5*lane +: 5] <= entry_row;
-          write_quadrature[17*lane +: 17] <= quadrature_mirror;
+        cov_write_buffer[lane] <= shared_buffer;
+        write_in_phase[16*lane +: 16] <= shared_in_phase;
+        if (shared_mirror[lane]) begin
+          cov_write_slot[3*lane +: 3] <= shared_mirror_slot;
+          cov_write_column[5*lane +: 5] <= shared_row;
+          write_quadrature[17*lane +: 17] <= shared_quadrature_mirror;
         end else begin
-          cov_write_slot[3*lane +: 3] <= direct_slot;
-          cov_write_column[5*lane +: 5] <= entry_column;
-          write_quadrature[17*lane +: 17] <= quadrature_direct;
+          cov_write_slot[3*lane +: 3] <= shared_direct_slot;
+          cov_write_column[5*lane +: 5] <= shared_column;
+          write_quadrature[17*lane +: 17] <= shared_quadrature_direct;
         end
       end
     end
   endgenerate
 
-  always @(posedge clk) begin
-    write_in_phase <= entry[15:0];
-  end
-
   // storage word: 32-bit I low, 32-bit Q high, mantissas sign-extended
   generate
     for (lane = 0; lane < LANES; lane = lane + 1) begin : g_word
-      assign cov_write_data[64*lane +: 32] = {{16{write_in_phase[15]}}, write_in_phase};
+      assign cov_write_data[64*lane +: 32] = {{16{write_in_phase[16*lane+15]}}, write_in_phase[16*lane +: 16]};
       assign cov_write_data[64*lane+32 +: 32] = {{15{write_quadrature[17*lane+16]}}, write_quadrature[17*lane +: 17]};
     end
   endgenerate

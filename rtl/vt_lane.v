@@ -10,7 +10,7 @@
 module vt_lane #(
   parameter LANES = 8,
   parameter LANE = 0,
-  parameter COMMAND_WIDTH = 84
+  parameter COMMAND_WIDTH = 41
 ) (
   input                          clk,
   input                          reset_n,
@@ -18,9 +18,13 @@ module vt_lane #(
 
   // Command and broadcast operand from the hub
   input      [COMMAND_WIDTH-1:0] command,
+  input      [35:0]              stage_2,
+  input      [10:0]              stage_4,
+  input      [17:0]              stage_5,
+  input      [29:0]              stage_6,
   input      [35:0]              broadcast,
 
-  // Covariance writes from ingest, already registered there
+  // Covariance writes from ingest
   input                          ingest_valid,
   input                          ingest_buffer,
   input      [2:0]               ingest_slot,
@@ -40,7 +44,7 @@ module vt_lane #(
   localparam SLOTS = (32 + LANES - 1) / LANES;
   localparam BANKS = (SLOTS + 3) / 4;
 
-  // Command fields, shared with the sequencer
+  // Fields of a command's C0 part, shared with the sequencer
   localparam F_VALID = 0;
   localparam F_SLOT = 1;
   localparam F_OTHER_SLOT = 4;
@@ -51,30 +55,12 @@ module vt_lane #(
   localparam F_READ_HALF = 17;
   localparam F_COLUMN = 18;
   localparam F_STORE_ADDRESS = 23;
-  localparam F_WRITE = 31;
-  localparam F_WRITE_BUFFER = 33;
-  localparam F_WRITE_HALF = 34;
-  localparam F_WRITE_COLUMN = 35;
-  localparam F_WRITE_DATA = 40;
-  localparam F_A = 42;
-  localparam F_B = 45;
-  localparam F_CONJUGATE_A = 48;
-  localparam F_CONJUGATE_B = 49;
-  localparam F_NEGATE = 50;
-  localparam F_ACC = 51;
-  localparam F_DESTINATION = 54;
-  localparam F_SHIFT_A = 58;
-  localparam F_SHIFT_R = 64;
-  localparam F_GATHER = 70;
-  localparam F_REAL = 73;
-  localparam F_STEP = 74;
-  localparam F_EMIT = 75;
-  localparam F_LAST = 76;
-  localparam F_SIGMA = 77;
-  localparam F_CAPTURE = 78;
-  localparam F_CAPTURE_NEXT = 81;
-  localparam F_MAXIMUM_CLEAR = 82;
-  localparam F_DIAGONAL_READ = 83;
+  localparam F_GATHER = 31;
+  localparam F_REAL = 34;
+  localparam F_STEP = 35;
+  localparam F_CAPTURE_NEXT = 36;
+  localparam F_ACC = 37;
+  localparam F_DIAGONAL_READ = 40;
 
   localparam CONDITION_AT_OR_BELOW = 2'd1;
   localparam CONDITION_BELOW = 2'd2;
@@ -86,6 +72,7 @@ module vt_lane #(
   localparam MEMORY_VECTOR = 2'd3;
 
   localparam DATA_OPERAND = 2'd1;
+  localparam DATA_RECIPROCAL = 2'd2;
   localparam DATA_MULTIPLIER = 2'd3;
 
   localparam A_MEMORY = 3'd0;
@@ -203,75 +190,40 @@ module vt_lane #(
 
   wire active_0 = valid_0 & ((meets_0 & ~row_0[5]) | (partner_meets_0 & ~partner_row_0[5] & command_0[F_REAL]));
 
-  // Write address of the command, formed here and carried down the pipeline
-  reg [7:0] write_address_0;
+  // Later parts of the command arrive at their own stages; the lane pipelines only what depends on
+  // its rows: the row test, the diagonal, the owner, the forwarded and captured rows, the column.
+  reg [35:0] stage_2_q;
+  reg [10:0] stage_4_q;
+  reg [17:0] stage_5_q;
+  reg [29:0] stage_6_q;
 
-  always @* begin
-    case (command_0[F_WRITE +: 2])
-      MEMORY_COVARIANCE: write_address_0 = {command_0[F_WRITE_HALF], slot_0[1:0], command_0[F_WRITE_COLUMN +: 5]};
-      MEMORY_WORKING: write_address_0 = {1'b0, slot_0[1:0], command_0[F_WRITE_COLUMN +: 5]};
-      default: write_address_0 = command_0[F_STORE_ADDRESS +: 8];
-    endcase
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      stage_2_q <= 36'd0;
+      stage_4_q <= 11'd0;
+      stage_5_q <= 18'd0;
+      stage_6_q <= 30'd0;
+    end else begin
+      stage_2_q <= stage_2;
+      stage_4_q <= stage_4;
+      stage_5_q <= stage_5;
+      stage_6_q <= stage_6;
+    end
   end
 
-  // Stage controls. C1 and C2 carry what operand select needs; C3 to C5 what the accumulator needs.
-  localparam FRONT_WIDTH = 40;
-  localparam BACK_WIDTH = 46;
+  wire diagonal_0 = (row_0[4:0] == column_0) & ~row_0[5];
+  wire owner_0 = (row_of(other_slot_0) == element_0);
+  wire forward_0 = (row_0 == element_0 + 6'd1);
+  wire capture_hit_0 = (row_0 == element_0 + {5'd0, command_0[F_CAPTURE_NEXT]});
 
-  wire [FRONT_WIDTH-1:0] front_0 = {
-    command_0[F_CAPTURE +: 3],                       // 39:37
-    (row_0 == element_0 + {5'd0, command_0[F_CAPTURE_NEXT]}),  // 36 capture hit
-    (row_0 == element_0 + 6'd1),                     // 35 forward
-    (row_of(other_slot_0) == element_0),             // 34 owner
-    (row_0[4:0] == column_0) & ~row_0[5],            // 33 diagonal
-    command_0[F_STEP],                               // 32
-    command_0[F_SIGMA],                              // 31
-    command_0[F_REAL],                               // 30
-    command_0[F_SHIFT_A +: 6],                       // 29:24
-    command_0[F_B +: 3],                             // 23:21
-    command_0[F_A +: 3],                             // 20:18
-    command_0[F_READ_BUFFER],                        // 17
-    late_0 ? MEMORY_NONE : command_0[F_READ +: 2],   // 16:15 early read
-    late_0,                                          // 14
-    command_0[F_READ +: 2],                          // 13:12
-    column_0,                                        // 11:7
-    command_0[F_READ_HALF],                          // 6
-    other_slot_0,                                    // 5:3
-    slot_0                                           // 2:0
-  };
-
-  wire [BACK_WIDTH-1:0] back_0 = {
-    command_0[F_WRITE_DATA +: 2],                    // 45:44
-    write_address_0,                                 // 43:36
-    command_0[F_WRITE_BUFFER],                       // 35
-    command_0[F_WRITE +: 2],                         // 34:33
-    command_0[F_MAXIMUM_CLEAR],                      // 32
-    command_0[F_LAST],                               // 31
-    command_0[F_EMIT],                               // 30
-    command_0[F_SHIFT_R +: 6],                       // 29:24
-    command_0[F_DESTINATION +: 4],                   // 23:20
-    acc_0,                                           // 19:17
-    command_0[F_NEGATE],                             // 16
-    command_0[F_CONJUGATE_B],                        // 15
-    command_0[F_CONJUGATE_A],                        // 14
-    command_0[F_REAL],                               // 13
-    (row_of(other_slot_0) == element_0),             // 12 owner
-    (row_0[4:0] == column_0) & ~row_0[5],            // 11 diagonal
-    row_0[4:0],                                      // 10:6
-    other_slot_0,                                    // 5:3
-    slot_0                                           // 2:0
-  };
-
-  // Front pipeline (C1, C2) and back pipeline (C1 .. C5) with the valid and active bits
-  reg [FRONT_WIDTH-1:0] front_1;
-  reg [FRONT_WIDTH-1:0] front_2;
-  reg [BACK_WIDTH-1:0]  back_1;
-  reg [BACK_WIDTH-1:0]  back_2;
-  reg [BACK_WIDTH-1:0]  back_3;
-  reg [BACK_WIDTH-1:0]  back_4;
-  reg [BACK_WIDTH-1:0]  back_5;
-  reg [5:1]             valid_pipe;
-  reg [5:1]             active_pipe;
+  reg [5:1] valid_pipe;
+  reg [5:1] active_pipe;
+  reg [6:1] diagonal_pipe;
+  reg [4:1] owner_pipe;
+  reg [2:1] forward_pipe;
+  reg [2:1] capture_pipe;
+  reg [4:0] column_1;
+  reg [4:0] column_2;
 
   always @(posedge clk) begin
     if (!reset_n) begin
@@ -281,21 +233,65 @@ module vt_lane #(
       valid_pipe <= {valid_pipe[4:1], valid_0};
       active_pipe <= {active_pipe[4:1], active_0};
     end
-    front_1 <= front_0;
-    front_2 <= front_1;
-    back_1 <= back_0;
-    back_2 <= back_1;
-    back_3 <= back_2;
-    back_4 <= back_3;
-    back_5 <= back_4;
+    diagonal_pipe <= {diagonal_pipe[5:1], diagonal_0};
+    owner_pipe <= {owner_pipe[3:1], owner_0};
+    forward_pipe <= {forward_pipe[1], forward_0};
+    capture_pipe <= {capture_pipe[1], capture_hit_0};
+    column_1 <= column_0;
+    column_2 <= column_1;
   end
+
+  // The stages' controls in the layout the datapath below reads
+  wire [39:0] front_2 = {
+    stage_2_q[29:27],      // 39:37 capture
+    capture_pipe[2],       // 36 capture hit
+    forward_pipe[2],       // 35 forward
+    owner_pipe[2],         // 34 owner
+    diagonal_pipe[2],      // 33 diagonal
+    stage_2_q[26],         // 32 step
+    stage_2_q[25],         // 31 sigma
+    stage_2_q[24],         // 30 real
+    stage_2_q[23:18],      // 29:24 shift A
+    stage_2_q[17:15],      // 23:21 B
+    stage_2_q[14:12],      // 20:18 A
+    stage_2_q[11],         // 17 buffer
+    2'd0,                  // 16:15
+    stage_2_q[10],         // 14 late read
+    stage_2_q[9:8],        // 13:12 read
+    column_2,              // 11:7 column
+    stage_2_q[7],          // 6 half
+    stage_2_q[6:4],        // 5:3 other slot
+    stage_2_q[3:1]         // 2:0 slot
+  };
+
+  wire [45:0] back_4 = {26'd0, stage_4_q[8:6], 4'd0, owner_pipe[4], 6'd0, stage_4_q[5:3], stage_4_q[2:0]};
+
+  wire [5:0] row_5 = row_of(stage_5_q[3:1]);
+
+  wire [45:0] back_5 = {
+    13'd0,
+    stage_5_q[15],         // 32 maximum clear
+    stage_5_q[17],         // 31 last
+    stage_5_q[14],         // 30 emit
+    6'd0,
+    stage_5_q[10:7],       // 23:20 destination
+    stage_5_q[6:4],        // 19:17 accumulator start
+    stage_5_q[11],         // 16 negate
+    stage_5_q[13],         // 15 conjugate B
+    stage_5_q[12],         // 14 conjugate A
+    stage_5_q[16],         // 13 real
+    1'b0,
+    1'b0,
+    row_5[4:0],            // 10:6 row
+    3'd0,
+    stage_5_q[3:1]         // 2:0 slot
+  };
 
   // Slot registers. Row sums also hold the 22-bit column entries of the factorization.
   wire [80*SLOTS-1:0] row_sum;
   wire [36*SLOTS-1:0] vector_entry;
   wire [36*SLOTS-1:0] column_held;
   wire [44*SLOTS-1:0] multiplier;
-  wire [24*SLOTS-1:0] reciprocal;
   reg [21:0] diagonal;
   reg [21:0] sigma;
 
@@ -385,10 +381,29 @@ module vt_lane #(
   reg [7:0]  write_address_7;
   reg [63:0] write_data_7;
 
-  // Ingest registers its writes itself; the buffer word holds the mantissa 14 bits up
-  wire        ingest_bank = (BANKS > 1) ? ingest_slot[2] : 1'b0;
-  wire [7:0]  ingest_address = {1'b0, ingest_slot[1:0], ingest_column};
-  wire [63:0] ingest_word = {ingest_data[49:32], 14'd0, ingest_data[17:0], 14'd0};
+  // Ingest writes cross the die from its west end, so they are registered again at the lane. The
+  // buffer word holds the mantissa 14 bits up.
+  reg        ingest_valid_q;
+  reg        ingest_buffer_q;
+  reg [2:0]  ingest_slot_q;
+  reg [4:0]  ingest_column_q;
+  reg [35:0] ingest_mantissa_q;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      ingest_valid_q <= 1'b0;
+    end else begin
+      ingest_valid_q <= ingest_valid;
+    end
+    ingest_buffer_q <= ingest_buffer;
+    ingest_slot_q <= ingest_slot;
+    ingest_column_q <= ingest_column;
+    ingest_mantissa_q <= {ingest_data[49:32], ingest_data[17:0]};
+  end
+
+  wire        ingest_bank = (BANKS > 1) ? ingest_slot_q[2] : 1'b0;
+  wire [7:0]  ingest_address = {1'b0, ingest_slot_q[1:0], ingest_column_q};
+  wire [63:0] ingest_word = {ingest_mantissa_q[35:18], 14'd0, ingest_mantissa_q[17:0], 14'd0};
 
   wire [63:0]        covariance_data [0:2*BANKS-1];
   wire [63:0]        working_data [0:BANKS-1];
@@ -402,8 +417,8 @@ module vt_lane #(
       wire own_read_1 = (read_memory == MEMORY_COVARIANCE) & read_buffer & (read_bank == bank);
       wire own_write_0 = write_valid_7 & (write_memory_7 == MEMORY_COVARIANCE) & ~write_buffer_7 & (write_bank_7 == bank);
       wire own_write_1 = write_valid_7 & (write_memory_7 == MEMORY_COVARIANCE) & write_buffer_7 & (write_bank_7 == bank);
-      wire ingest_here_0 = ingest_valid & ~ingest_buffer & (ingest_bank == bank);
-      wire ingest_here_1 = ingest_valid & ingest_buffer & (ingest_bank == bank);
+      wire ingest_here_0 = ingest_valid_q & ~ingest_buffer_q & (ingest_bank == bank);
+      wire ingest_here_1 = ingest_valid_q & ingest_buffer_q & (ingest_bank == bank);
       wire ingest_0 = ingest_here_0 & ~own_read_0 & ~own_write_0;
       wire ingest_1 = ingest_here_1 & ~own_read_1 & ~own_write_1;
 
@@ -488,7 +503,6 @@ module vt_lane #(
   reg [35:0] vector_at_2;
   reg [35:0] held_at_2;
   reg [43:0] multiplier_at_2;
-  reg [23:0] reciprocal_at_2;
   reg [43:0] even_at_2;
   reg [43:0] odd_at_2;
 
@@ -497,7 +511,6 @@ module vt_lane #(
     vector_at_2 = 36'd0;
     held_at_2 = 36'd0;
     multiplier_at_2 = 44'd0;
-    reciprocal_at_2 = 24'd0;
     even_at_2 = 44'd0;
     odd_at_2 = 44'd0;
     for (index = 0; index < SLOTS; index = index + 1) begin
@@ -506,7 +519,6 @@ module vt_lane #(
         vector_at_2 = vector_entry[36*index +: 36];
         held_at_2 = column_held[36*index +: 36];
         multiplier_at_2 = multiplier[44*index +: 44];
-        reciprocal_at_2 = reciprocal[24*index +: 24];
       end
       if ((slot_2 & 3'd6) == index) begin
         even_at_2 = {row_sum[80*index+40 +: 22], row_sum[80*index +: 22]};
@@ -628,7 +640,7 @@ module vt_lane #(
         b_imaginary_next = held_at_2[35:18];
       end
       B_RECIPROCAL: begin
-        b_real_next = reciprocal_at_2[17:0];
+        b_real_next = memory_data[17:0];
         b_imaginary_next = 18'd0;
       end
       B_ROW: begin
@@ -646,9 +658,9 @@ module vt_lane #(
     endcase
   end
 
-  // The real-mode shift comes with the reciprocal, from the broadcast or the slot's own register
-  wire [5:0] product_shift_2 = ((front_2[23:21] == B_RECIPROCAL) ? reciprocal_at_2[23:18] : broadcast[23:18])
-                             + back_2[29:24];
+  // The real-mode shift comes with the reciprocal, from the broadcast or from the row's diagonal word
+  wire [5:0] product_shift_2 = ((front_2[23:21] == B_RECIPROCAL) ? memory_data[23:18] : broadcast[23:18])
+                             + stage_2_q[35:30];
 
   // ---------------------------------------------------------------------------------------------
   // C3-C4: multipliers, clocked only while a command is in flight
@@ -672,18 +684,19 @@ module vt_lane #(
   reg [5:0]  product_shift_3;
   reg [5:0]  product_shift_4;
 
+  // The multipliers' inputs are chosen before this register: in real mode the second pair of
+  // multipliers takes the odd slot's entry and every multiplier the one real broadcast operand.
   always @(posedge mac_clk) begin
     a_real_3 <= a_real_next;
     a_imaginary_3 <= a_imaginary_next;
-    pair_real_3 <= odd_at_2[21:0];
-    pair_imaginary_3 <= odd_at_2[43:22];
+    pair_real_3 <= real_2 ? odd_at_2[21:0] : a_real_next;
+    pair_imaginary_3 <= real_2 ? odd_at_2[43:22] : a_imaginary_next;
     b_real_3 <= b_real_next;
-    b_imaginary_3 <= b_imaginary_next;
+    b_imaginary_3 <= real_2 ? b_real_next : b_imaginary_next;
     product_shift_3 <= product_shift_2;
     product_shift_4 <= product_shift_3;
   end
 
-  wire        real_3 = back_3[13];
   wire [39:0] product_0;
   wire [39:0] product_1;
   wire [39:0] product_2;
@@ -699,20 +712,20 @@ module vt_lane #(
   vt_multiplier u_multiplier_1 (
     .clk     (mac_clk),
     .a       (a_imaginary_3),
-    .b       (real_3 ? b_real_3 : b_imaginary_3),
+    .b       (b_imaginary_3),
     .product (product_1)
   );
 
   vt_multiplier u_multiplier_2 (
     .clk     (mac_clk),
-    .a       (real_3 ? pair_real_3 : a_real_3),
-    .b       (real_3 ? b_real_3 : b_imaginary_3),
+    .a       (pair_real_3),
+    .b       (b_imaginary_3),
     .product (product_2)
   );
 
   vt_multiplier u_multiplier_3 (
     .clk     (mac_clk),
-    .a       (real_3 ? pair_imaginary_3 : a_imaginary_3),
+    .a       (pair_imaginary_3),
     .b       (b_real_3),
     .product (product_3)
   );
@@ -720,23 +733,9 @@ module vt_lane #(
   // ---------------------------------------------------------------------------------------------
   // C4: the late memory word becomes the accumulator's start
 
-  reg  [4:1] sigma_pipe;
-  reg  [4:1] diagonal_pipe;
   wire [21:0] late_real_operand;
   wire [21:0] late_imaginary_operand;
-
-  always @(posedge clk) begin
-    sigma_pipe <= {sigma_pipe[3:1], front_0[31]};
-    diagonal_pipe <= {diagonal_pipe[3:1], front_0[33]};
-  end
-
-  reg [5:0] shift_a_3;
-  reg [5:0] shift_a_4;
-
-  always @(posedge clk) begin
-    shift_a_3 <= shift_a_2;
-    shift_a_4 <= shift_a_3;
-  end
+  wire [5:0]  shift_a_4 = stage_4_q[10] ? 6'd14 : 6'd0;
 
   vt_operand u_late_real (
     .value  (memory_data[31:0]),
@@ -752,7 +751,7 @@ module vt_lane #(
 
   // The shifted diagonal loses sigma here, as the factorization starts from it
   wire [22:0] shifted_diagonal = {late_real_operand[21], late_real_operand} - {sigma[21], sigma};
-  wire        take_sigma = sigma_pipe[4] & diagonal_pipe[4];
+  wire        take_sigma = stage_4_q[9] & diagonal_pipe[4];
   wire [21:0] sigma_real = ~take_sigma ? late_real_operand
                          : (shifted_diagonal[22] & ~shifted_diagonal[21]) ? {1'b1, 21'd0}
                          : (~shifted_diagonal[22] & shifted_diagonal[21]) ? {1'b0, {21{1'b1}}}
@@ -820,7 +819,7 @@ module vt_lane #(
   // C5: complex combine, accumulate and saturate in one cycle
 
   wire       active_5 = active_pipe[5];
-  wire       valid_5 = valid_pipe[5];
+  wire       valid_5 = stage_5_q[0];
   wire [2:0] slot_5 = back_5[2:0];
   wire [2:0] acc_5 = back_5[19:17];
   wire [3:0] destination_5 = back_5[23:20];
@@ -830,42 +829,31 @@ module vt_lane #(
   wire [41:0] start_real = (acc_5 == ACC_RUNNING) ? {{2{accumulator[39]}}, accumulator[39:0]} : start_real_5;
   wire [41:0] start_imaginary = (acc_5 == ACC_RUNNING) ? {{2{accumulator[79]}}, accumulator[79:40]} : start_imaginary_5;
 
-  // Conjugation is folded into how the four products combine
-  wire [41:0] wide_0 = {{2{product_0[39]}}, product_0};
-  wire [41:0] wide_1 = {{2{product_1[39]}}, product_1};
-  wire [41:0] wide_2 = {{2{product_2[39]}}, product_2};
-  wire [41:0] wide_3 = {{2{product_3[39]}}, product_3};
+  // Conjugation and the negation are folded into the signs of the four products, so the start and
+  // two products meet in one three-input sum: a carry-save stage and one carry-propagate adder.
+  wire [41:0] wide_0 = active_5 ? {{2{product_0[39]}}, product_0} : 42'd0;
+  wire [41:0] wide_1 = active_5 ? {{2{product_1[39]}}, product_1} : 42'd0;
+  wire [41:0] wide_2 = active_5 ? {{2{product_2[39]}}, product_2} : 42'd0;
+  wire [41:0] wide_3 = active_5 ? {{2{product_3[39]}}, product_3} : 42'd0;
 
-  reg [41:0] product_real;
-  reg [41:0] product_imaginary;
+  wire       negate_5 = back_5[16];
+  wire       conjugate_a_5 = back_5[14];
+  wire       conjugate_b_5 = back_5[15];
 
-  always @* begin
-    case ({back_5[14], back_5[15]})
-      2'b01: begin
-        product_real = wide_0 + wide_1;
-        product_imaginary = wide_3 - wide_2;
-      end
-      2'b10: begin
-        product_real = wide_0 + wide_1;
-        product_imaginary = wide_2 - wide_3;
-      end
-      2'b11: begin
-        product_real = wide_0 - wide_1;
-        product_imaginary = -(wide_2 + wide_3);
-      end
-      default: begin
-        product_real = wide_0 - wide_1;
-        product_imaginary = wide_2 + wide_3;
-      end
-    endcase
-    if (!active_5) begin
-      product_real = 42'd0;
-      product_imaginary = 42'd0;
-    end
-  end
+  // Signs: real = p0 - p1, or p0 + p1 when one operand is conjugated; imaginary = p2 + p3, p3 - p2
+  // (conjugated B), p2 - p3 (conjugated A) or -(p2 + p3) (both); all flipped by the negation.
+  wire minus_0 = negate_5;
+  wire minus_1 = negate_5 ^ ~(conjugate_a_5 ^ conjugate_b_5);
+  wire minus_2 = negate_5 ^ conjugate_b_5;
+  wire minus_3 = negate_5 ^ conjugate_a_5;
 
-  wire [41:0] sum_real = back_5[16] ? start_real - product_real : start_real + product_real;
-  wire [41:0] sum_imaginary = back_5[16] ? start_imaginary - product_imaginary : start_imaginary + product_imaginary;
+  wire [41:0] term_0 = minus_0 ? ~wide_0 : wide_0;
+  wire [41:0] term_1 = minus_1 ? ~wide_1 : wide_1;
+  wire [41:0] term_2 = minus_2 ? ~wide_2 : wide_2;
+  wire [41:0] term_3 = minus_3 ? ~wide_3 : wide_3;
+
+  wire [41:0] sum_real = start_real + term_0 + term_1 + {40'd0, minus_0 & minus_1, minus_0 ^ minus_1};
+  wire [41:0] sum_imaginary = start_imaginary + term_2 + term_3 + {40'd0, minus_2 & minus_3, minus_2 ^ minus_3};
   wire [39:0] saturated_real;
   wire [39:0] saturated_imaginary;
 
@@ -1010,10 +998,24 @@ module vt_lane #(
   end
 
   // ---------------------------------------------------------------------------------------------
-  // C6: rounding shift of the result, once for every width; C7: saturation and write back
+  // C6: rounding shift of the result, once for every width, saturation and write back
+  wire [45:0] back_6 = {
+    stage_6_q[29:28],      // 45:44 write data
+    stage_6_q[27:20],      // 43:36 write address
+    stage_6_q[19],         // 35 write buffer
+    stage_6_q[18:17],      // 34:33 write memory
+    3'd0,
+    stage_6_q[16:11],      // 29:24 shift R
+    stage_6_q[10:7],       // 23:20 destination
+    stage_6_q[6:4],        // 19:17 accumulator start
+    5'd0,
+    diagonal_pipe[6],      // 11 diagonal
+    8'd0,
+    stage_6_q[3:1]         // 2:0 slot
+  };
+
 
   reg [79:0] result_6;
-  reg [45:0] back_6;
   reg        active_6;
 
   always @(posedge clk) begin
@@ -1023,7 +1025,6 @@ module vt_lane #(
       active_6 <= active_5;
     end
     result_6 <= result_5;
-    back_6 <= back_5;
   end
 
   wire [39:0] rounded_real;
@@ -1050,31 +1051,25 @@ module vt_lane #(
 
   assign pivot_written = active_6 & back_6[11] & (back_6[23:20] == DEST_COLUMN);
 
-  always @(posedge clk) begin
-    if (pivot_written) begin
-      diagonal <= diagonal_rounded;
-    end
+  wire diagonal_clk;
+
+  vt_clock_gate u_diagonal_gate (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .enable    (pivot_written),
+    .scan_en   (scan_en),
+    .gated_clk (diagonal_clk)
+  );
+
+  always @(posedge diagonal_clk) begin
+    diagonal <= diagonal_rounded;
   end
 
-  reg [79:0] rounded_7;
-  reg [45:0] back_7;
-  reg        active_7;
-  reg        valid_6;
-  reg        valid_7;
-
-  always @(posedge clk) begin
-    if (!reset_n) begin
-      active_7 <= 1'b0;
-      valid_6 <= 1'b0;
-      valid_7 <= 1'b0;
-    end else begin
-      active_7 <= active_6;
-      valid_6 <= valid_5;
-      valid_7 <= valid_6;
-    end
-    rounded_7 <= {rounded_imaginary, rounded_real};
-    back_7 <= back_6;
-  end
+  // Saturation and the write-back choices follow the rounding shift in the same cycle
+  wire [79:0] rounded_7 = {rounded_imaginary, rounded_real};
+  wire [45:0] back_7 = back_6;
+  wire        active_7 = active_6;
+  wire        valid_7 = stage_6_q[0];
 
   wire [31:0] word_real;
   wire [31:0] word_imaginary;
@@ -1143,15 +1138,26 @@ module vt_lane #(
   // Stored entries leave in pairs, the even slot waiting for the odd one
   reg [31:0] store_pair;
 
-  always @(posedge clk) begin
-    if (active_7 & ~slot_7[0] & (write_memory_7_next == MEMORY_VECTOR)) begin
-      store_pair <= {store_imaginary, store_real};
-    end
+  wire pair_clk;
+
+  vt_clock_gate u_pair_gate (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .enable    (active_7 & ~slot_7[0] & (write_memory_7_next == MEMORY_VECTOR)),
+    .scan_en   (scan_en),
+    .gated_clk (pair_clk)
+  );
+
+  always @(posedge pair_clk) begin
+    store_pair <= {store_imaginary, store_real};
   end
 
   // A vector-store word is written by its odd slot's command, also where that slot holds no row
   wire write_now_7 = (write_memory_7_next == MEMORY_VECTOR) ? (valid_7 & slot_7[0])
                    : (active_7 & (write_memory_7_next != MEMORY_NONE));
+
+  // Reciprocal held by the pivot row's owner (written below)
+  reg [23:0] reciprocal_pending;
 
   always @(posedge clk) begin
     if (!reset_n) begin
@@ -1168,6 +1174,7 @@ module vt_lane #(
     end else begin
       case (back_7[45:44])
         DATA_OPERAND: write_data_7 <= {{10{operand_imaginary[21]}}, operand_imaginary, {10{operand_real[21]}}, operand_real};
+        DATA_RECIPROCAL: write_data_7 <= {40'd0, reciprocal_pending};
         DATA_MULTIPLIER: write_data_7 <= {{10{multiplier_at_7[43]}}, multiplier_at_7[43:22], {10{multiplier_at_7[21]}}, multiplier_at_7[21:0]};
         default: write_data_7 <= {back_7[11] & (back_7[19:17] == ACC_BUFFER) ? 32'd0 : word_imaginary, word_real};
       endcase
@@ -1177,14 +1184,39 @@ module vt_lane #(
   // ---------------------------------------------------------------------------------------------
   // Slot registers, each behind its own clock gate
 
-  wire       front_valid_2 = valid_pipe[2];
+  wire       front_valid_2 = stage_2_q[0];
   wire [2:0] capture_2 = front_2[39:37];
   wire [2:0] other_slot_2 = front_2[5:3];
 
-  always @(posedge clk) begin
-    if (front_valid_2 & (capture_2 == CAPTURE_SIGMA)) begin
-      sigma <= broadcast[21:0];
-    end
+  wire sigma_clk;
+
+  vt_clock_gate u_sigma_gate (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .enable    (front_valid_2 & (capture_2 == CAPTURE_SIGMA)),
+    .scan_en   (scan_en),
+    .gated_clk (sigma_clk)
+  );
+
+  always @(posedge sigma_clk) begin
+    sigma <= broadcast[21:0];
+  end
+
+  // The pivot row's owner keeps its reciprocal until the next step command writes it into the
+  // diagonal word of the working matrix, where the diagonal scaling reads it.
+
+  wire pending_clk;
+
+  vt_clock_gate u_pending_gate (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .enable    (front_valid_2 & front_2[34] & (capture_2 == CAPTURE_RECIPROCAL)),
+    .scan_en   (scan_en),
+    .gated_clk (pending_clk)
+  );
+
+  always @(posedge pending_clk) begin
+    reciprocal_pending <= broadcast[23:0];
   end
 
   generate
@@ -1194,13 +1226,11 @@ module vt_lane #(
       reg [35:0] held_value;
       reg [43:0] multiplier_value;
       reg [43:0] next_value;
-      reg [23:0] reciprocal_value;
 
       assign row_sum[80*slot_index +: 80] = row_value;
       assign vector_entry[36*slot_index +: 36] = vector_value;
       assign column_held[36*slot_index +: 36] = held_value;
       assign multiplier[44*slot_index +: 44] = multiplier_value;
-      assign reciprocal[24*slot_index +: 24] = reciprocal_value;
 
       // Row sums: captures at C2, accumulation and real-mode results at C5, column entries at C7
       wire row_capture = front_valid_2 & front_2[36] & (slot_2 == slot_index)
@@ -1326,20 +1356,6 @@ module vt_lane #(
         end
       end
 
-      // Reciprocal of the slot's own pivot, left with the owner by the pivot's last scaling command
-      wire reciprocal_clk;
-
-      vt_clock_gate u_reciprocal_gate (
-        .clk       (clk),
-        .reset_n   (reset_n),
-        .enable    (front_valid_2 & front_2[34] & (other_slot_2 == slot_index) & (capture_2 == CAPTURE_RECIPROCAL)),
-        .scan_en   (scan_en),
-        .gated_clk (reciprocal_clk)
-      );
-
-      always @(posedge reciprocal_clk) begin
-        reciprocal_value <= broadcast[23:0];
-      end
     end
   endgenerate
 
@@ -1349,11 +1365,9 @@ module vt_lane #(
   // An ingest write may never meet the lane's own access to the same buffer, and an early read
   // may never meet a late one.
   always @(posedge clk) begin
-    if (reset_n & (|ingest_lost)) begin
-      $error("lane %0d: ingest write lost to the lane's own buffer access", LANE);
-    end
-    if (reset_n & (early_read_0 != MEMORY_NONE) & (late_read_2 != MEMORY_NONE)) begin
-      $error("lane %0d: early and late reads in one cycle", LANE);
+    if (reset_n) begin
+      assert (!(|ingest_lost)) else $error("lane %0d: ingest write lost to the lane's own buffer access", LANE);
+      assert (!((early_read_0 != MEMORY_NONE) & (late_read_2 != MEMORY_NONE))) else $error("lane %0d: early and late reads in one cycle", LANE);
     end
   end
 

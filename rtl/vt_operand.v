@@ -1,4 +1,4 @@
-// Memory word to 22-bit operand: 14 bits down for a covariance word, 8 for the trace, 0 otherwise
+// Memory word to 22-bit operand: 14 bits down for a covariance word, unchanged otherwise
 module vt_operand (
   input  [31:0] value,
   input  [5:0]  shift,
@@ -6,7 +6,6 @@ module vt_operand (
 );
 
   wire [21:0] fourteen;
-  wire [21:0] eight;
   wire [21:0] none;
 
   vt_round #(.IN_WIDTH(32), .OUT_WIDTH(22)) u_fourteen (
@@ -15,17 +14,11 @@ module vt_operand (
     .result (fourteen)
   );
 
-  vt_round #(.IN_WIDTH(32), .OUT_WIDTH(22)) u_eight (
-    .value  (value),
-    .shift  (6'd8),
-    .result (eight)
-  );
-
   vt_saturate #(.IN_WIDTH(32), .OUT_WIDTH(22)) u_none (
     .value  (value),
     .result (none)
   );
 
-  assign result = (shift == 6'd14) ? fourteen : (shift == 6'd8) ? eight : none;
+  assign result = (shift == 6'd14) ? fourteen : none;
 
 endmodule

@@ -59,11 +59,11 @@ module vt_report (
   wire [7:0] buffer_words;
   wire       last_word;
   wire       beat_start;
-  wire       read_issue;
+  wire       read_now;
   assign buffer_words = read_pointer ? words1 : words0;
   assign last_word = (read_address == read_count - 8'd1);
   assign beat_start = reading & !high_next & (beats_owned != 2'd2 | accept);
-  assign read_issue = beat_start | high_next;
+  assign read_now = beat_start | high_next;
 
   // tag of each read, aligned with the two-cycle read latency
   reg [2:0] tag1;
@@ -74,7 +74,7 @@ module vt_report (
       tag1 <= 3'b000;
       tag2 <= 3'b000;
     end else begin
-      tag1 <= {read_issue, high_next, read_issue & last_word};
+      tag1 <= {read_now, high_next, read_now & last_word};
       tag2 <= tag1;
     end
   end
@@ -96,8 +96,8 @@ module vt_report (
   wire        read1;
   assign write0 = report_write & !write_pointer;
   assign write1 = report_write & write_pointer;
-  assign read0 = read_issue & !read_pointer;
-  assign read1 = read_issue & read_pointer;
+  assign read0 = read_now & !read_pointer;
+  assign read1 = read_now & read_pointer;
 
   vt_ram_256x32 u_buffer0 (
     .clk        (clk),
@@ -117,7 +117,7 @@ module vt_report (
     .read_data  (read_data1)
   );
 
-  // Both buffers are never read in the same report, so the pointer two cycles back selects.
+  // A report is read from one buffer only, so the pointer delayed by the read latency selects.
   reg read_pointer1;
   reg read_pointer2;
 
@@ -224,7 +224,7 @@ module vt_report (
         if (report_end) begin
           sending <= 1'b0;
         end
-        if (read_issue & last_word) begin
+        if (read_now & last_word) begin
           reading <= 1'b0;
         end
       end
@@ -250,7 +250,7 @@ module vt_report (
     if (!reading) begin
       read_address <= 8'd0;
       read_count <= buffer_words;
-    end else if (read_issue) begin
+    end else if (read_now) begin
       read_address <= read_address + 8'd1;
     end
   end

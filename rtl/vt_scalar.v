@@ -1,10 +1,11 @@
 // Scalar unit: pivot reciprocals, inverse square roots and the quotient arithmetic
 //
-// The pivot path is a six-stage pipeline from the hub's diagonal to the packed reciprocal, and a
-// new pivot can enter it every cycle. Operations run one at a time on request of the sequencer
-// and share the pivot's second multiplier, loading its operand registers in cycles when no pivot
-// does. Every data-dependent shift of an operation goes through one funnel shifter that rounds
-// half up as rnd(x, k) = (floor(x * 2^(1-k)) + 1) / 2.
+// The pivot path is a six-stage pipeline from the hub's diagonal to the packed reciprocal, with both
+// of its Newton products on the unit's one multiplier. A pivot may follow another in any cycle but
+// the second, since two pivots two cycles apart would need the multiplier's operand registers at
+// once; the sequencer keeps them at least 13 cycles apart. Operations run one at a time, load the
+// multiplier in cycles when no pivot does, and take every data-dependent shift through one funnel
+// shifter that rounds half up as rnd(x, k) = (floor(x * 2^(1-k)) + 1) / 2.
 module vt_scalar (
   input             clk,
   input             reset_n,
@@ -403,15 +404,16 @@ module vt_scalar (
     magnitude_1 <= pivot_small ? 22'd32 : pivot_magnitude;
   end
 
-  // Stage 2: normalize to 18 bits, whose top bit is always set and is not kept, and look up the seed
+  // Stage 2: normalize to 18 bits and look up the seed. The mantissa below its top bit, which is
+  // always set, and the seed go into the shared multiplier's operand registers.
   reg        valid_2;
   reg        positive_2;
   reg [4:0]  length_2;
-  reg [16:0] normal_2;
   reg [10:0] seed_2;
 
   wire [5:0]  length_1 = length_of({26'd0, magnitude_1});
   wire [21:0] justified_1 = magnitude_1 << (6'd22 - length_1);
+  wire [10:0] seed_1 = reciprocal_seed(justified_1[20:14]);
   wire        clock_2;
 
   vt_clock_gate u_gate_2 (
@@ -425,12 +427,11 @@ module vt_scalar (
   always @(posedge clock_2) begin
     positive_2 <= positive_1;
     length_2 <= length_1[4:0];
-    normal_2 <= justified_1[20:4];
-    seed_2 <= reciprocal_seed(justified_1[20:14]);
+    seed_2 <= seed_1;
   end
 
-  // Stage 3: the seed times the mantissa below its top bit, kept as the part above bit 11 and a
-  // borrow against the 2^10 of the rounding
+  // Stage 3: the seed times the mantissa on the shared multiplier, kept as the part above bit 11
+  // and a borrow against the 2^10 of the rounding
   reg        valid_3;
   reg        positive_3;
   reg [4:0]  length_3;
@@ -438,8 +439,8 @@ module vt_scalar (
   reg [16:0] product_3;
   reg        borrow_3;
 
-  wire [27:0] product_2 = normal_2 * seed_2;
-  wire        clock_3;
+  wire signed [35:0] multiplier_result;
+  wire               clock_3;
 
   vt_clock_gate u_gate_3 (
     .clk       (clk),
@@ -453,8 +454,8 @@ module vt_scalar (
     positive_3 <= positive_2;
     length_3 <= length_2;
     seed_3 <= seed_2;
-    product_3 <= product_2[27:11];
-    borrow_3 <= (product_2[10:0] > 11'd1024);
+    product_3 <= multiplier_result[27:11];
+    borrow_3 <= (multiplier_result[10:0] > 11'd1024);
   end
 
   // Stage 4: the Newton correction h = rnd(2^29 - xm * y0, 11) with xm = 2^17 + normal, that is
@@ -487,8 +488,7 @@ module vt_scalar (
   reg [4:0]  length_5;
   reg [16:0] mantissa_5;
 
-  wire signed [35:0] multiplier_result;
-  wire               clock_5;
+  wire clock_5;
 
   vt_clock_gate u_gate_5 (
     .clk       (clk),
@@ -611,8 +611,9 @@ module vt_scalar (
 
   assign multiplier_result = multiplier_a * $signed({1'b0, multiplier_b}) + $signed(multiplier_addend);
 
-  // An operation loads the operands only in a cycle in which no pivot loads them
-  wire operand_free = ~valid_3;
+  // A pivot loads the operands in its stages 2 and 4, and an operation only in a cycle in which no
+  // pivot does
+  wire operand_free = ~valid_1 & ~valid_3;
   wire operand_wanted = state[NORMALIZE] | state[LOAD_CORRECTION] | state[LOAD_ESTIMATE] | state[LOAD_PRODUCT]
                       | state[LOAD_ROOT] | state[UPDATE_AGREE];
   wire clock_operand;
@@ -620,7 +621,7 @@ module vt_scalar (
   vt_clock_gate u_gate_operand (
     .clk       (clk),
     .reset_n   (reset_n),
-    .enable    (valid_3 | operand_wanted),
+    .enable    (valid_1 | valid_3 | operand_wanted),
     .scan_en   (scan_en),
     .gated_clk (clock_operand)
   );
@@ -633,6 +634,9 @@ module vt_scalar (
     if (valid_3) begin
       multiplier_a <= {1'b0, correction_3[17:0]};
       multiplier_b <= {6'd0, seed_3};
+    end else if (valid_1) begin
+      multiplier_a <= {2'd0, justified_1[20:4]};
+      multiplier_b <= {6'd0, seed_1};
     end else if (state[NORMALIZE]) begin
       multiplier_a <= {1'b0, funnel[17:0]};
       multiplier_b <= {7'd0, invsqrt_seed(funnel[17:11])};
@@ -1006,6 +1010,13 @@ module vt_scalar (
       estimate <= first_estimate;
     end else begin
       estimate <= last_estimate;
+    end
+  end
+
+  // Pivots two cycles apart
+  always @(posedge clk) begin
+    if (reset_n) begin
+      assert (!(valid_1 & valid_3)) else $error("pivots two cycles apart collide on the shared multiplier");
     end
   end
 

@@ -9,7 +9,7 @@
 // the seed-valid flags, the report flags and the performance and event counters.
 module vt_sequencer #(
   parameter LANES = 8,
-  parameter COMMAND_WIDTH = 84
+  parameter COMMAND_WIDTH = 41
 ) (
   input                          clk,
   input                          reset_n,
@@ -33,9 +33,13 @@ module vt_sequencer #(
 
   // Hub
   output     [COMMAND_WIDTH-1:0] command,
+  output     [35:0]              stage_2,
+  output     [10:0]              stage_4,
+  output     [17:0]              stage_5,
+  output     [29:0]              stage_6,
   output     [2:0]               broadcast_select,
   output     [3:0]               gather_lane,
-  output     [5:0]               sum_shift,
+  output     [1:0]               sum_segment,
   output     [35:0]              sequencer_value,
   input      [47:0]              sum,
   input      [4:0]               maximum_row,
@@ -113,6 +117,7 @@ module vt_sequencer #(
 
   localparam DATA_WORD = 2'd0;
   localparam DATA_OPERAND = 2'd1;
+  localparam DATA_RECIPROCAL = 2'd2;
   localparam DATA_MULTIPLIER = 2'd3;
 
   localparam A_MEMORY = 3'd0;
@@ -314,17 +319,72 @@ module vt_sequencer #(
   reg        c_maximum_clear;
   reg        c_diagonal_read;
 
-  // Packed in the lanes' field order, the valid bit lowest
-  assign command = {c_diagonal_read, c_maximum_clear, c_capture_next, c_capture, c_sigma, c_last, c_emit,
-                    c_step, c_real, c_gather, c_shift_r, c_shift_a, c_destination, c_acc,
-                    c_negate, c_conjugate_b, c_conjugate_a, c_b, c_a, c_write_data, c_write_column,
-                    c_write_half, c_write_buffer, c_write, c_store_address, c_column, c_read_half,
-                    c_read_buffer, c_read, c_condition, c_element, c_other, c_slot, c_valid};
+  // The lanes take each part of a command in the stage that uses it: the C0 part with the command,
+  // the others two, four, five and six cycles later, so that no lane carries them down its pipeline.
+  assign command = {c_diagonal_read, c_acc, c_capture_next, c_step, c_real, c_gather, c_store_address,
+                    c_column, c_read_half, c_read_buffer, c_read, c_condition, c_element, c_other,
+                    c_slot, c_valid};
+
+  wire       late_read = (c_acc == ACC_MEMORY) | (c_acc == ACC_BUFFER);
+  wire [7:0] write_address = (c_write == MEMORY_COVARIANCE) ? {c_write_half, c_slot[1:0], c_write_column}
+                           : (c_write == MEMORY_WORKING) ? {1'b0, c_slot[1:0], c_write_column}
+                           : c_store_address;
+
+  wire [35:0] stage_2_now = {c_shift_r, c_capture, c_step, c_sigma, c_real, c_shift_a, c_b, c_a,
+                             c_read_buffer, late_read, c_read, c_read_half, c_other, c_slot, c_valid};
+  wire [10:0] stage_4_now = {c_shift_a == 6'd14, c_sigma, c_acc, c_other, c_slot};
+  wire [17:0] stage_5_now = {c_last, c_real, c_maximum_clear, c_emit, c_conjugate_b, c_conjugate_a,
+                             c_negate, c_destination, c_acc, c_slot, c_valid};
+  wire [29:0] stage_6_now = {c_write_data, write_address, c_write_buffer, c_write, c_shift_r,
+                             c_destination, c_acc, c_slot, c_valid};
+
+  reg [35:0] stage_2_delay [1:2];
+  reg [10:0] stage_4_delay [1:4];
+  reg [17:0] stage_5_delay [1:5];
+  reg [29:0] stage_6_delay [1:6];
+  integer    stage;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      for (stage = 1; stage <= 2; stage = stage + 1) begin
+        stage_2_delay[stage] <= 36'd0;
+      end
+      for (stage = 1; stage <= 4; stage = stage + 1) begin
+        stage_4_delay[stage] <= 11'd0;
+      end
+      for (stage = 1; stage <= 5; stage = stage + 1) begin
+        stage_5_delay[stage] <= 18'd0;
+      end
+      for (stage = 1; stage <= 6; stage = stage + 1) begin
+        stage_6_delay[stage] <= 30'd0;
+      end
+    end else begin
+      stage_2_delay[1] <= stage_2_now;
+      stage_2_delay[2] <= stage_2_delay[1];
+      stage_4_delay[1] <= stage_4_now;
+      stage_5_delay[1] <= stage_5_now;
+      stage_6_delay[1] <= stage_6_now;
+      for (stage = 2; stage <= 4; stage = stage + 1) begin
+        stage_4_delay[stage] <= stage_4_delay[stage-1];
+      end
+      for (stage = 2; stage <= 5; stage = stage + 1) begin
+        stage_5_delay[stage] <= stage_5_delay[stage-1];
+      end
+      for (stage = 2; stage <= 6; stage = stage + 1) begin
+        stage_6_delay[stage] <= stage_6_delay[stage-1];
+      end
+    end
+  end
+
+  assign stage_2 = stage_2_delay[2];
+  assign stage_4 = stage_4_delay[4];
+  assign stage_5 = stage_5_delay[5];
+  assign stage_6 = stage_6_delay[6];
 
   // Hub fields and side effects, issued with a command and acted on three or four cycles later
   reg [2:0]  h_select [0:3];
   reg [3:0]  h_lane [0:3];
-  reg [5:0]  h_shift [0:3];
+  reg [1:0]  h_segment [0:3];
   reg [35:0] h_value [0:3];
   reg [4:0]  h_pivot;
   reg [4:0]  h_align;
@@ -334,7 +394,7 @@ module vt_sequencer #(
 
   assign broadcast_select = h_select[3];
   assign gather_lane = h_lane[3];
-  assign sum_shift = h_shift[3];
+  assign sum_segment = h_segment[3];
   assign sequencer_value = h_value[3];
   assign pivot_valid = h_pivot[4];
   assign align_request = h_align[4];
@@ -490,7 +550,7 @@ module vt_sequencer #(
 
     h_select[0] <= SELECT_HOLD;
     h_lane[0] <= 4'd0;
-    h_shift[0] <= 6'd0;
+    h_segment[0] <= 2'd0;
     h_value[0] <= 36'd0;
     h_pivot[0] <= 1'b0;
     h_align[0] <= 1'b0;
@@ -500,7 +560,7 @@ module vt_sequencer #(
     for (position = 1; position < 4; position = position + 1) begin
       h_select[position] <= h_select[position-1];
       h_lane[position] <= h_lane[position-1];
-      h_shift[position] <= h_shift[position-1];
+      h_segment[position] <= h_segment[position-1];
       h_value[position] <= h_value[position-1];
     end
     h_pivot[4:1] <= h_pivot[3:0];
@@ -612,7 +672,7 @@ module vt_sequencer #(
           end
         end
 
-        // Trace of the input: every diagonal word, exactly, as (word / 256) * 256
+        // Trace of the input: every diagonal word exactly, as its mantissa times 2^14
         S_TRACE: begin
           c_valid <= 1'b1;
           c_slot <= slot[2:0];
@@ -620,10 +680,10 @@ module vt_sequencer #(
           c_read_buffer <= buffer;
           c_diagonal_read <= 1'b1;
           c_a <= A_MEMORY;
-          c_shift_a <= 6'd8;
+          c_shift_a <= OPERAND_SHIFT;
           c_b <= B_BROADCAST;
           h_select[0] <= SELECT_SEQUENCER;
-          h_value[0] <= 36'd256;
+          h_value[0] <= 36'd16384;
           c_acc <= (slot == 4'd0) ? ACC_ZERO : ACC_RUNNING;
           c_emit <= (slot == LAST_SLOT);
           slot <= slot + 4'd1;
@@ -1138,6 +1198,14 @@ module vt_sequencer #(
           end else if ((pivot_state == PIVOT_SETTLE) & (pivot_timer == 5'd0)) begin
             pivot_state <= PIVOT_READY;
             if (pivot_row == 6'd31) begin
+              // The last pivot's reciprocal goes to its diagonal word, as the step commands do
+              c_valid <= 1'b1;
+              c_slot <= slot_of(pivot_row);
+              c_element <= pivot_row[4:0];
+              c_condition <= CONDITION_EQUAL;
+              c_write <= MEMORY_WORKING;
+              c_write_column <= pivot_row[4:0];
+              c_write_data <= DATA_RECIPROCAL;
               pivot_state <= PIVOT_IDLE;
               slot <= 4'd0;
               purpose <= PURPOSE_FORWARD;
@@ -1194,9 +1262,16 @@ module vt_sequencer #(
               end
             end
           end else if (pivot_state == PIVOT_READY) begin
-            // Next step: multipliers and broadcast column entries move up
+            // Next step: multipliers and broadcast column entries move up, and the pivot's owner
+            // writes the reciprocal into the pivot's diagonal word
             c_valid <= 1'b1;
             c_step <= 1'b1;
+            c_slot <= slot_of(pivot_row);
+            c_element <= pivot_row[4:0];
+            c_condition <= CONDITION_EQUAL;
+            c_write <= MEMORY_WORKING;
+            c_write_column <= pivot_row[4:0];
+            c_write_data <= DATA_RECIPROCAL;
             step <= step + 6'd1;
             element <= step + 6'd2;
             slot <= {1'b0, slot_of(step + 6'd2)};
@@ -1264,6 +1339,8 @@ module vt_sequencer #(
         S_DIAGONAL: begin
           c_valid <= 1'b1;
           c_slot <= slot[2:0];
+          c_read <= MEMORY_WORKING;
+          c_diagonal_read <= 1'b1;
           c_real <= 1'b1;
           c_a <= A_ROW;
           c_shift_a <= renormalize_shift;
@@ -1322,7 +1399,6 @@ module vt_sequencer #(
               c_capture_next <= 1'b1;
               c_emit <= 1'b1;
               h_select[0] <= SELECT_SUM;
-              h_shift[0] <= 6'd16;
             end
           end else if (period <= 5'd3) begin
             // Row segments of w for the owner of row i + 1
@@ -1333,7 +1409,7 @@ module vt_sequencer #(
               c_condition <= CONDITION_EQUAL;
               c_capture <= (period == 5'd1) ? CAPTURE_ROW_LOW : (period == 5'd2) ? CAPTURE_ROW_MIDDLE : CAPTURE_ROW_HIGH;
               h_select[0] <= SELECT_SUM_SEGMENT;
-              h_shift[0] <= {4'd0, period[1:0] - 2'd1};
+              h_segment[0] <= period[1:0] - 2'd1;
             end
             slot <= {1'b0, slot_of(element)} + 4'd1;
           end else begin

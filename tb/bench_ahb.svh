@@ -23,8 +23,7 @@ localparam int AHB_ERROR = 1;
 localparam int AHB_ABORTED = 2;
 localparam int AHB_HUNG = 3;
 
-// Longest wait state run we accept: a core register answers after one
-// request and acknowledge across the crossing, a CONFIG write after two
+// A transfer still waiting after this many cycles is taken as hung
 localparam int AHB_WAIT_LIMIT = 200;
 
 // Wait-state bounds: a bus register read takes one, a core register answers
@@ -56,13 +55,12 @@ function automatic string reg_name(input logic [11:0] address);
   endcase
 endfunction
 
-// Between transfers the bus is idle with random address and control, and
-// hsel is sometimes high, which an IDLE transfer must not turn into an access
 function automatic bit core_register(input logic [11:0] address);
   return address >= REG_STATUS && address <= REG_COLD_SEED_COUNT;
 endfunction
 
-// IDLE and BUSY both take a zero-wait OKAY
+// Between transfers the bus carries IDLE or BUSY with random address and
+// control, and hsel is sometimes high; neither may turn into an access
 task automatic ahb_idle();
   #(DRIVE_NS);
   ahb_hsel = random_below(4) == 0;

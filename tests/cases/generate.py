@@ -8,6 +8,8 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
 
+import numpy as np  # noqa: E402
+
 import channels  # noqa: E402
 import engine  # noqa: E402
 
@@ -146,6 +148,30 @@ def review_rank():
     return [segment]
 
 
+def extremes():
+    """Clamps that ordinary channels never reach: both strength limits and a negative shift."""
+    ports = channels.PORTS
+    weak = np.zeros((ports, ports))
+    weak[0, 0], weak[1, 1], weak[2, 2], weak[3, 3] = 1000, 300, 100, 1
+    low = Segment(True, config_word(4, 4))
+    mre, mim, _ = channels.quantize(weak, 0)
+    low.raw(channels.subband_beats(mre, mim, -128, 0, 1))
+
+    high = Segment(True, config_word(4, 4))
+    mre, mim, _ = channels.quantize(channels.Multipath(106).covariance(0, 0))
+    high.raw(channels.subband_beats(mre, mim, 127, 0, 1))
+
+    first = np.zeros((ports, ports))
+    first[0, 0], first[1, 1] = 10, 1000
+    second = np.zeros((ports, ports))
+    second[0, 0], second[1, 1] = 1000, -500
+    negative = Segment(True, config_word(4, 4))
+    for n, matrix in enumerate((first, second)):
+        mre, mim, _ = channels.quantize(matrix, 0)
+        negative.raw(channels.subband_beats(mre, mim, 0, n, 2))
+    return [low, high, negative]
+
+
 CASES = {
     "workload": workload,
     "gaps": gaps,
@@ -156,6 +182,7 @@ CASES = {
     "zero_ref": zero_reference,
     "review_silent": review_silent,
     "review_rank": review_rank,
+    "extremes": extremes,
 }
 
 META_FIELDS = ("start (0 cold, 1 warm)", "CONFIG", "first input line", "input lines",

@@ -159,7 +159,8 @@ module scalar_tb;
     if (pivots_wrap && pivot_next > pivot_count) begin
       pivot_next = 1;
     end
-    if (pivots_running && pivot_next <= pivot_count && pivot_noise[7:0] < 8'd90) begin
+    // The unit takes no pivot two cycles after another, so none is issued then
+    if (pivots_running && pivot_next <= pivot_count && pivot_noise[7:0] < 8'd90 && history[2] == 0) begin
       pivot_valid = 1'b1;
       pivot_value = pivots[pivot_next][21:0];
       history[0] = pivot_next;

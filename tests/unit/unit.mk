@@ -1,4 +1,4 @@
-# Unit testbenches of the periphery blocks, run from the repository root: make -f tests/unit/unit.mk unit
+# Unit testbenches of ingest, report output, registers and the wrappers, run from the repository root
 
 UNIT_BUILD ?= build/unit
 UNIT_JOBS ?= 4
