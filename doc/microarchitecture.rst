@@ -52,14 +52,15 @@ behind its own clock gate, and ingest's writes are registered once at the lane.
      - SRAM access
    * - C2
      - SRAM data (registered at the macro); operand select for the 22-bit matrix operand A and the
-       18-bit broadcast operand B; broadcast captures (sigma, reciprocal, held entry, row segments);
+       18-bit broadcast operand B, by one-hot selects decoded as the C2 part arrives; broadcast captures (sigma, reciprocal, held entry, row segments);
        late SRAM read for a command that starts its accumulator from memory
    * - C3, C4
-     - four 22 x 18 multipliers, each in two stages; at C4 the late word becomes the accumulator's
+     - four 22 x 18 multipliers, each in two stages; in real mode the second stage also adds the
+       half unit of the reciprocal's rounding shift; at C4 the late word becomes the accumulator's
        start, with sigma taken off the diagonal
    * - C5
      - complex combine of the four products, accumulate and saturate to 40 bits; real-mode products
-       rounded by the reciprocal's shift
+       shifted by the reciprocal's shift (already rounded: only the shift is left at C5)
    * - C6
      - rounding shift of the result, shared by every output width, saturation to 32, 22, 18 or
        16 bits and write back to a slot register or an SRAM (the macro takes the write in the next

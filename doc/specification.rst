@@ -419,7 +419,10 @@ count the previous report's last subband and tail as its own.
 
 The workload run measures both figures. The sequencer's SUBBAND_CYCLES gives
 the longest subband and REPORT_CYCLES the report time (*Interface*, section
-Core registers), and the limits hold them to 16,000 and 309,657.
+Core registers), and the limits hold them to 16,000 and 309,657. On the RTL
+the run measures 15,685 cycles for the longest subband, which is the first
+one after a cold start, and 302,247 cycles for the longer of its two reports.
+That leaves 2.0% and 2.4% of the two limits.
 
 Floorplan
 ---------

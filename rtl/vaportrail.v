@@ -175,11 +175,11 @@ module vaportrail #(
   wire [COMMAND_WIDTH-1:0] command;
   wire [COMMAND_WIDTH-1:0] lane_command;
   wire [35:0]              stage_2;
-  wire [10:0]              stage_4;
+  wire [7:0]               stage_4;
   wire [17:0]              stage_5;
   wire [29:0]              stage_6;
   wire [35:0]              lane_stage_2;
-  wire [10:0]              lane_stage_4;
+  wire [7:0]               lane_stage_4;
   wire [17:0]              lane_stage_5;
   wire [29:0]              lane_stage_6;
   wire [2:0]               broadcast_select;

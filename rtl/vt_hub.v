@@ -14,7 +14,7 @@ module vt_hub #(
   // Sequencer side
   input      [COMMAND_WIDTH-1:0] command,
   input      [35:0]              stage_2,
-  input      [10:0]              stage_4,
+  input      [7:0]               stage_4,
   input      [17:0]              stage_5,
   input      [29:0]              stage_6,
   input      [2:0]               broadcast_select,
@@ -39,7 +39,7 @@ module vt_hub #(
   // To the lanes
   output reg [COMMAND_WIDTH-1:0] lane_command,
   output reg [35:0]              lane_stage_2,
-  output reg [10:0]              lane_stage_4,
+  output reg [7:0]               lane_stage_4,
   output reg [17:0]              lane_stage_5,
   output reg [29:0]              lane_stage_6,
   output reg [35:0]              broadcast,
@@ -69,7 +69,7 @@ module vt_hub #(
     if (!reset_n) begin
       lane_command <= {COMMAND_WIDTH{1'b0}};
       lane_stage_2 <= 36'd0;
-      lane_stage_4 <= 11'd0;
+      lane_stage_4 <= 8'd0;
       lane_stage_5 <= 18'd0;
       lane_stage_6 <= 30'd0;
     end else begin

@@ -4,7 +4,7 @@
 // matrix and the vector store, one bank of each per four slots. Every lane runs the same command
 // stream from the hub. A command names one slot and moves through a fixed pipeline: C0 command
 // register and SRAM read, C2 SRAM data and operand select, C3 first multiply stage, C4 products,
-// C5 accumulate and saturate, C6 rounding shift, C7 saturation and write back. A command that
+// C5 accumulate and saturate, C6 rounding shift, saturation and write back. A command that
 // starts its accumulator from a memory word reads that word at C2 instead, so it arrives at C4.
 // A lane whose row does not meet the command's condition lets the command pass without effect.
 module vt_lane #(
@@ -19,7 +19,7 @@ module vt_lane #(
   // Command and broadcast operand from the hub
   input      [COMMAND_WIDTH-1:0] command,
   input      [35:0]              stage_2,
-  input      [10:0]              stage_4,
+  input      [7:0]               stage_4,
   input      [17:0]              stage_5,
   input      [29:0]              stage_6,
   input      [35:0]              broadcast,
@@ -193,14 +193,14 @@ module vt_lane #(
   // Later parts of the command arrive at their own stages; the lane pipelines only what depends on
   // its rows: the row test, the diagonal, the owner, the forwarded and captured rows, the column.
   reg [35:0] stage_2_q;
-  reg [10:0] stage_4_q;
+  reg [7:0]  stage_4_q;
   reg [17:0] stage_5_q;
   reg [29:0] stage_6_q;
 
   always @(posedge clk) begin
     if (!reset_n) begin
       stage_2_q <= 36'd0;
-      stage_4_q <= 11'd0;
+      stage_4_q <= 8'd0;
       stage_5_q <= 18'd0;
       stage_6_q <= 30'd0;
     end else begin
@@ -264,7 +264,7 @@ module vt_lane #(
     stage_2_q[3:1]         // 2:0 slot
   };
 
-  wire [45:0] back_4 = {26'd0, stage_4_q[8:6], 4'd0, owner_pipe[4], 6'd0, stage_4_q[5:3], stage_4_q[2:0]};
+  wire [45:0] back_4 = {26'd0, stage_4_q[5:3], 4'd0, owner_pipe[4], 9'd0, stage_4_q[2:0]};
 
   wire [5:0] row_5 = row_of(stage_5_q[3:1]);
 
@@ -373,7 +373,7 @@ module vt_lane #(
   wire       read_bank = (BANKS > 1) ? read_slot[2] : 1'b0;
   wire [7:0] read_address = {read_half, read_slot[1:0], read_column};
 
-  // Write-back registers (C7 drives the macros)
+  // Write-back registers (they drive the macros in the cycle after C6)
   reg        write_valid_7;
   reg [1:0]  write_memory_7;
   reg        write_buffer_7;
@@ -503,7 +503,6 @@ module vt_lane #(
   reg [35:0] vector_at_2;
   reg [35:0] held_at_2;
   reg [43:0] multiplier_at_2;
-  reg [43:0] even_at_2;
   reg [43:0] odd_at_2;
 
   always @* begin
@@ -511,7 +510,6 @@ module vt_lane #(
     vector_at_2 = 36'd0;
     held_at_2 = 36'd0;
     multiplier_at_2 = 44'd0;
-    even_at_2 = 44'd0;
     odd_at_2 = 44'd0;
     for (index = 0; index < SLOTS; index = index + 1) begin
       if (slot_2 == index) begin
@@ -519,9 +517,6 @@ module vt_lane #(
         vector_at_2 = vector_entry[36*index +: 36];
         held_at_2 = column_held[36*index +: 36];
         multiplier_at_2 = multiplier[44*index +: 44];
-      end
-      if ((slot_2 & 3'd6) == index) begin
-        even_at_2 = {row_sum[80*index+40 +: 22], row_sum[80*index +: 22]};
       end
       if ((slot_2 | 3'd1) == index) begin
         odd_at_2 = {row_sum[80*index+40 +: 22], row_sum[80*index +: 22]};
@@ -610,8 +605,8 @@ module vt_lane #(
         a_imaginary_next = row_imaginary_operand;
       end
       A_COLUMN: begin
-        a_real_next = real_2 ? even_at_2[21:0] : row_at_2[21:0];
-        a_imaginary_next = real_2 ? even_at_2[43:22] : row_at_2[61:40];
+        a_real_next = row_at_2[21:0];
+        a_imaginary_next = row_at_2[61:40];
       end
       A_MULTIPLIER: begin
         a_real_next = multiplier_at_2[21:0];
@@ -683,6 +678,8 @@ module vt_lane #(
   reg [17:0] b_imaginary_3;
   reg [5:0]  product_shift_3;
   reg [5:0]  product_shift_4;
+  reg        real_3;
+  reg        real_4;
 
   // The multipliers' inputs are chosen before this register: in real mode the second pair of
   // multipliers takes the odd slot's entry and every multiplier the one real broadcast operand.
@@ -695,7 +692,14 @@ module vt_lane #(
     b_imaginary_3 <= real_2 ? b_real_next : b_imaginary_next;
     product_shift_3 <= product_shift_2;
     product_shift_4 <= product_shift_3;
+    real_3 <= real_2;
+    real_4 <= real_3;
   end
+
+  // A real-mode product is scaled by a rounding shift at C5; its half unit is added in the
+  // multiplier's final sum, so that C5 only shifts.
+  wire        rounds_4 = real_4 & ~product_shift_4[5] & (product_shift_4 != 6'd0);
+  wire [39:0] half_4 = rounds_4 ? (40'd1 << (product_shift_4[4:0] - 5'd1)) : 40'd0;
 
   wire [39:0] product_0;
   wire [39:0] product_1;
@@ -706,6 +710,7 @@ module vt_lane #(
     .clk     (mac_clk),
     .a       (a_real_3),
     .b       (b_real_3),
+    .addend  (half_4),
     .product (product_0)
   );
 
@@ -713,6 +718,7 @@ module vt_lane #(
     .clk     (mac_clk),
     .a       (a_imaginary_3),
     .b       (b_imaginary_3),
+    .addend  (half_4),
     .product (product_1)
   );
 
@@ -720,6 +726,7 @@ module vt_lane #(
     .clk     (mac_clk),
     .a       (pair_real_3),
     .b       (b_imaginary_3),
+    .addend  (half_4),
     .product (product_2)
   );
 
@@ -727,6 +734,7 @@ module vt_lane #(
     .clk     (mac_clk),
     .a       (pair_imaginary_3),
     .b       (b_real_3),
+    .addend  (half_4),
     .product (product_3)
   );
 
@@ -735,7 +743,7 @@ module vt_lane #(
 
   wire [21:0] late_real_operand;
   wire [21:0] late_imaginary_operand;
-  wire [5:0]  shift_a_4 = stage_4_q[10] ? 6'd14 : 6'd0;
+  wire [5:0]  shift_a_4 = stage_4_q[7] ? 6'd14 : 6'd0;
 
   vt_operand u_late_real (
     .value  (memory_data[31:0]),
@@ -751,7 +759,7 @@ module vt_lane #(
 
   // The shifted diagonal loses sigma here, as the factorization starts from it
   wire [22:0] shifted_diagonal = {late_real_operand[21], late_real_operand} - {sigma[21], sigma};
-  wire        take_sigma = stage_4_q[9] & diagonal_pipe[4];
+  wire        take_sigma = stage_4_q[6] & diagonal_pipe[4];
   wire [21:0] sigma_real = ~take_sigma ? late_real_operand
                          : (shifted_diagonal[22] & ~shifted_diagonal[21]) ? {1'b1, 21'd0}
                          : (~shifted_diagonal[22] & shifted_diagonal[21]) ? {1'b0, {21{1'b1}}}
@@ -762,21 +770,16 @@ module vt_lane #(
   // read here, one cycle before a command ahead of this one may write the same slot at C5; the
   // sequencer never issues a row read right behind a write of that row. The factorization starts
   // from W << 12, deflation from (B << 2) - 1 so that rounding the result by two gives B - rnd(t, 2).
+  // The C4 part names the owner's slot for a start from the owner's row.
   wire [2:0] slot_4 = back_4[2:0];
-  wire [2:0] other_slot_4 = back_4[5:3];
 
   reg [79:0] row_at_4;
-  reg [79:0] other_row_at_4;
 
   always @* begin
     row_at_4 = 80'd0;
-    other_row_at_4 = 80'd0;
     for (index = 0; index < SLOTS; index = index + 1) begin
       if (slot_4 == index) begin
         row_at_4 = row_sum[80*index +: 80];
-      end
-      if (other_slot_4 == index) begin
-        other_row_at_4 = row_sum[80*index +: 80];
       end
     end
   end
@@ -791,8 +794,8 @@ module vt_lane #(
         start_imaginary_5 <= {{2{row_at_4[79]}}, row_at_4[79:40]};
       end
       ACC_OWNER_ROW: begin
-        start_real_5 <= back_4[12] ? {{2{other_row_at_4[39]}}, other_row_at_4[39:0]} : 42'd0;
-        start_imaginary_5 <= back_4[12] ? {{2{other_row_at_4[79]}}, other_row_at_4[79:40]} : 42'd0;
+        start_real_5 <= back_4[12] ? {{2{row_at_4[39]}}, row_at_4[39:0]} : 42'd0;
+        start_imaginary_5 <= back_4[12] ? {{2{row_at_4[79]}}, row_at_4[79:40]} : 42'd0;
       end
       ACC_MEMORY: begin
         start_real_5 <= {{8{sigma_real[21]}}, sigma_real, {UPDATE_SHIFT{1'b0}}};
@@ -879,29 +882,28 @@ module vt_lane #(
   wire [21:0] scaled_narrow_2;
   wire [21:0] scaled_narrow_3;
 
-  vt_round #(.IN_WIDTH(40), .OUT_WIDTH(40)) u_scaled_0 (
-    .value  (product_0),
-    .shift  (product_shift_5),
-    .result (scaled_0)
-  );
+  wire       scale_none_5 = (product_shift_5 == 6'd0) | product_shift_5[5];
+  wire [4:0] scale_amount_5 = product_shift_5[4:0];
 
-  vt_round #(.IN_WIDTH(40), .OUT_WIDTH(40)) u_scaled_1 (
-    .value  (product_1),
-    .shift  (product_shift_5),
-    .result (scaled_1)
-  );
+  wire signed [39:0] signed_product_0 = product_0;
+  wire signed [39:0] shifted_product_0 = signed_product_0 >>> scale_amount_5;
 
-  vt_round #(.IN_WIDTH(40), .OUT_WIDTH(40)) u_scaled_2 (
-    .value  (product_2),
-    .shift  (product_shift_5),
-    .result (scaled_2)
-  );
+  assign scaled_0 = scale_none_5 ? product_0 : shifted_product_0;
 
-  vt_round #(.IN_WIDTH(40), .OUT_WIDTH(40)) u_scaled_3 (
-    .value  (product_3),
-    .shift  (product_shift_5),
-    .result (scaled_3)
-  );
+  wire signed [39:0] signed_product_1 = product_1;
+  wire signed [39:0] shifted_product_1 = signed_product_1 >>> scale_amount_5;
+
+  assign scaled_1 = scale_none_5 ? product_1 : shifted_product_1;
+
+  wire signed [39:0] signed_product_2 = product_2;
+  wire signed [39:0] shifted_product_2 = signed_product_2 >>> scale_amount_5;
+
+  assign scaled_2 = scale_none_5 ? product_2 : shifted_product_2;
+
+  wire signed [39:0] signed_product_3 = product_3;
+  wire signed [39:0] shifted_product_3 = signed_product_3 >>> scale_amount_5;
+
+  assign scaled_3 = scale_none_5 ? product_3 : shifted_product_3;
 
   vt_saturate #(.IN_WIDTH(40), .OUT_WIDTH(22)) u_scaled_narrow_0 (
     .value  (scaled_0),
@@ -1367,6 +1369,7 @@ module vt_lane #(
   always @(posedge clk) begin
     if (reset_n) begin
       assert (!(|ingest_lost)) else $error("lane %0d: ingest write lost to the lane's own buffer access", LANE);
+      assert (!(front_valid_2 & real_2 & (front_2[20:18] == A_COLUMN) & slot_2[0])) else $error("lane %0d: real-mode column command on an odd slot", LANE);
       assert (!((early_read_0 != MEMORY_NONE) & (late_read_2 != MEMORY_NONE))) else $error("lane %0d: early and late reads in one cycle", LANE);
     end
   end

@@ -3,6 +3,7 @@ module vt_multiplier (
   input                    clk,
   input  signed [21:0]     a,
   input  signed [17:0]     b,
+  input         [39:0]     addend,    // added in the final sum (a rounding half-unit)
   output reg signed [39:0] product
 );
 
@@ -22,7 +23,7 @@ module vt_multiplier (
   end
 
   always @(posedge clk) begin
-    product <= $signed({partial_high, 9'd0}) + $signed({{8{partial_low[31]}}, partial_low});
+    product <= $signed({partial_high, 9'd0}) + $signed({{8{partial_low[31]}}, partial_low}) + $signed(addend);
   end
 
 endmodule

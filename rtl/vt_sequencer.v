@@ -34,7 +34,7 @@ module vt_sequencer #(
   // Hub
   output     [COMMAND_WIDTH-1:0] command,
   output     [35:0]              stage_2,
-  output     [10:0]              stage_4,
+  output     [7:0]               stage_4,
   output     [17:0]              stage_5,
   output     [29:0]              stage_6,
   output     [2:0]               broadcast_select,
@@ -332,14 +332,15 @@ module vt_sequencer #(
 
   wire [35:0] stage_2_now = {c_shift_r, c_capture, c_step, c_sigma, c_real, c_shift_a, c_b, c_a,
                              c_read_buffer, late_read, c_read, c_read_half, c_other, c_slot, c_valid};
-  wire [10:0] stage_4_now = {c_shift_a == 6'd14, c_sigma, c_acc, c_other, c_slot};
+  // A start from the owner's row reads the owner's slot at C4
+  wire [7:0]  stage_4_now = {c_shift_a == 6'd14, c_sigma, c_acc, (c_acc == ACC_OWNER_ROW) ? c_other : c_slot};
   wire [17:0] stage_5_now = {c_last, c_real, c_maximum_clear, c_emit, c_conjugate_b, c_conjugate_a,
                              c_negate, c_destination, c_acc, c_slot, c_valid};
   wire [29:0] stage_6_now = {c_write_data, write_address, c_write_buffer, c_write, c_shift_r,
                              c_destination, c_acc, c_slot, c_valid};
 
   reg [35:0] stage_2_delay [1:2];
-  reg [10:0] stage_4_delay [1:4];
+  reg [7:0]  stage_4_delay [1:4];
   reg [17:0] stage_5_delay [1:5];
   reg [29:0] stage_6_delay [1:6];
   integer    stage;
@@ -350,7 +351,7 @@ module vt_sequencer #(
         stage_2_delay[stage] <= 36'd0;
       end
       for (stage = 1; stage <= 4; stage = stage + 1) begin
-        stage_4_delay[stage] <= 11'd0;
+        stage_4_delay[stage] <= 8'd0;
       end
       for (stage = 1; stage <= 5; stage = stage + 1) begin
         stage_5_delay[stage] <= 18'd0;
