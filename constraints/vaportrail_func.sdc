@@ -1,6 +1,5 @@
 # Functional mode of vaportrail (ps, fF)
 
-set mode func
 set clk_period 904.224
 set hclk_period 2500.0
 
@@ -19,6 +18,10 @@ set_clock_uncertainty -hold 8 [get_clocks hclk]
 if {![info exists ::env(SCAN_EN_FREE)] || $::env(SCAN_EN_FREE) != 1} {
     # Functional mode holds scan_en low: no scan path is timed and the clock gates follow their enables.
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # scan_en only changes between shifts, which run at the 10 ns test clock, so the layout leaves
+    # its setup at the functional period out and keeps its hold.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 source [file join [file dirname [info script]] vaportrail_common.sdc]

@@ -1,6 +1,5 @@
 # Scan shift mode of vaportrail (ps, fF)
 
-set mode shift
 set test_period 10000.0
 set port_budget 2500.0
 

@@ -39,12 +39,6 @@ set lane_count [dict size $lanes]
 set reports [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $reports]
 if {[llength $reports] != 2} { error "macros: expected two report buffers, found [llength $reports]" }
 
-# Rows
-# Lanes 0 to 3 stand west to east along the north edge and the others along the south edge, and
-# each row ends at the east with one report buffer. The pins of these macros lie on their west
-# edge, so in each pair the first is mirrored (MY) and both face a channel that holds their
-# interface flops. The backs of the two pairs of a lane abut, and the channels share out the width
-# left over, up to 8 um each. What remains after that spreads the lanes evenly over the row.
 # place_macro puts the pins on the M4 tracks, which can push a macro past the top or the east edge
 # of the core by a fraction of a track. Such a macro moves back by one pitch.
 proc place_in_core {inst x y orient} {
@@ -62,6 +56,12 @@ proc place_in_core {inst x y orient} {
 proc width_of {inst} { expr {[[$inst getMaster] getWidth] / double([[ord::get_db_block] getDefUnits])} }
 proc height_of {inst} { expr {[[$inst getMaster] getHeight] / double([[ord::get_db_block] getDefUnits])} }
 
+# Rows
+# Lanes 0 to 3 stand west to east along the north edge and the others along the south edge, and
+# each row ends at the east with one report buffer. The pins of these macros lie on their west
+# edge, so in each pair the first is mirrored (MY) and both face a channel that holds their
+# interface flops. The backs of the two pairs of a lane abut, and the channels share out the width
+# left over, up to 8 um each. What remains after that spreads the lanes evenly over the row.
 set half [expr {($lane_count + 1) / 2}]
 set rows [list north [lrange [lsort -integer [dict keys $lanes]] 0 [expr {$half - 1}]] [lindex $reports 0] \
     south [lrange [lsort -integer [dict keys $lanes]] $half end] [lindex $reports 1]]

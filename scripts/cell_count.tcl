@@ -21,6 +21,7 @@ set counts {}
 set lanes {}
 set slvt 0
 set total 0
+set lane_cells {}
 set macros 0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
@@ -33,6 +34,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {[regexp {^g_lane\\?\[([0-9]+)\\?\]\.} $name -> lane]} {
         set unit lane
         dict incr lanes $lane
+        if {$lane == 0} {
+            regexp {^([A-Z]+[0-9]*[A-Z]*)} [$master getName] -> family
+            dict incr lane_cells $family
+        }
     } elseif {[regexp {^(u_[a-z_]+)\.} $name -> unit] && [dict exists $planned $unit]} {
     } else {
         set unit other
@@ -57,4 +62,10 @@ puts [format "%-14s %8d" other $other]
 puts [format "%-14s %8d" "all cells" $total]
 puts [format "%-14s %8d" macros $macros]
 dict for {lane count} $lanes { puts [format "lane %-9s %8d" $lane $count] }
+# Storage share of lane 0: flops, their output inverters, hold multiplexers and clock gates
+set lane_total [tcl::mathop::+ 0 {*}[dict values $lane_cells]]
+foreach family {DFFHQN SDFH INV AO32 ICG} {
+    set count [expr {[dict exists $lane_cells $family] ? [dict get $lane_cells $family] : 0}]
+    puts [format "lane 0 %-7s %8d %5.1f%%" $family $count [expr {100.0 * $count / max($lane_total, 1)}]]
+}
 puts [format "SLVT share: %.1f%% of %d cells (limit 32%%)" [expr {100.0 * $slvt / max($total, 1)}] $total]

@@ -53,6 +53,7 @@ bench: $(BENCH_BIN)
 	exit $$failed
 
 bench-poppy: $(BENCH_SOURCES) $(BENCH_INCLUDES)
+	@test -n "$(FOUR_STATE_SIM)" || (echo "FOUR_STATE_SIM is not set (tools/tools.mk sets it)"; exit 1)
 	@mkdir -p $(BENCH_BUILD)/four_state; \
 	failed=0; \
 	for run in $(BENCH_RUNS); do \

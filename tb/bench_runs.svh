@@ -303,6 +303,7 @@ task automatic run_reset_core();
   logic [31:0] next_config;
   int status;
   real header_ns;
+  longint report_lead;
   power_up();
   load_case("restart");
   next_config = segment_config(1);
@@ -315,6 +316,8 @@ task automatic run_reset_core();
   // Reset while report 0 waits on the report link and report 1's
   // covariance is offered, with a CONFIG write waiting for the
   // acknowledge of the one before
+  wait_clk_until_report_beats(1);
+  report_lead = clk_cycle - header_cycles[0];
   wait_clk_until_report_beats(2);
   rpt_hold_low = 1'b1;
   while (cov_valid !== 1'b1 && driver_busy)
@@ -396,13 +399,21 @@ task automatic run_reset_core();
   play_segment(2, 1'b1);
   check_counters(2);
 
-  // A short pulse in mid-computation, then a cold segment again
+  // Short pulses early in a report and late in it, each
+  // followed by a cold segment
   load_case("short");
   header_cycles.delete();
   start_driver(segment_input_first(0), segment_input_count(0));
   wait_clk_until_headers(1);
   repeat (2000) @(posedge clk);
   core_reset(5);
+  play_segment(0, 1'b1);
+  check_counters(0);
+  header_cycles.delete();
+  start_driver(segment_input_first(0), segment_input_count(0));
+  wait_clk_until_headers(1);
+  repeat (report_lead * 4 / 5) @(posedge clk);
+  core_reset(6);
   play_segment(0, 1'b1);
   check_counters(0);
 endtask
@@ -776,4 +787,5 @@ task automatic run_crossing();
   play_case("zero_ref");
   play_case("review_silent");
   play_case("review_rank");
+  play_case("extremes");
 endtask
