@@ -12,6 +12,9 @@ GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
 OPENROAD ?= openroad
 
+# Four-state simulator for the bench's second run (tb/bench.mk)
+FOUR_STATE_SIM ?= poppy sim --threads 4
+
 # The platform overwrites DONT_USE_CELLS, so the list goes on make's command line. DFFHQx4 has no
 # scan twin, and falling-edge flops, latches and the asynchronous flop are never inferred.
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* SDFL* DFFASRHQN* ICGx*DC*
@@ -23,7 +26,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 RTL_FILES = $(shell grep -v '^\s*\(//\|#\|+\|$$\)' rtl/files.f 2>/dev/null)
 SDC_FILES = $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan place picture check-floorplan signoff-early place-timing
+.PHONY: synth floorplan place picture check-floorplan signoff-early place-timing place-congestion
 
 # Synthesis
 synth: $(FLOW_RESULTS)/synth.v $(FLOW_REPORTS)/cells_by_unit.txt
@@ -38,6 +41,7 @@ $(FLOW_BUILD)/outline.mk: $(FLOW_RESULTS)/synth.v flow/outline.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$< OUTLINE_MK=$@ $(OPENROAD) -exit -no_init flow/outline.tcl
 
 $(FLOW_REPORTS)/cells_by_unit.txt: $(FLOW_RESULTS)/synth.v scripts/cell_count.tcl
+	mkdir -p $(FLOW_REPORTS)
 	PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$< $(OPENROAD) -exit -no_init scripts/cell_count.tcl | tee $@
 
 # The flow takes the netlist as given, so its own synthesis steps are skipped; the constraints
@@ -99,3 +103,8 @@ place-timing: $(ORFS_RESULTS)/3_place.odb flow/timing.tcl
 	mkdir -p $(FLOW_REPORTS)
 	PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_DIR=$(CURDIR) DB=$< REPORTS=$(FLOW_REPORTS) \
 	    $(LAYPNR) -exit flow/timing.tcl
+
+# Congestion of the placement by a global route
+place-congestion: $(ORFS_RESULTS)/3_place.odb flow/congestion.tcl
+	mkdir -p $(FLOW_REPORTS)
+	DB=$< REPORTS=$(FLOW_REPORTS) $(LAYPNR) -exit flow/congestion.tcl 2>&1 | tee $(FLOW_REPORTS)/place_congestion.log
