@@ -310,6 +310,7 @@ module vaportrail #(
   vt_hub #(.LANES(LANES), .COMMAND_WIDTH(COMMAND_WIDTH)) u_hub (
     .clk                (clk),
     .reset_n            (rst_sync_n),
+    .scan_en            (scan_en),
     .command            (command),
     .stage_2            (stage_2),
     .stage_4            (stage_4),

@@ -111,8 +111,10 @@ module vt_bin_select (
           bin <= insert_bin;
         end
       end else begin : g_body
+        // An entry that is not beaten is valid, so both a shifted and an
+        // inserted entry take the valid bit of the entry above.
         always @(posedge entry_clk) begin
-          valid <= reset_n & !finish & (!beaten[g-1] | entry_valid[g-1]);
+          valid <= reset_n & !finish & entry_valid[g-1];
           sum <= beaten[g-1] ? entry_sum[g-1] : bin_sum;
           bin <= beaten[g-1] ? entry_bin[g-1] : insert_bin;
         end

@@ -10,6 +10,7 @@ module vt_hub #(
 ) (
   input                          clk,
   input                          reset_n,
+  input                          scan_en,
 
   // Sequencer side
   input      [COMMAND_WIDTH-1:0] command,
@@ -87,7 +88,7 @@ module vt_hub #(
   always @* begin
     gather_value = 36'd0;
     for (lane = 0; lane < LANES; lane = lane + 1) begin
-      if (gather_lane == lane) begin
+      if ({28'd0, gather_lane} == lane) begin
         gather_value = lane_gather[36*lane +: 36];
       end
     end
@@ -149,13 +150,54 @@ module vt_hub #(
 
   integer stage_index;
 
+  // The lanes' partials change only when a command emits them (at its C5, seen here one cycle
+  // earlier in the C5 part), so the adder tree's registers are clocked only in the cycle after an
+  // emit and the sum registers in the cycle after that; during reset they clear with the partials.
+  reg emit_0;
+  reg emit_1;
+  reg emit_2;
+
   always @(posedge clk) begin
+    if (!reset_n) begin
+      emit_0 <= 1'b0;
+      emit_1 <= 1'b0;
+      emit_2 <= 1'b0;
+    end else begin
+      emit_0 <= lane_stage_5[0] & lane_stage_5[14];
+      emit_1 <= emit_0;
+      emit_2 <= emit_1;
+    end
+  end
+
+  wire group_clk;
+  wire sum_clk;
+
+  vt_clock_gate u_group_gate (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .enable    (emit_1 | ~reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (group_clk)
+  );
+
+  vt_clock_gate u_sum_gate (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .enable    (emit_2 | ~reset_n),
+    .scan_en   (scan_en),
+    .gated_clk (sum_clk)
+  );
+
+  always @(posedge group_clk) begin
     for (stage_index = 0; stage_index < GROUPS; stage_index = stage_index + 1) begin
       group_sum_real[stage_index] <= next_sum_real[stage_index];
       group_carry_real[stage_index] <= next_carry_real[stage_index];
       group_sum_imaginary[stage_index] <= next_sum_imaginary[stage_index];
       group_carry_imaginary[stage_index] <= next_carry_imaginary[stage_index];
     end
+  end
+
+  always @(posedge clk) begin
     for (stage_index = 0; stage_index < PAIRS; stage_index = stage_index + 1) begin
       pair_maximum[stage_index] <= next_pair_maximum[stage_index];
     end
@@ -190,12 +232,15 @@ module vt_hub #(
   reg  [31:0] rounded_real;
   reg  [31:0] rounded_imaginary;
 
-  always @(posedge clk) begin
+  always @(posedge sum_clk) begin
     sum_real <= total_real;
     sum_imaginary <= total_imaginary;
-    maximum <= total_maximum;
     rounded_real <= total_real_rounding[47:16];
     rounded_imaginary <= total_imaginary_rounding[47:16];
+  end
+
+  always @(posedge clk) begin
+    maximum <= total_maximum;
   end
 
   // Sum converted to a broadcast operand: 16 bits down, rounded half up, saturated to 18 bits

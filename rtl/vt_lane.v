@@ -133,8 +133,8 @@ module vt_lane #(
       row_of = 6'd63;
       for (block = 0; block < SLOTS; block = block + 1) begin
         candidate = block * LANES + ((block % 2 == 0) ? LANE : LANES - 1 - LANE);
-        if ((slot == block) & (candidate < 32)) begin
-          row_of = candidate;
+        if (({29'd0, slot} == block) & (candidate < 32)) begin
+          row_of = candidate[5:0];
         end
       end
     end
@@ -305,7 +305,7 @@ module vt_lane #(
     gather_held = 36'd0;
     gather_vector = 36'd0;
     for (index = 0; index < SLOTS; index = index + 1) begin
-      if (other_slot_0 == index) begin
+      if ({29'd0, other_slot_0} == index) begin
         gather_row = row_sum[80*index +: 80];
         gather_held = column_held[36*index +: 36];
         gather_vector = vector_entry[36*index +: 36];
@@ -405,9 +405,10 @@ module vt_lane #(
   wire [7:0]  ingest_address = {1'b0, ingest_slot_q[1:0], ingest_column_q};
   wire [63:0] ingest_word = {ingest_mantissa_q[35:18], 14'd0, ingest_mantissa_q[17:0], 14'd0};
 
-  wire [63:0]        covariance_data [0:2*BANKS-1];
-  wire [63:0]        working_data [0:BANKS-1];
-  wire [63:0]        store_data [0:BANKS-1];
+  // Sized for two banks; a lane with one bank reads zeros from the second
+  wire [63:0]        covariance_data [0:3];
+  wire [63:0]        working_data [0:1];
+  wire [63:0]        store_data [0:1];
   wire [2*BANKS-1:0] ingest_lost;
 
   generate
@@ -467,6 +468,12 @@ module vt_lane #(
         .read_data  (store_data[bank])
       );
     end
+    for (bank = BANKS; bank < 2; bank = bank + 1) begin : g_no_bank
+      assign covariance_data[2*bank] = 64'd0;
+      assign covariance_data[2*bank+1] = 64'd0;
+      assign working_data[bank] = 64'd0;
+      assign store_data[bank] = 64'd0;
+    end
   endgenerate
 
   // Data of a read issued two cycles ago, early (for C2) or late (for C4)
@@ -512,13 +519,13 @@ module vt_lane #(
     multiplier_at_2 = 44'd0;
     odd_at_2 = 44'd0;
     for (index = 0; index < SLOTS; index = index + 1) begin
-      if (slot_2 == index) begin
+      if ({29'd0, slot_2} == index) begin
         row_at_2 = row_sum[80*index +: 80];
         vector_at_2 = vector_entry[36*index +: 36];
         held_at_2 = column_held[36*index +: 36];
         multiplier_at_2 = multiplier[44*index +: 44];
       end
-      if ((slot_2 | 3'd1) == index) begin
+      if ({29'd0, slot_2 | 3'd1} == index) begin
         odd_at_2 = {row_sum[80*index+40 +: 22], row_sum[80*index +: 22]};
       end
     end
@@ -778,7 +785,7 @@ module vt_lane #(
   always @* begin
     row_at_4 = 80'd0;
     for (index = 0; index < SLOTS; index = index + 1) begin
-      if (slot_4 == index) begin
+      if ({29'd0, slot_4} == index) begin
         row_at_4 = row_sum[80*index +: 80];
       end
     end
@@ -812,10 +819,19 @@ module vt_lane #(
     endcase
   end
 
-  reg [5:0] product_shift_5;
+  // The real-mode shift amount, zero where the product is not shifted, one copy for each product
+  wire [4:0] scale_amount_4 = ((product_shift_4 == 6'd0) | product_shift_4[5]) ? 5'd0 : product_shift_4[4:0];
+
+  reg [4:0] scale_amount_0_5;
+  reg [4:0] scale_amount_1_5;
+  reg [4:0] scale_amount_2_5;
+  reg [4:0] scale_amount_3_5;
 
   always @(posedge clk) begin
-    product_shift_5 <= product_shift_4;
+    scale_amount_0_5 <= scale_amount_4;
+    scale_amount_1_5 <= scale_amount_4;
+    scale_amount_2_5 <= scale_amount_4;
+    scale_amount_3_5 <= scale_amount_4;
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -882,28 +898,22 @@ module vt_lane #(
   wire [21:0] scaled_narrow_2;
   wire [21:0] scaled_narrow_3;
 
-  wire       scale_none_5 = (product_shift_5 == 6'd0) | product_shift_5[5];
-  wire [4:0] scale_amount_5 = product_shift_5[4:0];
 
   wire signed [39:0] signed_product_0 = product_0;
-  wire signed [39:0] shifted_product_0 = signed_product_0 >>> scale_amount_5;
 
-  assign scaled_0 = scale_none_5 ? product_0 : shifted_product_0;
+  assign scaled_0 = signed_product_0 >>> scale_amount_0_5;
 
   wire signed [39:0] signed_product_1 = product_1;
-  wire signed [39:0] shifted_product_1 = signed_product_1 >>> scale_amount_5;
 
-  assign scaled_1 = scale_none_5 ? product_1 : shifted_product_1;
+  assign scaled_1 = signed_product_1 >>> scale_amount_1_5;
 
   wire signed [39:0] signed_product_2 = product_2;
-  wire signed [39:0] shifted_product_2 = signed_product_2 >>> scale_amount_5;
 
-  assign scaled_2 = scale_none_5 ? product_2 : shifted_product_2;
+  assign scaled_2 = signed_product_2 >>> scale_amount_2_5;
 
   wire signed [39:0] signed_product_3 = product_3;
-  wire signed [39:0] shifted_product_3 = signed_product_3 >>> scale_amount_5;
 
-  assign scaled_3 = scale_none_5 ? product_3 : shifted_product_3;
+  assign scaled_3 = signed_product_3 >>> scale_amount_3_5;
 
   vt_saturate #(.IN_WIDTH(40), .OUT_WIDTH(22)) u_scaled_narrow_0 (
     .value  (scaled_0),
@@ -976,7 +986,9 @@ module vt_lane #(
 
   wire take_row_magnitude = active_5 & (destination_5 == DEST_MAXIMUM) & ((row_magnitude > magnitude) | back_5[32]);
   wire take_diagonal_key = active_5 & (destination_5 == DEST_DIAGONAL_KEY) & ((diagonal_key > magnitude) | back_5[32]);
-  wire magnitude_enable = take_row_magnitude | take_diagonal_key | (valid_5 & back_5[32]);
+  // The gate opens for every maximum command, so the comparisons only steer the register's input
+  wire magnitude_command = active_5 & ((destination_5 == DEST_MAXIMUM) | (destination_5 == DEST_DIAGONAL_KEY));
+  wire magnitude_enable = magnitude_command | (valid_5 & back_5[32]);
   wire magnitude_clk;
 
   vt_clock_gate u_magnitude_gate (
@@ -994,7 +1006,7 @@ module vt_lane #(
       magnitude <= row_magnitude;
     end else if (take_diagonal_key) begin
       magnitude <= diagonal_key;
-    end else begin
+    end else if (back_5[32]) begin
       magnitude <= 40'd0;
     end
   end
@@ -1017,8 +1029,10 @@ module vt_lane #(
   };
 
 
-  reg [79:0] result_6;
-  reg        active_6;
+  // The result reaches C6 in the accumulator: a command that passes this lane by leaves its running
+  // value unchanged, and C6 only acts for commands that passed C5.
+  wire [79:0] result_6 = accumulator;
+  reg         active_6;
 
   always @(posedge clk) begin
     if (!reset_n) begin
@@ -1026,7 +1040,6 @@ module vt_lane #(
     end else begin
       active_6 <= active_5;
     end
-    result_6 <= result_5;
   end
 
   wire [39:0] rounded_real;
@@ -1131,7 +1144,7 @@ module vt_lane #(
   always @* begin
     multiplier_at_7 = 44'd0;
     for (index = 0; index < SLOTS; index = index + 1) begin
-      if (slot_7 == index) begin
+      if ({29'd0, slot_7} == index) begin
         multiplier_at_7 = multiplier[44*index +: 44];
       end
     end
@@ -1188,7 +1201,6 @@ module vt_lane #(
 
   wire       front_valid_2 = stage_2_q[0];
   wire [2:0] capture_2 = front_2[39:37];
-  wire [2:0] other_slot_2 = front_2[5:3];
 
   wire sigma_clk;
 

@@ -216,8 +216,8 @@ module vt_sequencer #(
     integer position;
     integer lane;
     begin
-      block = row / LANES;
-      position = row % LANES;
+      block = {26'd0, row} / LANES;
+      position = {26'd0, row} % LANES;
       lane = (block % 2 == 0) ? position : LANES - 1 - position;
       lane_of = lane[3:0];
     end
@@ -227,7 +227,7 @@ module vt_sequencer #(
     input [5:0] row;
     integer block;
     begin
-      block = row / LANES;
+      block = {26'd0, row} / LANES;
       slot_of = block[2:0];
     end
   endfunction
@@ -472,7 +472,7 @@ module vt_sequencer #(
 
   // Rounds of the DFT: the MAC commands fill the end of a round, and gathers of the previous
   // round's coefficients start eight commands in, once its last results have reached the lanes.
-  wire [7:0] dft_macs = count * SLOTS;
+  wire [7:0] dft_macs = {3'd0, count} * SLOTS[7:0];
   wire [7:0] dft_length = (dft_macs > 8'd40) ? dft_macs : 8'd40;
   wire [7:0] dft_port = dft_command - 8'd8;
   wire [7:0] dft_first_mac = dft_length - dft_macs;
@@ -515,7 +515,7 @@ module vt_sequencer #(
   always @(posedge clk) begin
     // Default: no command
     c_valid <= 1'b0;
-    c_slot <= 4'd0;
+    c_slot <= 3'd0;
     c_other <= 3'd0;
     c_element <= 5'd0;
     c_condition <= CONDITION_ALL;
@@ -1190,7 +1190,7 @@ module vt_sequencer #(
               pivot_pair <= pivot_pair + 3'd1;
             end
             // The last pair also leaves the reciprocal with the pivot row's owner
-            if ((pivot_row == 6'd31) | (pivot_pair == (SLOTS + 1) / 2 - 1)) begin
+            if ((pivot_row == 6'd31) | ({29'd0, pivot_pair} == (SLOTS + 1) / 2 - 1)) begin
               c_last <= (pivot_row != 6'd31);
               c_capture <= CAPTURE_RECIPROCAL;
               pivot_state <= PIVOT_SETTLE;
@@ -1405,7 +1405,7 @@ module vt_sequencer #(
             // Row segments of w for the owner of row i + 1
             if (element != 6'd31) begin
               c_valid <= 1'b1;
-              c_slot <= {1'b0, slot_of(element + 6'd1)};
+              c_slot <= slot_of(element + 6'd1);
               c_element <= element[4:0] + 5'd1;
               c_condition <= CONDITION_EQUAL;
               c_capture <= (period == 5'd1) ? CAPTURE_ROW_LOW : (period == 5'd2) ? CAPTURE_ROW_MIDDLE : CAPTURE_ROW_HIGH;
@@ -1583,8 +1583,8 @@ module vt_sequencer #(
         S_DFT: begin
           c_valid <= 1'b1;
           if ((dft_command >= 8'd8) & (dft_command < 8'd40)) begin
-            c_other <= slot_of(dft_port[4:0]);
-            h_lane[0] <= lane_of(dft_port[4:0]);
+            c_other <= slot_of({1'b0, dft_port[4:0]});
+            h_lane[0] <= lane_of({1'b0, dft_port[4:0]});
             if ((dft_round != 5'd0) | dft_flush | (dft_layer != 2'd0)) begin
               c_gather <= GATHER_HELD;
               h_coefficient[0] <= 1'b1;
