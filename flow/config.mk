@@ -43,6 +43,20 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Placement
+# Timing-driven global placement keeps the buffers of its trial repairs, about 42,000 here, which
+# the setup repair after legalization does without (runs/placement_buffers.rst).
+export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_chains.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export PLACE_DENSITY = 0.68
+
+# Clock tree
+# The stock repair after the tree is left out: our hook moves the macro clock pins, routes the trunks
+# on M6-M7, reads the constraints again for the port budgets and repairs. FLOW_SDC carries the
+# constraints' path into that stage, which drops SDC_FILE.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export FLOW_SDC = $(PROJECT_DIR)/constraints/vaportrail_func.sdc
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

@@ -1,12 +1,15 @@
-# Timing of a placed database (DB) in the functional mode at the slow corner, with wires estimated
-# from the placement. Reports go to REPORTS.
+# Timing of a placed database (DB) in the functional mode, with wires estimated from the placement.
+# TIMING_CORNER (SS or FF) picks the libraries and derates, STAGE names the reports in REPORTS, and
+# CLOCK_TREE_BUILT=1 times a database with its clock tree.
 
 set platform $::env(PLATFORM_DIR)
 set libs $platform/lib/NLDM
+set corner [expr {[info exists ::env(TIMING_CORNER)] ? $::env(TIMING_CORNER) : "SS"}]
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
 foreach vt {LVT SLVT} {
-    foreach file [list asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
-        asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
-        asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib] {
+    foreach file [list asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+        asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
+        asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib] {
         read_liberty $libs/$file
     }
 }
@@ -14,22 +17,23 @@ foreach macro {fakeram_256x64 fakeregfile_128x64 fakeram7_256x32} { read_liberty
 read_db $::env(DB)
 
 # Functional mode as sign-off reads it, with scan_en held low
-set ::env(SIGNOFF_CORNER) SS
+set ::env(SIGNOFF_CORNER) $corner
 unset -nocomplain ::env(SCAN_EN_FREE)
+if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} { set ::clock_tree_built 1 }
 read_sdc $::env(PROJECT_DIR)/constraints/vaportrail_func.sdc
 source $platform/setRC.tcl
 estimate_parasitics -placement
 
 set reports $::env(REPORTS)
-report_worst_slack -max > $reports/place_wns.txt
-report_tns >> $reports/place_wns.txt
-report_worst_slack -min >> $reports/place_wns.txt
+report_worst_slack -max > $reports/${stage}_wns.txt
+report_tns >> $reports/${stage}_wns.txt
+report_worst_slack -min >> $reports/${stage}_wns.txt
 report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -fields {slew cap fanout} \
-    -format full_clock_expanded > $reports/place_paths.txt
-report_checks -path_delay max -group_path_count 100000 -slack_max 0 -format end > $reports/place_ends.txt
-report_check_types -max_slew -max_capacitance -violators > $reports/place_electrical.txt
+    -format full_clock_expanded > $reports/${stage}_paths.txt
+report_checks -path_delay max -group_path_count 100000 -slack_max 0 -format end > $reports/${stage}_ends.txt
+report_check_types -max_slew -max_capacitance -violators > $reports/${stage}_electrical.txt
 # Failing ends by unit
-set channel [open $reports/place_ends.txt]
+set channel [open $reports/${stage}_ends.txt]
 set units {}
 foreach line [split [read $channel] \n] {
     if {![regexp {^(\S+)\s.*\s(-[0-9.]+) \(VIOLATED\)} $line -> pin slack]} continue
@@ -37,10 +41,10 @@ foreach line [split [read $channel] \n] {
     dict lappend units $unit $slack
 }
 close $channel
-set channel [open $reports/place_units.txt w]
+set channel [open $reports/${stage}_units.txt w]
 puts $channel [format "%-20s %8s %8s %10s" unit failing worst tns]
 dict for {unit slacks} $units {
     puts $channel [format "%-20s %8d %8.1f %10.1f" $unit [llength $slacks] [tcl::mathfunc::min {*}$slacks] [tcl::mathop::+ {*}$slacks]]
 }
 close $channel
-puts [exec cat $reports/place_wns.txt $reports/place_units.txt]
+puts [exec cat $reports/${stage}_wns.txt $reports/${stage}_units.txt]

@@ -3,18 +3,22 @@ Global route of the placement
 
 To see whether the floorplan leaves enough tracks, the placed design of 03:46 UTC (207,717 cells,
 timing met at placement) was routed globally on M2 to M7 with the platform's layer adjustment of
-0.25, clock nets included as ordinary nets (``make place-congestion``), in 10 s::
+0.25, clock nets included as ordinary nets (``make place-congestion``), in 10 s. Layer by layer:
 
-    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
-    M2             1220016        353667           28.99%             2 /  0 / 249
-    M3             1744751        741708           42.51%             0 /  3 / 30
-    M4             1298562        608146           46.83%             2 /  0 / 721
-    M5             1540064        397199           25.79%             0 /  1 / 18
-    M6             1102738        480028           43.53%             2 /  0 / 300
-    M7             1147986        327191           28.50%             0 /  1 / 27
-    Total          8054117       2907939           36.10%             6 /  5 / 1345
-    [INFO GRT-9010] 1317 gcell edges exceed the adjusted capacity by 1345 tracks; all have free tracks.
-    [INFO GRT-9011] Tightest area (261.1, 111.7) (263.3, 114.0) um: 109% of what detailed routing can fill; 0.6% of the die is above 100%.
+=====  ==========  ===========  ==========  ==================
+layer  tracks      demand       usage       overflowing edges
+=====  ==========  ===========  ==========  ==================
+M2     1,220,016   353,667      29.0%       249
+M3     1,744,751   741,708      42.5%       30
+M4     1,298,562   608,146      46.8%       721
+M5     1,540,064   397,199      25.8%       18
+M6     1,102,738   480,028      43.5%       300
+M7     1,147,986   327,191      28.5%       27
+all    8,054,117   2,907,939    36.1%       1,345
+=====  ==========  ===========  ==========  ==================
+
+The tightest spot, at (261, 112) um, needs 109% of the tracks that detailed routing can fill there,
+and 0.6% of the die lies above 100%. The log lines are in ``tools/logs.rst``.
 
 The overflow is against the adjusted capacity only, and every such edge still has free tracks.
 Of the 980 congested gcells, 800 lie in x 240-280 um just above and below the keep-out (x 205-264,

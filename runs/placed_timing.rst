@@ -16,7 +16,7 @@ RTL (UTC)    synthesized  placed      synthesis    WNS ps    TNS ps
 03:23        188,886      231,229     +16 ps       -195.2    -414,932
 ===========  ===========  ==========  ===========  ========  ==========
 
-The synthesis column is gatesyn's own estimate of the miss. Up to 02:58 the sequencer's twiddle
+The synthesis column is the synthesis tool's own estimate of the miss. Up to 02:58 the sequencer's twiddle
 index missed the clock by over 15%, and synthesis then builds all of the clock's logic for the period
 in reach, so every unit came out slow, although each one met the clock when built alone. The
 incremental twiddle index of 03:10 removed that, and the lanes gained about 60 ps at once.

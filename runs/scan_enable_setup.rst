@@ -8,10 +8,9 @@ clock gate. No mode asks for that: the functional mode holds ``scan_en`` low, an
 against the 10 ns test clock.
 
 It mattered more than its size suggests. The setup repair after placement works from the worst
-ends, and the worst ends were the scan enable pins at the far end of a buffer tree 20 levels deep::
-
-    5b |   14650 |   67804 |    11953 |      0 |     9 |    -1.6% | -298.864 | -3571803.1 |  29544 | g_lane\[7\].u_lane.a_real_3\[5\]$_DFF_P_/SE
-    final | 14650 |  67879 |    12094 |      0 |     9 |    -1.6% | -243.784 | -2432044.5 |  24251 | g_lane\[7\].u_lane.a_real_3\[5\]$_DFF_P_/SE
+ends, and the worst ends were the scan enable pins at the far end of a buffer tree 20 levels deep:
+its table started at -298.9 ps on a lane flop's scan enable and finished at -243.8 ps on the same
+kind of pin, with 24,251 ends still failing (the lines are in ``tools/logs.rst``).
 
 It could not mend those, so it stopped with most of the real paths untouched. The layout's
 constraints now drop the setup of paths from ``scan_en`` and keep their hold; sign-off's modes are

@@ -35,3 +35,36 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched by location after global placement"
+
+# Clock-domain crossings of the register file and the resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.config_request", "u_registers.status_request", "u_registers.config_acknowledge_q", "u_registers.status_acknowledge_q", "u_registers.done_toggle_q", "u_registers.malformed_toggle_q"]
+reason = "four-phase request and acknowledge levels and event toggles, each through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_registers.u_capture_valid"]
+reason = "the address-phase capture flop is cleared by the raw bus reset, because only hresetn itself tells the first cycle after it rises from the cycles while it is low; the flop only samples the AHB inputs while the synchronized reset is still asserted"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_rst_hclk.u_stage1", "u_rst_hclk.u_stage2", "u_registers.u_bus_flag.u_stage1", "u_registers.u_bus_flag.u_stage2"]
+reason = "bus reset: the hclk reset synchronizer and the clk-side bus-reset flag"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "core reset: the clk reset synchronizer, the port gates of the two stream links and the hclk-side core-reset flag"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.keep_m1", "u_registers.layers_m1", "u_registers.enable", "u_registers.status_index"]
+reason = "configuration copy and status word index, held while the synchronized request is high and captured on it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.status_word"]
+reason = "status word held in clk from its capture until the next request, read in hclk on the synchronized acknowledge"
