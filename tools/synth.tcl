@@ -58,7 +58,10 @@ read_rtl -top vaportrail {*}$options {*}$sources
 # Constraints of the functional mode
 read_sdc -read_dir /opt/signoff constraints/vaportrail_func.sdc
 
-synthesize -effort medium
+# Options of synthesize, from SYNTH_OPTIONS where a run record compares others
+set options {-effort high}
+if {[info exists ::env(SYNTH_OPTIONS)]} { set options $::env(SYNTH_OPTIONS) }
+synthesize {*}$options
 
 report_results > $reports/synth_results.txt
 report_cell_usage > $reports/synth_cells.txt

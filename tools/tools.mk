@@ -26,7 +26,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 RTL_FILES = $(shell grep -v '^\s*\(//\|#\|+\|$$\)' rtl/files.f 2>/dev/null)
 SDC_FILES = $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan place picture check-floorplan signoff-early place-timing place-congestion
+.PHONY: synth floorplan place picture check-floorplan signoff-early place-timing place-congestion cts cts-timing
 
 # Synthesis
 synth: $(FLOW_RESULTS)/synth.v $(FLOW_REPORTS)/cells_by_unit.txt
@@ -71,6 +71,22 @@ $(ORFS_RESULTS)/3_place.odb: $(ORFS_RESULTS)/3_1_place_gp_skip_io.odb flow/place
 	$(ORFS_STEP) do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 floorplan: $(ORFS_RESULTS)/2_floorplan.odb
+
+# Clock tree, timed at both corners from here on
+$(ORFS_RESULTS)/4_cts.odb: $(ORFS_RESULTS)/3_place.odb flow/cts.tcl
+	$(ORFS_STEP) CORNERS="slow fast" do-4_1_cts do-4_cts
+
+cts: $(FLOW_RESULTS)/cts.def
+
+$(FLOW_RESULTS)/cts.def: $(ORFS_RESULTS)/4_cts.odb tools/write_def.tcl
+	DB=$< DEF=$@ $(LAYPNR) -exit tools/write_def.tcl
+
+cts-timing: $(ORFS_RESULTS)/4_cts.odb flow/timing.tcl
+	mkdir -p $(FLOW_REPORTS)
+	for corner in SS FF; do \
+	    PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_DIR=$(CURDIR) DB=$< REPORTS=$(FLOW_REPORTS) STAGE=cts_$$corner \
+	        TIMING_CORNER=$$corner CLOCK_TREE_BUILT=1 $(LAYPNR) -exit flow/timing.tcl || exit 1; \
+	done
 
 # Placed design as DEF, for sign-off's early run and for the pictures
 place: $(FLOW_RESULTS)/placed.def
