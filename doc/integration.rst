@@ -2,7 +2,7 @@ Integration
 ===========
 
 Vaportrail-EVT is handed to chip integration as one hardened block,
-``vaportrail``, of 322 x 161 um in ASAP7, with its supply pins on M9 and its
+``vaportrail``, of 390.42 x 195.21 um in ASAP7, with its supply pins on M9 and its
 signal pins on the west and east edges. The modem has one instance. These
 notes give what the chip team needs to place, connect, constrain and test it.
 The ports, registers and reset behaviour are specified in *Interface*, and the
@@ -206,9 +206,9 @@ Keep-out for the aging monitor and thermal sensor
 -------------------------------------------------
 
 The safety manager's aging monitor and thermal sensor sit inside the block in
-a keep-out of 48.3 x 40.3 um (15% of the width by 25% of the height), centered
-at 60% across and 45% up. In block coordinates it spans x 169 to 217 um and
-y 52 to 93 um. The block places no cell there and routes nothing on M1 to M7,
+a keep-out of 58.56 x 48.80 um (15% of the width by 25% of the height),
+centered at 60% across and 45% up. In block coordinates it spans x 205.0 to
+263.5 um and y 63.4 to 112.2 um. The block places no cell there and routes nothing on M1 to M7,
 and the LEF carries the matching obstructions. The chip places both
 instances in it and connects them. The block's M8 and M9 mesh (1.6 um straps
 at a pitch of 17.28 um) passes over the keep-out. Because the block leaves only M8 and M9 above its own signal

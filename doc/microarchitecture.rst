@@ -13,7 +13,9 @@ commands. The arithmetic is the one in *Numerics*, bit for bit.
 Both trees take two cycles. Their first stage sits right behind the long wires from the lanes, so it
 only compresses each group of four partials to a sum and a carry row (and compares pairs of
 magnitudes); the second stage adds and registers the sum, and also keeps it rounded 16 bits down
-for the back solve's broadcast.
+for the back solve's broadcast. The lanes' partials change only when a command emits them, so the
+adder tree's registers are clocked (through a clock gate) only in the cycle after an emit and the sum
+registers in the cycle after that; during reset both clear with the partials.
 
 Rows and slots
 --------------
@@ -62,7 +64,8 @@ behind its own clock gate, and ingest's writes are registered once at the lane.
      - complex combine of the four products, accumulate and saturate to 40 bits; real-mode products
        shifted by the reciprocal's shift (already rounded: only the shift is left at C5)
    * - C6
-     - rounding shift of the result, shared by every output width, saturation to 32, 22, 18 or
+     - rounding shift of the result (read from the accumulator register, which holds C5's result
+       for every command that passed C5), shared by every output width, saturation to 32, 22, 18 or
        16 bits and write back to a slot register or an SRAM (the macro takes the write in the next
        cycle); the pivot diagonal has its own fixed rounder
 
@@ -76,7 +79,7 @@ Commands
 --------
 
 A command is split by the stage that uses it. The sequencer sends the C0 part (41 bits) with the
-command and the C2, C4, C5 and C6 parts (36, 11, 18 and 30 bits) two, four, five and six cycles later
+command and the C2, C4, C5 and C6 parts (36, 8, 18 and 30 bits) two, four, five and six cycles later
 from its own delay lines; the hub registers each part once and every lane registers it once more.
 A lane therefore carries down its pipeline only what depends on its own rows: the row test, whether
 the command meets the row's diagonal, whether the lane owns the element or the forwarded row, and
@@ -97,8 +100,9 @@ the column of a read at the row's own diagonal.
      - slot, other slot, A, B, shift A, real, sigma, step, capture, late read, shift R
      - operand select, broadcast captures, late SRAM read, the real-mode shift
    * - C4
-     - slot, other slot, accumulator start, sigma, operand shift
-     - the accumulator's start, with sigma off the diagonal
+     - slot (the owner's slot for a start from the owner's row), accumulator start, sigma,
+       operand shift
+     - the accumulator's start, with sigma off the diagonal, through the lane's one C4 row read
    * - C5
      - slot, accumulator start, conjugations, negate, destination, emit, last, maximum clear, real
      - accumulate, partial sum, maximum, real-mode results
@@ -110,7 +114,9 @@ The operand A is a memory word, the vector entry, the row sum (shifted by the ve
 column entry, the multiplier, a stored 16-bit entry, the held entry or the broadcast as a real
 22-bit value. The operand B is the broadcast, the vector entry, the held entry, the row's reciprocal
 from its diagonal word, the row sum (shifted), or the broadcast for the row after the element and the
-held entry elsewhere. The accumulator starts from zero, its running value, the row sum, the owner's
+held entry elsewhere. A real-mode command on the column always names the even slot of its pair, so
+the row read at C2 serves the even slot and one more read serves the odd one. The accumulator starts
+from zero, its running value, the row sum, the owner's
 row sum of the element, the shifted covariance word (W << 12, sigma off the diagonal) or the buffer
 word for deflation ((B << 2) - 1, so that rounding the result by two gives B - rnd(t, 2)).
 

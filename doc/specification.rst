@@ -11,8 +11,8 @@ every port's coefficients across the subbands onto a DFT basis, keeps the
 strongest bins, quantizes them and sends the report.
 
 The block is one flat level, ``vaportrail``, in ASAP7. It closes on aged
-timing at 1105.92 MHz (SS, 0.63 V, 100 C) with about 78,000 standard-cell
-instances and 34 SRAM macros at the planned 8 lanes. What is seen at the
+timing at 1105.92 MHz (SS, 0.63 V, 100 C), with 34 SRAM macros at the planned
+8 lanes. What is seen at the
 ports and registers is specified in *Interface*. The arithmetic is fixed
 bit-exactly in *Numerics* and the report coding in *Compression*. The RTL's
 own structure is described in *Microarchitecture*.
@@ -33,57 +33,82 @@ and the report output sends them on the east edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 20 52 14
+   :widths: 13 18 45 12 12
 
    * - unit
      - instance
      - job
      - cells (plan)
+     - cells (RTL)
    * - ingest
      - ``u_ingest``
      - skid buffer, header check, expansion of each entry into its row and
        its conjugate into the mirrored row, at most one write per lane per
        cycle from the held beat
      - 3,000
+     - 2,287
    * - lane k
      - ``g_lane[k].u_lane``
      - its rows in zigzag order, one complex MAC, four row accumulators, its
        four memories
      - 6,500 each
+     - 17,472 each
    * - hub
      - ``u_hub``
      - broadcast to every lane, gather, adder-tree and maximum reduction
      - 3,500
+     - 4,379
    * - scalar unit
      - ``u_scalar``
      - quotient, Newton reciprocal and inverse square root
      - 4,500
+     - 4,672
    * - aligner
      - ``u_aligner``
      - rotation that makes the reference port's entry real and positive
      - 1,000
+     - 1,481
    * - compressor
      - ``u_compressor``
      - bin selection, 3-bit amplitude and 16-PSK phase quantizer, report
        packing
      - 6,000
+     - 6,190
    * - report output
      - ``u_report``
      - two report buffers in ping-pong, 64-bit link
      - 800
+     - 760
    * - sequencer
      - ``u_sequencer``
      - schedule of ingest, RQI, deflation, alignment and compression,
        performance counters
      - 2,500
+     - 4,867
    * - register file
      - ``u_registers``
      - AHB-Lite slave, registers, interrupt, both crossings
      - 1,500
+     - 600
+   * - all
+     -
+     -
+     - 74,800
+     - 165,644
 
-At 8 lanes the units add up to 74,800 cells before placement. Hold, clock-tree
-and repeater cells bring the placed count to about 78,000, which is checked at
-the first placement.
+The plan added up to 74,800 cells and about 78,000 placed. The RTL
+synthesizes to 165,644 cells (the lanes average 17,472, and the top's own
+glue is 629) and places at about 209,000, of which about 48,000 are buffers
+added during placement. The lanes account for the difference. Each keeps five
+registers a row (row sum, vector entry, held column entry, L multiplier and
+next L multiplier), four 22 x 18 multipliers and several rounding shifters,
+because the look-ahead factorization overlaps one pivot's scaling
+with the previous step's column updates. A lane without the look-ahead copies,
+with its per-row state in the vector store's free words, would be about 10,000
+cells but would take about 20,000 cycles a subband, over the limit of 16,000.
+We keep the schedule, because the cycle limits are the function. The size is
+above the 156,000 placed cells that the sign-off limits allow, and a smaller
+lane remains open.
 
 Rows are dealt to lanes in zigzag order. Row i lies in block i / LANES at
 position i mod LANES, and goes to lane i mod LANES in even blocks and to lane
@@ -129,7 +154,10 @@ synchronized reset into its enable, so that gated registers see a clock edge
 during reset. ``cov_ready`` and ``rpt_valid`` are ANDed after their flip-flops
 with the output of a reset synchronizer of their own, placed next to their
 pins, so neither link takes or offers a transfer from the moment ``rst_n``
-falls. What a reset of one domain
+falls. One flip-flop of the bus slave, the address-phase capture, is cleared
+directly by ``hresetn``, because only the reset pin itself tells an address
+phase in the first cycle after the reset ends (which is performed) from one
+while ``hresetn`` is low (which has no effect). What a reset of one domain
 alone does is given in *Interface*, section Resets.
 
 Configuration crosses from ``hclk`` to ``clk`` by one scheme, a held transfer
@@ -278,17 +306,18 @@ normalizes and updates mu from w^H v. The margin rho is a bound on the
 distance from mu to the top eigenvalue, ||y - mu v|| in the first iteration
 and 1 / ||w|| of the first solve in the second, plus a small fixed margin.
 The shifted matrix is then normally negative semidefinite and every pivot
-negative. A layer whose remaining trace has fallen below 2^-12 of the
-subband's trace is empty. It stores a zero vector and runs no iteration. A pivot whose
-magnitude falls below a floor keeps its sign and takes the floor's magnitude,
-and the solve returns the large vector that RQI wants. A positive pivot
-means that two eigenvalues have crossed, and it is counted and flagged in the
-report.
+negative. A pivot whose magnitude falls below a floor keeps its sign and takes
+the floor's magnitude, and the solve returns the large vector that RQI wants.
+A positive pivot means that two eigenvalues have crossed, and it is counted
+and flagged in the report. A layer whose remaining trace has fallen below
+2^-12 of the subband's trace is empty, and it stores a zero vector without
+any iteration.
 
 Solve vectors grow by up to about 2^22 in the second iteration, so they are
 kept in block floating point, with 18-bit mantissas and one exponent per
 vector renormalized from a maximum-magnitude reduction in the hub after the
-forward solve and after the diagonal scaling. The floor is relative to the
+forward solve, the diagonal scaling and the back solve (and for the residual
+and a cold seed). The floor is relative to the
 matrix's scale and bounds L so that it fits the working-matrix word and the
 22-bit operand. *Numerics* fixes every width, rounding, threshold and the
 floor bit-exactly, and the model is the reference for the RTL.
@@ -429,6 +458,11 @@ Floorplan
 
 The outline is a 2:1 rectangle, fixed at RTL freeze from a utilization of 62%,
 which we define as standard cells plus macros over the core less the keep-out.
+The keep-out covers 15% of the die's width by 25% of its height, so 3.75% of
+the die. The core is the die less 1.08 um (four rows) on every side, and the
+die height is a whole number of 0.27 um rows. The floorplan script derives the
+outline from the synthesized netlist, counting every plain flip-flop at the
+size of the scan flip-flop that replaces it.
 
 .. list-table::
    :header-rows: 1
@@ -444,18 +478,18 @@ which we define as standard cells plus macros over the core less the keep-out.
      - 702
    * - macros
      - 19,803
-   * - standard cells, about 78,000 instances
-     - 11,000
+   * - standard cells of the synthesized netlist (165,644 cells)
+     - 24,873
    * - needed area at 62%
-     - 49,683
-   * - core with the keep-out (3.75% of it) added back
-     - 51,618
+     - 72,059
 
-A 2:1 rectangle of 51,618 um2 is 321.3 x 160.7 um, so the die is 322 x 161 um
-(51,842 um2, 61.7% with the keep-out taken out). The keep-out for the aging
-monitor and thermal sensor is 15% of the width by 25% of the height, 48.3 x
-40.3 um, centered at 60% across and 45% up. It spans x 169 to 217 um and
-y 52 to 93 um, and carries placement and routing blockages on M1 to M7.
+The smallest die that gives this area with the keep-out and margins taken out
+is 390.42 x 195.21 um, with a core of 388.26 x 193.05 um (61.97%). The plan
+counted 11,000 um2 of cells (about 78,000 instances), which gave a die of
+322 x 161 um. The keep-out for the aging monitor and thermal sensor is
+58.56 x 48.80 um, centered at 60% across and 45% up. It spans x 205.0 to
+263.5 um and y 63.4 to 112.2 um, and carries placement and routing blockages on
+M1 to M7.
 
 The macros stand in two rows along the north edge (lanes 0 to 3, west to east)
 and the south edge (lanes 4 to 7), in R0 or MY only, because their M4 pins lie
@@ -465,23 +499,25 @@ neighbouring pairs stand back to back. From west to east a lane holds
 covariance buffer 0 (MY), a channel, covariance buffer 1 (R0), the working
 matrix (MY), a channel and the vector store (R0). The report buffer ends each
 row at the east in R0, facing a ninth channel. A row holds 4 x 58.52 + 8.36 =
-242.4 um of macros, and the channels share what is left of the core width up
-to 8 um each, so a row takes 242.4 + 9 x 8 = 314.4 um. The core is the die
-less 1.08 um (four rows) on every side. The band between the rows is
-161 - 2 x 42 = 77 um high and holds each lane's logic next to its macros.
-Ingest sits at the west end. The hub, scalar unit, aligner and sequencer sit at
-the center of the lane field just west of the keep-out, and the compressor,
-report output and register file at the east end. The keep-out falls in the
-band between lanes 2 and 6, leaving about 10 um below it and 26 um above it,
-which those lanes' logic fills. Broadcast and reduction wires go around the
-keep-out or over the macro rows on M5 to M7, with a register stage at the hub
-and at each lane.
+242.44 um of macros. The channels share what is left of the core width up to
+8 um each, which gives 7.992 um on the 0.054 um site grid, and the remaining
+73.9 um spreads the lanes 18.47 um apart. A lane then occupies 92.97 um of the
+row, and lane 2 (and lane 6 below it) stands over the keep-out.
+
+The band between the rows is 193.05 - 2 x 42 = 109.05 um high and holds each
+lane's logic next to its macros. Ingest sits at the west end. The hub, scalar
+unit, aligner and sequencer are fenced into a strip of the band about 47 um
+wide that ends just west of the keep-out, and the compressor, report output
+and register file sit at the east end. The keep-out leaves about 20 um of band
+below it and 40 um above it, which the logic of lanes 2 and 6 fills.
+Broadcast and reduction wires go around the keep-out or over the macro rows on
+M5 to M7, with a register stage at the hub and at each lane.
 
 The covariance link, ``clk``, ``rst_n``, ``scan_en`` and ``scan_in`` enter on
 the west edge (278 pins). The report link, the AHB-Lite slave, ``irq``,
 ``hclk``, ``hresetn`` and ``scan_out`` leave on the east edge (172 pins). The
 pins stand on M4, evenly spaced along the band between the macro rows, which
-gives 278 pins about 0.28 um apart on the west edge.
+puts the 278 west pins about 0.39 um apart.
 
 Power grid
 ~~~~~~~~~~

@@ -23,9 +23,9 @@ endif
 
 bench-build: $(BENCH_BIN)
 
-$(BENCH_BIN): $(BENCH_SOURCES) $(BENCH_INCLUDES) rtl/files.f
+$(BENCH_BIN): $(BENCH_SOURCES) $(BENCH_INCLUDES) rtl/files.f tb/bench.mk
 	mkdir -p $(BENCH_BUILD)/verilator
-	verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing --assert -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	    --top-module $(BENCH_TOP) -Mdir $(BENCH_BUILD)/verilator -o $(BENCH_TOP) \
 	    $(BENCH_SOURCES) > $(BENCH_BUILD)/verilator.log 2>&1 || (tail -20 $(BENCH_BUILD)/verilator.log; exit 1)
 

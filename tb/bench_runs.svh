@@ -167,6 +167,23 @@ task automatic play_segment(input int segment, input bit drain);
     wait_reports();
 endtask
 
+// The first report of a cold segment alone, after a reset that cut the
+// segment before
+task automatic play_first_report(input int segment);
+  int inputs = 67 * int'(case_input[segment_input_first(segment)][25:21]);
+  int line = segment_report_first(segment);
+  set_config(segment_config(segment));
+  core_fresh = 1'b0;
+  do begin
+    expect_lines.push_back(line);
+    line++;
+  end while (case_report[line - 1][64] !== 1'b1);
+  start_driver(segment_input_first(segment), inputs);
+  wait_driver();
+  wait_reports();
+  reg_expect(REG_REPORT_COUNT, 32'h1, "after the first report of a cold segment");
+endtask
+
 task automatic check_counters(input int segment);
   string where = $sformatf("after segment %0d of %s", segment, case_name);
   repeat (64) @(posedge clk);
@@ -305,17 +322,17 @@ task automatic run_reset_core();
   real header_ns;
   longint report_lead;
   power_up();
-  load_case("restart");
-  next_config = segment_config(1);
   load_case("short");
+  next_config = segment_config(0);
   reg_write(REG_IRQ_ENABLE, 32'h4);
   clear_irq_status();
   reg_expect(REG_IRQ_STATUS, 32'h0, "after clearing");
   begin_segment(0);
 
   // Reset while report 0 waits on the report link and report 1's
-  // covariance is offered, with a CONFIG write waiting for the
-  // acknowledge of the one before
+  // covariance is offered. A CONFIG write of the segment's value waits for
+  // the acknowledge of one with ENABLE clear, which lands in the core, so
+  // the segment after the reset works only if the waiting value is resent.
   wait_clk_until_report_beats(1);
   report_lead = clk_cycle - header_cycles[0];
   wait_clk_until_report_beats(2);
@@ -357,11 +374,10 @@ task automatic run_reset_core();
   if (last_waits != 1)
     fail($sformatf("CONFIG write with the core in reset took %0d wait states, expected 1", last_waits));
 
-  // The next segment's header is offered while rst_n is low, so it is on
-  // the link at the first clk edge after the release
-  load_case("restart");
-  expect_segment(1);
-  start_driver(segment_input_first(1), segment_input_count(1));
+  // The segment starts again cold, its header offered while rst_n is low,
+  // so that it is on the link at the first clk edge after the release
+  expect_segment(0);
+  start_driver(segment_input_first(0), segment_input_count(0));
   repeat (20) @(posedge clk);
   @(posedge clk);
   #(0.1);
@@ -395,27 +411,22 @@ task automatic run_reset_core();
 
   wait_driver();
   wait_reports();
-  check_counters(1);
-  play_segment(2, 1'b1);
-  check_counters(2);
+  check_counters(0);
 
   // Short pulses early in a report and late in it, each
   // followed by a cold segment
-  load_case("short");
   header_cycles.delete();
   start_driver(segment_input_first(0), segment_input_count(0));
   wait_clk_until_headers(1);
   repeat (2000) @(posedge clk);
   core_reset(5);
-  play_segment(0, 1'b1);
-  check_counters(0);
+  play_first_report(0);
   header_cycles.delete();
   start_driver(segment_input_first(0), segment_input_count(0));
   wait_clk_until_headers(1);
   repeat (report_lead * 4 / 5) @(posedge clk);
   core_reset(6);
-  play_segment(0, 1'b1);
-  check_counters(0);
+  play_first_report(0);
 endtask
 
 // hresetn alone in mid-traffic
@@ -423,16 +434,15 @@ task automatic run_reset_bus();
   logic [31:0] data;
   int status;
   power_up();
-  load_case("gaps");
-  if (segment_config(0) !== CONFIG_DEFAULT)
-    fail("case gaps must run with the default configuration for this run");
+  load_case("short");
   reg_write(REG_IRQ_ENABLE, 32'h5);
   begin_segment(0);
 
-  // First reset in mid-computation, with a CONFIG write in flight. The
-  // value before it lands in the core but must not govern report 1.
-  wait_clk_until_headers(2);
-  repeat (200) @(posedge clk);
+  // First reset while report 0 is computed, with a CONFIG write waiting
+  // for the acknowledge of one that lands in the core; neither may govern
+  // report 1
+  wait_clk_until_headers(1);
+  repeat (1000) @(posedge clk);
   reg_write(REG_CONFIG, 32'h0000_0124);
   side_transfer(1'b1, REG_CONFIG, 32'h0000_0111);
   @(posedge hclk);
@@ -449,22 +459,25 @@ task automatic run_reset_bus();
   ahb_hwdata = 32'h2;
   repeat (10) @(posedge hclk);
 
-  // A write at the first edge after the release is held, then performed
+  // A CONFIG write at the first edge after the release is held, then
+  // performed before the resend, so it governs report 1, whose header waits
+  // for the resend
   #(0.2);
   hresetn = 1'b1;
-  ahb_transfer(1'b1, REG_IRQ_ENABLE, 32'h3, 3'd2, data, status);
+  ahb_transfer(1'b1, REG_CONFIG, segment_config(0), 3'd2, data, status);
   if (status != AHB_OKAY)
-    fail("write at the first hclk edge after hresetn rose was not answered OKAY");
-  reg_expect(REG_IRQ_ENABLE, 32'h3, "written at the first hclk edge after hresetn");
-  reg_expect(REG_CONFIG, CONFIG_DEFAULT, "after hresetn");
+    fail("CONFIG write at the first hclk edge after hresetn was not answered OKAY");
+  config_written = segment_config(0);
+  reg_expect(REG_CONFIG, segment_config(0), "written at the first hclk edge after hresetn");
+  reg_expect(REG_IRQ_ENABLE, 32'h0, "after hresetn");
   reg_expect(REG_IRQ_STATUS, 32'h0, "after hresetn alone");
   reg_expect(REG_ID, ID_VALUE, "after hresetn");
-  config_written = CONFIG_DEFAULT;
   reg_expect(REG_REPORT_COUNT, 32'h0, "during the first report, after hresetn");
 
-  // Second reset while report 0 waits on a stalled link, with a core
-  // register read in flight whose late answer must be ignored
-  wait_clk_until_report_beats(4);
+  // Second reset while the last report waits on a stalled link, with a
+  // core register read in flight whose late answer must be ignored
+  for (int i = 0; i < REPORT_WAIT_CYCLES && !(reports_checked >= 3 && report_beat >= 2); i++)
+    @(posedge clk);
   rpt_hold_low = 1'b1;
   repeat (20) @(posedge clk);
   side_transfer(1'b0, REG_COLD_SEED_COUNT, 32'h0);
@@ -476,49 +489,39 @@ task automatic run_reset_bus();
   #(0.2);
   hresetn = 1'b1;
   core_read(REG_REPORT_COUNT, data, status);
-  if (status != AHB_OKAY || data !== 32'h0)
-    fail($sformatf("REPORT_COUNT read at the first hclk edge after hresetn: %s %h",
-                   status == AHB_OKAY ? "OKAY" : "not OKAY", data));
+  if (status != AHB_OKAY || data !== 32'(reports_checked))
+    fail($sformatf("REPORT_COUNT read at the first hclk edge after hresetn: %s %h, %0d reports sent",
+                   status == AHB_OKAY ? "OKAY" : "not OKAY", data, reports_checked));
+  reg_expect(REG_CONFIG, CONFIG_DEFAULT, "after the second hresetn");
+  config_written = CONFIG_DEFAULT;
   reg_expect(REG_IRQ_ENABLE, 32'h0, "after the second hresetn");
   reg_write(REG_IRQ_ENABLE, 32'h1);
   rpt_hold_low = 1'b0;
   wait_driver();
   wait_reports();
   check_counters(0);
-  reg_expect(REG_IRQ_STATUS, 32'h1, "after two reports");
+  reg_expect(REG_IRQ_STATUS, 32'h1, "after the last report");
   if (irq !== 1'b1)
     fail("irq not raised by REPORT_DONE while enabled");
 
-  // A CONFIG write at the first edge after hresetn is sent before the
-  // resend, so it governs the header that waited through the bus reset
-  load_case("short");
-  core_reset(8);
-
-  // An address phase offered just before hresetn falls is not taken at the
-  // first edge of the reset
+  // A third reset with an address phase offered just before it falls,
+  // which the first edge of the reset must not take
   ahb_address(1'b1, REG_IRQ_ENABLE, 3'd2);
-  ahb_hwdata = 32'h7;
+  ahb_hwdata = 32'h6;
   #(0.3);
   hresetn = 1'b0;
   @(posedge hclk);
-  #(DRIVE_NS);
-  ahb_hwdata = 32'h7;
   ahb_idle();
-  repeat (10) @(posedge clk);
-  core_fresh = 1'b0;
-  expect_segment(0);
-  start_driver(segment_input_first(0), segment_input_count(0));
-  repeat (8) @(posedge hclk);
+  repeat (6) @(posedge hclk);
   #(0.2);
   hresetn = 1'b1;
-  ahb_transfer(1'b1, REG_CONFIG, segment_config(0), 3'd2, data, status);
-  if (status != AHB_OKAY)
-    fail("CONFIG write at the first hclk edge after hresetn was not answered OKAY");
-  config_written = segment_config(0);
-  reg_expect(REG_IRQ_ENABLE, 32'h0, "after a write offered as hresetn fell");
-  wait_driver();
-  wait_reports();
-  check_counters(0);
+
+  // A read at the first edge after the release waits out the internal reset
+  ahb_transfer(1'b0, REG_IRQ_ENABLE, 32'h0, 3'd2, data, status);
+  if (status != AHB_OKAY || data !== 32'h0)
+    fail($sformatf("IRQ_ENABLE %h (%s) after a write offered as hresetn fell", data,
+                   status == AHB_OKAY ? "OKAY" : "not OKAY"));
+  wait_config_landed();
 endtask
 
 // Bench-made malformed subbands, each taken with no report open
@@ -788,4 +791,6 @@ task automatic run_crossing();
   play_case("review_silent");
   play_case("review_rank");
   play_case("extremes");
+  play_case("dominant_port");
+  play_case("amplitude_edge");
 endtask

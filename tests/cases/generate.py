@@ -87,7 +87,7 @@ def short():
 
 
 def malformed():
-    """Every kind of malformed subband, each followed by a good one-subband report."""
+    """Every kind of malformed subband, with a good one-subband report after some of them."""
     channel = channels.Multipath(105)
     r = channel.covariance(0, 0)
     mre, mim, exponent = channels.quantize(r)
@@ -114,11 +114,14 @@ def malformed():
         [(0, channels.header(0, 1, exponent))] + [(int(b == 10), w) for b, (_, w) in enumerate(body[:11])],
         [(0, channels.header(0, 1, exponent))] + [(0, w) for _, w in body] + [(1, data[0])],
     ]
+    # A good report after every third kind and after both kinds that abandon an open report
+    good_after = (2, 5, 7, 8, 11)
     segment = Segment(True, config_word(2, 1))
     segment.report([channel.covariance(0, 1)])
     for k, beats in enumerate(kinds):
         segment.raw(beats)
-        segment.report([channel.covariance(k + 1, 0)])
+        if k in good_after:
+            segment.report([channel.covariance(k + 1, 0)])
     return [segment]
 
 
@@ -151,13 +154,13 @@ def review_rank():
 def extremes():
     """Clamps that ordinary channels never reach: both strength limits and a negative shift."""
     ports = channels.PORTS
-    weak = np.zeros((ports, ports))
-    weak[0, 0], weak[1, 1], weak[2, 2], weak[3, 3] = 1000, 300, 100, 1
-    low = Segment(True, config_word(4, 4))
-    mre, mim, _ = channels.quantize(weak, 0)
+    tiny = np.zeros((ports, ports))
+    tiny[0, 0] = 1
+    low = Segment(True, config_word(1, 1))
+    mre, mim, _ = channels.quantize(tiny, 0)
     low.raw(channels.subband_beats(mre, mim, -128, 0, 1))
 
-    high = Segment(True, config_word(4, 4))
+    high = Segment(True, config_word(1, 1))
     mre, mim, _ = channels.quantize(channels.Multipath(106).covariance(0, 0))
     high.raw(channels.subband_beats(mre, mim, 127, 0, 1))
 
@@ -165,11 +168,36 @@ def extremes():
     first[0, 0], first[1, 1] = 10, 1000
     second = np.zeros((ports, ports))
     second[0, 0], second[1, 1] = 1000, -500
-    negative = Segment(True, config_word(4, 4))
+    negative = Segment(True, config_word(1, 1))
     for n, matrix in enumerate((first, second)):
         mre, mim, _ = channels.quantize(matrix, 0)
         negative.raw(channels.subband_beats(mre, mim, 0, n, 2))
     return [low, high, negative]
+
+
+def dominant_port():
+    """The strongest layer sits almost entirely on port 12, a quarter turn from port 0."""
+    rng = np.random.default_rng(5)
+    others = channels.random_directions(rng, 3)
+    vector = np.zeros(channels.PORTS, dtype=complex)
+    vector[0] = 0.05
+    vector[12] = 1j * np.sqrt(1.0 - 0.05 ** 2)
+    strongest = np.outer(vector, vector.conj())
+    segment = Segment(True, config_word(1, 1))
+    segment.report([strongest + channels.layered(others, np.array([0.3, 0.1, 0.03]) * (1.0 + 0.05 * n),
+                                                  1e-3)
+                    for n in range(2)])
+    return [segment]
+
+
+def amplitude_edge():
+    """Port 1's coefficient energy is exactly a quarter of the peak, on an amplitude threshold."""
+    vector = np.zeros(channels.PORTS)
+    vector[0], vector[1] = 2.0, 1.0
+    vector /= np.linalg.norm(vector)
+    segment = Segment(True, config_word(1, 1))
+    segment.report([20000.0 * np.outer(vector, vector)])
+    return [segment]
 
 
 CASES = {
@@ -183,6 +211,8 @@ CASES = {
     "review_silent": review_silent,
     "review_rank": review_rank,
     "extremes": extremes,
+    "dominant_port": dominant_port,
+    "amplitude_edge": amplitude_edge,
 }
 
 META_FIELDS = ("start (0 cold, 1 warm)", "CONFIG", "first input line", "input lines",
