@@ -182,7 +182,7 @@ The look-ahead command starts the pivot loop of pivot k+1, which runs beside the
      - 13
 
 The hub measures every pivot from the diagonal register's write to the last scaled pair in every
-lane and stops the simulation with an error if it takes more than 15 cycles. Four cycles after the
+lane, and an immediate assertion fails if it takes more than 15 cycles. Four cycles after the
 last pair a step command moves the next multipliers up and rounds the new column into the held
 registers, and the next step may start. Pivot commands take precedence over element commands, so a
 step costs its element commands plus four pivot commands, and never less than 20 cycles.
@@ -213,8 +213,9 @@ second pass covers those.
 Sequencer
 ---------
 
-The sequencer is one state machine with loop counters for slots, elements, steps and rounds, a
-three-deep delay line for the hub's broadcast choice, and four- and one-cycle delay lines for the
+The sequencer is one state machine with loop counters for slots, elements, steps and rounds, the
+delay lines that send a command's C2, C4, C5 and C6 parts two, four, five and six cycles after its C0
+part, a three-deep delay line for the hub's broadcast choice, and four- and one-cycle delay lines for the
 scalar unit's pivot strobe, the aligner's request, the compressor's coefficient strobe and the twiddle
 request. It holds the seed-valid flags (subband-0 copy and running, per layer), the report's crossing,
 weak-reference and cold-seed flags, the layer strengths, and the counters of the register map.
@@ -276,3 +277,16 @@ so only 8 lanes meet the budget.
      - 646
    * - total
      - 15,411
+
+Size
+----
+
+Whole-design synthesis at 8 lanes (the flow's script, at the RTL of 04:47 UTC) gives 156,520 cells
+and 25,724 registers: a lane about 16,400 (lane 0: 2,493 flops, 29 clock gates), the hub 3,958, the
+sequencer 4,687 and the scalar unit 4,453. A lane is over its planned 6,500 because the schedule's
+look-ahead keeps per slot a row sum, vector, held entry and two multipliers in registers (960 flops
+at four slots), beside four 22 x 18 multipliers (about 1,400 cells each) and the rounding shifters
+of the operand and write-back paths. A lane of about 10,000 cells would keep its per-slot state in
+its memories and give up the look-ahead copies, which costs about 4,000 cycles a subband, over the
+15,700-cycle ceiling; the leaner lane stays an open item.
+

@@ -19,7 +19,7 @@ ifeq ($(firstword $(MAKEFILE_LIST)),tb/bench.mk)
 -include tools/tools.mk
 endif
 
-.PHONY: bench bench-build bench-poppy
+.PHONY: bench bench-build bench-four-state
 
 bench-build: $(BENCH_BIN)
 
@@ -52,7 +52,7 @@ bench: $(BENCH_BIN)
 	echo "total $$(echo "$$(date +%s.%N) - $$total_start" | bc | xargs printf '%.1f') s"; \
 	exit $$failed
 
-bench-poppy: $(BENCH_SOURCES) $(BENCH_INCLUDES)
+bench-four-state: $(BENCH_SOURCES) $(BENCH_INCLUDES)
 	@test -n "$(FOUR_STATE_SIM)" || (echo "FOUR_STATE_SIM is not set (tools/tools.mk sets it)"; exit 1)
 	@mkdir -p $(BENCH_BUILD)/four_state; \
 	failed=0; \
