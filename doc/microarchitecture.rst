@@ -281,9 +281,9 @@ so only 8 lanes meet the budget.
 Size
 ----
 
-Whole-design synthesis at 8 lanes (the flow's script, at the RTL of 04:47 UTC) gives 156,520 cells
-and 25,724 registers: a lane about 16,400 (lane 0: 2,493 flops, 29 clock gates), the hub 3,958, the
-sequencer 4,687 and the scalar unit 4,453. A lane is over its planned 6,500 because the schedule's
+Whole-design synthesis at 8 lanes (the flow's script, at the RTL of 05:00 UTC) gives 155,214 cells
+and 25,724 registers: a lane about 16,300 (lane 0: 16,182 cells, 2,493 flops, 29 clock gates), the
+hub 3,911 and the sequencer 4,653. Command registers reset only their valid bits. A lane is over its planned 6,500 because the schedule's
 look-ahead keeps per slot a row sum, vector, held entry and two multipliers in registers (960 flops
 at four slots), beside four 22 x 18 multipliers (about 1,400 cells each) and the rounding shifters
 of the operand and write-back paths. A lane of about 10,000 cells would keep its per-slot state in

@@ -66,19 +66,18 @@ module vt_hub #(
   integer group;
 
   // Command registers, one for each part of a command
+  // Only the valid bits are reset; the other fields matter only with them.
   always @(posedge clk) begin
+    lane_command <= command;
+    lane_stage_2 <= stage_2;
+    lane_stage_4 <= stage_4;
+    lane_stage_5 <= stage_5;
+    lane_stage_6 <= stage_6;
     if (!reset_n) begin
-      lane_command <= {COMMAND_WIDTH{1'b0}};
-      lane_stage_2 <= 36'd0;
-      lane_stage_4 <= 8'd0;
-      lane_stage_5 <= 18'd0;
-      lane_stage_6 <= 30'd0;
-    end else begin
-      lane_command <= command;
-      lane_stage_2 <= stage_2;
-      lane_stage_4 <= stage_4;
-      lane_stage_5 <= stage_5;
-      lane_stage_6 <= stage_6;
+      lane_command[0] <= 1'b0;
+      lane_stage_2[0] <= 1'b0;
+      lane_stage_5[0] <= 1'b0;
+      lane_stage_6[0] <= 1'b0;
     end
   end
 

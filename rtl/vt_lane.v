@@ -145,11 +145,11 @@ module vt_lane #(
 
   reg [COMMAND_WIDTH-1:0] command_0;
 
+  // Only the valid bits of the command registers are reset; the other fields matter only with them.
   always @(posedge clk) begin
+    command_0 <= command;
     if (!reset_n) begin
-      command_0 <= {COMMAND_WIDTH{1'b0}};
-    end else begin
-      command_0 <= command;
+      command_0[F_VALID] <= 1'b0;
     end
   end
 
@@ -198,16 +198,14 @@ module vt_lane #(
   reg [29:0] stage_6_q;
 
   always @(posedge clk) begin
+    stage_2_q <= stage_2;
+    stage_4_q <= stage_4;
+    stage_5_q <= stage_5;
+    stage_6_q <= stage_6;
     if (!reset_n) begin
-      stage_2_q <= 36'd0;
-      stage_4_q <= 8'd0;
-      stage_5_q <= 18'd0;
-      stage_6_q <= 30'd0;
-    end else begin
-      stage_2_q <= stage_2;
-      stage_4_q <= stage_4;
-      stage_5_q <= stage_5;
-      stage_6_q <= stage_6;
+      stage_2_q[0] <= 1'b0;
+      stage_5_q[0] <= 1'b0;
+      stage_6_q[0] <= 1'b0;
     end
   end
 

@@ -345,34 +345,31 @@ module vt_sequencer #(
   reg [29:0] stage_6_delay [1:6];
   integer    stage;
 
+  // Only the valid bits of the delay lines are reset; the other fields matter only with them.
   always @(posedge clk) begin
+    stage_2_delay[1] <= stage_2_now;
+    stage_2_delay[2] <= stage_2_delay[1];
+    stage_4_delay[1] <= stage_4_now;
+    stage_5_delay[1] <= stage_5_now;
+    stage_6_delay[1] <= stage_6_now;
+    for (stage = 2; stage <= 4; stage = stage + 1) begin
+      stage_4_delay[stage] <= stage_4_delay[stage-1];
+    end
+    for (stage = 2; stage <= 5; stage = stage + 1) begin
+      stage_5_delay[stage] <= stage_5_delay[stage-1];
+    end
+    for (stage = 2; stage <= 6; stage = stage + 1) begin
+      stage_6_delay[stage] <= stage_6_delay[stage-1];
+    end
     if (!reset_n) begin
       for (stage = 1; stage <= 2; stage = stage + 1) begin
-        stage_2_delay[stage] <= 36'd0;
-      end
-      for (stage = 1; stage <= 4; stage = stage + 1) begin
-        stage_4_delay[stage] <= 8'd0;
+        stage_2_delay[stage][0] <= 1'b0;
       end
       for (stage = 1; stage <= 5; stage = stage + 1) begin
-        stage_5_delay[stage] <= 18'd0;
+        stage_5_delay[stage][0] <= 1'b0;
       end
       for (stage = 1; stage <= 6; stage = stage + 1) begin
-        stage_6_delay[stage] <= 30'd0;
-      end
-    end else begin
-      stage_2_delay[1] <= stage_2_now;
-      stage_2_delay[2] <= stage_2_delay[1];
-      stage_4_delay[1] <= stage_4_now;
-      stage_5_delay[1] <= stage_5_now;
-      stage_6_delay[1] <= stage_6_now;
-      for (stage = 2; stage <= 4; stage = stage + 1) begin
-        stage_4_delay[stage] <= stage_4_delay[stage-1];
-      end
-      for (stage = 2; stage <= 5; stage = stage + 1) begin
-        stage_5_delay[stage] <= stage_5_delay[stage-1];
-      end
-      for (stage = 2; stage <= 6; stage = stage + 1) begin
-        stage_6_delay[stage] <= stage_6_delay[stage-1];
+        stage_6_delay[stage][0] <= 1'b0;
       end
     end
   end
