@@ -68,6 +68,7 @@
     "plusargs": [
       "+test=workload",
       "+test=gaps +seed=1",
+      "+test=gaps +seed=2",
       "+test=reset_core",
       "+test=reset_bus",
       "+test=buffers",
