@@ -30,5 +30,10 @@ although the builder was given a 40 ps limit (it reports 47 ps kept back for leg
 routing). The hold buffers sit mostly on shift paths between neighbouring flops on such unequal
 branches.
 
+The RTL of 05:00 UTC gave the same picture: setup WNS +3.9 ps at SS with TNS 0, hold +4.5 ps at
+SS and -4.1 ps at FF timed alone, 13,648 hold buffers, 203,644 cells, 28.5% SLVT, and 244 ps of
+skew on clk. A second try with the builder's limit at 60 ps and no tree changes in the setup repair
+gave 234 ps of skew and as many hold buffers, so the skew comes from the tree's structure.
+
 Open: the skew between gated and free branches, which drives the hold buffers; the trunk share of
 clock wire on M6-M7 is not measured until the design is routed; detailed routing was not run.

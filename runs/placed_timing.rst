@@ -14,12 +14,18 @@ RTL (UTC)    synthesized  placed      synthesis    WNS ps    TNS ps
 02:58        184,324      233,737     -230 ps      -336.7    -874,565
 03:10        184,931      228,355     +5 ps        -238.5    -551,933
 03:23        188,886      231,229     +16 ps       -195.2    -414,932
+03:45        167,791      207,717     +2 ps        +39.9     0
+05:00        155,180      184,777     +2 ps        +30.3     0
 ===========  ===========  ==========  ===========  ========  ==========
 
 The synthesis column is the synthesis tool's own estimate of the miss. Up to 02:58 the sequencer's twiddle
 index missed the clock by over 15%, and synthesis then builds all of the clock's logic for the period
 in reach, so every unit came out slow, although each one met the clock when built alone. The
 incremental twiddle index of 03:10 removed that, and the lanes gained about 60 ps at once.
+
+From 03:45 on, the layout no longer timed ``scan_en`` at the functional period
+(``runs/scan_enable_setup.rst``), and from 05:00 global placement was no longer timing-driven and
+synthesis ran at high effort (``runs/placement_buffers.rst``, ``runs/synthesis_effort.rst``).
 
 At 03:23 the worst paths were these:
 
