@@ -27,5 +27,7 @@ include model/model.mk
 include tests/unit/unit.mk
 include tests/unit/compression.mk
 include tests/unit/scalar.mk
+include tests/scan/scan.mk
+include tests/reset/reset.mk
 include tb/bench.mk
 include tools/tools.mk
