@@ -1,0 +1,19 @@
+Runs
+=====  ============  ======  ========  ================  ===========  =======  =============  ===========================
+RTL    stage         WNS ps  TNS ps    hold ps           overflow     DRC      size           record
+=====  ============  ======  ========  ================  ===========  =======  =============  ===========================
+02:00  placement     -343.9  -700,099  +2.6              not run      not run  274,657        ``first_placement.rst``
+02:39  placement     -337.0  -831,369  not judged        not run      not run  265,266        ``placement_repair.rst``
+02:39  placement     -283.8  -577,691  not judged        not run      not run  265,266        ``central_units_fence.rst``
+03:23  placement     -195.2  -414,932  not judged        not run      not run  231,229        ``placed_timing.rst``
+03:37  placement     +39.3   0         not judged        not run      not run  about 207,000  ``scan_enable_setup.rst``
+03:46  global route  +39.9   0         not judged        1,345 edges  not run  207,717        ``global_route_check.rst``
+04:03  placement     +31.3   0         +8.1              not run      not run  183,036        ``placement_buffers.rst``
+04:30  placement     +27.2   0         not judged        not run      not run  175,072        ``synthesis_effort.rst``
+04:36  placement     +42.1   0         not judged        not run      not run  176,879        ``threshold_swaps.rst``
+04:36  clock tree    +0.36   0         +9.8 SS, +1.0 FF  not run      not run  205,361        ``first_clock_tree.rst``
+05:00  placement     +30.3   0         +7.5              not run      not run  184,777        ``placed_timing.rst``
+05:00  clock tree    +3.9    0         +4.5 SS, -4.1 FF  not run      not run  203,644        ``first_clock_tree.rst``
+=====  ============  ======  ========  ================  ===========  =======  =============  ===========================
+
+The flow time of CI (R12 of the design review) is recorded here from the CI runs of each landing.
