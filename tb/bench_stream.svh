@@ -29,6 +29,7 @@ longint report_cycles_max = 0;
 int reports_measured = 0;
 bit link_checks = 1'b0;
 bit rpt_stalled = 1'b0;
+bit cov_taken_last_edge = 1'b0;
 logic [64:0] rpt_stalled_beat;
 int rst_low_edges = 0;
 
@@ -198,8 +199,10 @@ always @(posedge clk) begin
         fail("rpt_valid unknown");
     end
 
-    // Covariance beats
+    // Covariance beats, never two in consecutive cycles
     if (cov_valid === 1'b1 && cov_ready === 1'b1) begin
+      if (cov_taken_last_edge)
+        fail("covariance beats taken in two consecutive cycles");
       cov_accepted++;
       if (cov_mark_header)
         header_cycles.push_back(clk_cycle);
@@ -226,6 +229,7 @@ always @(posedge clk) begin
         reports_measured++;
       end
     end
+    cov_taken_last_edge = cov_valid === 1'b1 && cov_ready === 1'b1;
     rpt_stalled = rst_n === 1'b1 && rpt_valid === 1'b1 && rpt_ready !== 1'b1;
     rpt_stalled_beat = {rpt_last, rpt_data};
   end
