@@ -52,9 +52,11 @@ def factorization(own, slots):
         return [(j, s) for j in range(k + 1, PORTS) for s in range(first_slot(j), slots)]
 
     cycle = 0
-    # Prologue: sigma capture and column 0, whose slot-0 command starts pivot 0
+    # Prologue: sigma capture and column 0, whose slot-0 command starts pivot 0. Slot 0 goes first,
+    # or last where a lane has more than six slots (as the sequencer orders them).
     cycle += 1
-    pivot_events = {cycle + 6: "gather"}
+    slot_0_cycle = cycle + 1 if slots <= 6 else cycle + slots
+    pivot_events = {max(slot_0_cycle + 5, cycle + slots + 1): "gather"}
     cycle += slots
     stream = []
     step = -1
