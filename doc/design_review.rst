@@ -5,8 +5,8 @@ The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and reported
 only faults they could show. R1 to R12 come from the review of the
 architecture. R13 to R18 come from a second review of the working plan after
-those fixes. Every fix is now part of the *Specification* and the
-*Interface*.
+those fixes. R19 comes from the synthesis of the full RTL. Every fix is now
+part of the *Specification* and the *Interface*.
 
 The last column names the testbench run, model check or flow run that covers
 the case. The testbench runs are described in *Top-level testbench*.
@@ -181,3 +181,15 @@ the case. The testbench runs are described in *Top-level testbench*.
        entries a cycle. The cycle model gives 13 cycles at 8 lanes and 15 at
        4 lanes. The assertion measures the last entry in every lane.
      - RTL assertion on every pivot, in every testbench run
+   * - R19
+     - The lanes synthesize to about 16,300 cells each against the planned
+       6,500, so the block is 155,180 cells synthesized and 184,777 placed
+       against about 78,000 planned. That is over the 156,000 placed cells of
+       the limits and over the about 110,000 synthesized cells that one
+       sign-off run fits on the build machine.
+     - blocking
+     - None yet. The look-ahead factorization keeps five registers a row in
+       flip-flops, and a lane with that state in its memories would cost
+       about 4,000 cycles a subband, over the design ceiling. The schedule
+       is kept and a smaller lane is open.
+     - synthesized and placed counts (flow runs), sign-off's size check

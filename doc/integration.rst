@@ -2,9 +2,10 @@ Integration
 ===========
 
 Vaportrail-EVT is handed to chip integration as one hardened block,
-``vaportrail``, of 390.42 x 195.21 um in ASAP7, with its supply pins on M9 and its
-signal pins on the west and east edges. The modem has one instance. These
-notes give what the chip team needs to place, connect, constrain and test it.
+``vaportrail``, of 386.10 x 193.05 um in ASAP7, with its supply pins on M9 and
+its signal pins on the west and east edges. The modem has one instance. This
+document gives what the chip team needs to place, connect, constrain and test
+it.
 The ports, registers and reset behaviour are specified in *Interface*, and the
 sizes and floorplan are derived in *Specification*.
 
@@ -124,12 +125,13 @@ M8 and M9 over the block carry power only.
 The static IR drop limit is 2% of the supply on each rail (``VDD`` and
 ``VSS`` separately), for example 12.6 mV at the 0.63 V of the SS corner. In a
 hierarchy the drops of the levels add, so a limit for the whole path is
-shared out between them. The block is one flat level, and its whole 2% lies
+divided between them. The block is one flat level, and its whole 2% lies
 between its M9 pins and its cells. The chip's drop from the bumps to those
 pins comes on top. The chip team must either budget it separately or give the
 block a smaller share, and in that case the block's limit is lowered to
-match. The block's analysis uses the macro estimates below and the cell power
-from the workload run's activity.
+match. The block's analysis takes the macro estimates below and the cell
+power from the workload run's activity. It has not been run yet, because the
+design is not yet routed.
 
 .. list-table::
    :header-rows: 1
@@ -163,7 +165,9 @@ characterized memories are used.
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout and the installed tools.
+The chip team receives the views below. The design is placed but not yet
+routed, so the Makefile does not build them yet, and the list states what
+each will hold.
 
 .. list-table::
    :header-rows: 1
@@ -206,9 +210,9 @@ Keep-out for the aging monitor and thermal sensor
 -------------------------------------------------
 
 The safety manager's aging monitor and thermal sensor sit inside the block in
-a keep-out of 58.56 x 48.80 um (15% of the width by 25% of the height),
-centered at 60% across and 45% up. In block coordinates it spans x 205.0 to
-263.5 um and y 63.4 to 112.2 um. The block places no cell there and routes nothing on M1 to M7,
+a keep-out of 57.92 x 48.26 um (15% of the width by 25% of the height),
+centered at 60% across and 45% up. In block coordinates it spans x 202.7 to
+260.6 um and y 62.7 to 111.0 um. The block places no cell there and routes nothing on M1 to M7,
 and the LEF carries the matching obstructions. The chip places both
 instances in it and connects them. The block's M8 and M9 mesh (1.6 um straps
 at a pitch of 17.28 um) passes over the keep-out. Because the block leaves only M8 and M9 above its own signal

@@ -283,11 +283,11 @@ When the covariance link is stalled
 
 At any other time the pattern of ``cov_ready`` is not specified, and the
 sender must accept any pattern. Ingest never takes beats in two consecutive
-cycles, since a data beat keeps the lanes busy for eight cycles or more. A report is open from the transfer of its
-subband 0 header to the transfer of the last data beat of subband N3-1. At 8
-lanes the sustained ingest rate is well above what the computation needs, and
-the throughput is measured by the workload run (see *Specification*,
-section Computation and cycle budget).
+cycles, since a data beat keeps the lanes busy for eight cycles or more. A
+report is open from the transfer of its subband 0 header to the transfer of
+the last data beat of subband N3-1. At 8 lanes the sustained ingest rate is
+well above what the computation needs, and the throughput is measured by the
+workload run (see *Specification*, section Cycle budget).
 
 Configuration of a report
 ~~~~~~~~~~~~~~~~~~~~~~~~~

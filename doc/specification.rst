@@ -10,10 +10,10 @@ the vector. When the last subband of a report is done, the compressor projects
 every port's coefficients across the subbands onto a DFT basis, keeps the
 strongest bins, quantizes them and sends the report.
 
-The block is one flat level, ``vaportrail``, in ASAP7. It closes on aged
-timing at 1105.92 MHz (SS, 0.63 V, 100 C), with 34 SRAM macros at the planned
-8 lanes. What is seen at the
-ports and registers is specified in *Interface*. The arithmetic is fixed
+The block is one flat level, ``vaportrail``, in ASAP7, with 34 SRAM macros at
+the planned 8 lanes. It is designed to close on aged timing at 1105.92 MHz
+(SS, 0.63 V, 100 C). What is seen at the ports and registers is specified in
+*Interface*. The arithmetic is fixed
 bit-exactly in *Numerics* and the report coding in *Compression*. The RTL's
 own structure is described in *Microarchitecture*.
 
@@ -46,75 +46,81 @@ and the report output sends them on the east edge.
        its conjugate into the mirrored row, at most one write per lane per
        cycle from the held beat
      - 3,000
-     - 2,287
+     - 2,275
    * - lane k
      - ``g_lane[k].u_lane``
      - its rows in zigzag order, one complex MAC, four row accumulators, its
        four memories
      - 6,500 each
-     - 17,472 each
+     - 16,285 each
    * - hub
      - ``u_hub``
      - broadcast to every lane, gather, adder-tree and maximum reduction
      - 3,500
-     - 4,379
+     - 3,911
    * - scalar unit
      - ``u_scalar``
      - quotient, Newton reciprocal and inverse square root
      - 4,500
-     - 4,672
+     - 4,430
    * - aligner
      - ``u_aligner``
      - rotation that makes the reference port's entry real and positive
      - 1,000
-     - 1,481
+     - 1,383
    * - compressor
      - ``u_compressor``
      - bin selection, 3-bit amplitude and 16-PSK phase quantizer, report
        packing
      - 6,000
-     - 6,190
+     - 5,938
    * - report output
      - ``u_report``
      - two report buffers in ping-pong, 64-bit link
      - 800
-     - 760
+     - 762
    * - sequencer
      - ``u_sequencer``
      - schedule of ingest, RQI, deflation, alignment and compression,
        performance counters
      - 2,500
-     - 4,867
+     - 4,653
    * - register file
      - ``u_registers``
      - AHB-Lite slave, registers, interrupt, both crossings
      - 1,500
-     - 600
+     - 593
    * - all
      -
      -
      - 74,800
-     - 165,644
+     - 155,180
 
 The plan added up to 74,800 cells and about 78,000 placed. The RTL
-synthesizes to 165,644 cells (the lanes average 17,472, and the top's own
-glue is 629) and places at about 209,000, of which about 48,000 are buffers
-added during placement. The lanes account for the difference. Each keeps five
-registers a row (row sum, vector entry, held column entry, L multiplier and
-next L multiplier), four 22 x 18 multipliers and several rounding shifters,
-because the look-ahead factorization overlaps one pivot's scaling
-with the previous step's column updates. A lane without the look-ahead copies,
-with its per-row state in the vector store's free words, would be about 10,000
-cells but would take about 20,000 cycles a subband, over the limit of 16,000.
-We keep the schedule, because the cycle limits are the function. The size is
-above the 156,000 placed cells that the sign-off limits allow, and a smaller
-lane remains open.
+synthesizes to 155,180 cells and 25,724 flip-flops (the lanes take 130,283,
+16,200 to 16,400 each, and the top's own glue 952), and places at 184,777
+cells, of which 32,220 are buffers added during placement. The lanes account
+for the difference. Each keeps five registers a row (row sum, vector entry,
+held column entry, L multiplier and next L multiplier), four 22 x 18
+multipliers and several rounding shifters, because the look-ahead
+factorization overlaps one pivot's scaling with the previous step's column
+updates. A lane that kept its per-row state in its memories would be much
+smaller, but would cost about 4,000 cycles a subband, far over the design
+ceiling of about 15,700. We keep the schedule, because the cycle limits are
+the function.
+
+The sign-off limits allow 156,000 placed cells, twice the plan, and 184,777
+exceeds that, while sign-off's own size check (at most 1.5 x 156,000
+synthesized) passes. The binding problem is the capacity of one sign-off run
+on the build machine, about 110,000 synthesized ASAP7 cells. A smaller lane
+remains open (*Design review*, R19).
 
 Rows are dealt to lanes in zigzag order. Row i lies in block i / LANES at
 position i mod LANES, and goes to lane i mod LANES in even blocks and to lane
 LANES - 1 - (i mod LANES) in odd blocks. At 8 lanes, lane 0 owns rows 0, 15,
-16 and 31, and lane 7 owns rows 7, 8, 23 and 24. The right-looking
-factorization does the most work on low rows, and a plain i mod 8 order gives
+16 and 31, and lane 7 owns rows 7, 8, 23 and 24. In the right-looking
+factorization a row is updated once for every pivot above it, so the high
+rows do the most work, and a plain i mod 8 order gives
 lane 7 (rows 7, 15, 23, 31) 996 of the 5,952 MACs of one factorization against
 a mean of 744. The zigzag order brings the largest lane down to 814.
 
@@ -331,8 +337,10 @@ threshold, and by a positive pivot in the layer's second factorization, so a
 layer that tracked across an eigenvalue crossing starts afresh in the next
 subband. An invalid seed is replaced by the normalized column of R_l with
 the largest diagonal, so nothing depends on what the memories held at
-power-up. The aligner rotates the vector so that its port-0 entry is real and
-positive, and leaves a vector unrotated when that entry is below a threshold.
+power-up. A report with fewer than four layers leaves the seed copies and
+flags of the layers it does not compute as they were. The aligner rotates the
+vector so that its port-0 entry is real and positive, and leaves a vector
+unrotated when that entry is below a threshold.
 
 After the last subband the lanes compute, for every port and layer, the DFT
 c(b) = sum over n of v_n W^(bn) with W = exp(-j 2 pi / N3), for bins b = 0 to
@@ -393,7 +401,7 @@ lanes, 4 layers, N3 = 19 and M = 8.
    * - seed and matrix-vector pass
      - 556
    * - quotient and shift
-     - 348
+     - 296
    * - factorizations (two a layer)
      - 9,328
    * - forward solves
@@ -405,11 +413,11 @@ lanes, 4 layers, N3 = 19 and M = 8.
    * - back solves
      - 1,896
    * - normalizations and quotient updates
-     - 704
+     - 568
    * - alignment and store
      - 192
    * - subband
-     - 15,456
+     - 15,268
 
 .. list-table::
    :header-rows: 1
@@ -420,7 +428,7 @@ lanes, 4 layers, N3 = 19 and M = 8.
    * - ingest of the first subband
      - 526
    * - 19 subbands
-     - 293,664
+     - 290,092
    * - DFT energy pass
      - 5,816
    * - bin selection
@@ -430,13 +438,13 @@ lanes, 4 layers, N3 = 19 and M = 8.
    * - report packing and drain
      - 167
    * - report
-     - 302,745
+     - 299,173
 
-The factorizations take 60% of a subband. The subband limit is 16,000
+The factorizations take 61% of a subband. The subband limit is 16,000
 cycles, and the report limit of 0.28 ms is 309,657 cycles. Everything but the
 subbands adds up to 9,081 cycles, so solving 19 S + 9,081 = 309,657 gives
 S = 15,820, and the design ceiling is about 15,700 cycles a subband rather than
-16,000. The model's report leaves 2.2% of the limit, and a full report uses
+16,000. The model's report leaves 3.4% of the limit, and a full report uses
 0.27 ms of the 0.5 ms slot.
 
 Ingest holds a new report's subband 0 header until the previous report has
@@ -450,8 +458,9 @@ The workload run measures both figures. The sequencer's SUBBAND_CYCLES gives
 the longest subband and REPORT_CYCLES the report time (*Interface*, section
 Core registers), and the limits hold them to 16,000 and 309,657. On the RTL
 the run measures 15,685 cycles for the longest subband, which is the first
-one after a cold start, and 302,247 cycles for the longer of its two reports.
-That leaves 2.0% and 2.4% of the two limits.
+one after a cold start (a warm subband takes 15,411), and 302,245 cycles for
+the longer of its two reports. That leaves 2.0% and 2.4% of the two limits.
+The model is about 1% faster than the RTL.
 
 Floorplan
 ---------
@@ -478,18 +487,19 @@ size of the scan flip-flop that replaces it.
      - 702
    * - macros
      - 19,803
-   * - standard cells of the synthesized netlist (165,644 cells)
-     - 24,873
+   * - standard cells of the synthesized netlist (155,180 cells)
+     - 23,818
    * - needed area at 62%
-     - 72,059
+     - 70,356
 
 The smallest die that gives this area with the keep-out and margins taken out
-is 390.42 x 195.21 um, with a core of 388.26 x 193.05 um (61.97%). The plan
+is 386.10 x 193.05 um, with a core of 383.94 x 190.89 um (61.9%). The plan
 counted 11,000 um2 of cells (about 78,000 instances), which gave a die of
 322 x 161 um. The keep-out for the aging monitor and thermal sensor is
-58.56 x 48.80 um, centered at 60% across and 45% up. It spans x 205.0 to
-263.5 um and y 63.4 to 112.2 um, and carries placement and routing blockages on
-M1 to M7.
+57.92 x 48.26 um, centered at 60% across and 45% up. It spans x 202.7 to
+260.6 um and y 62.7 to 111.0 um, and carries placement and routing blockages on
+M1 to M7. Placed, the cells grow by the placement buffers to a utilization of
+66.7%.
 
 The macros stand in two rows along the north edge (lanes 0 to 3, west to east)
 and the south edge (lanes 4 to 7), in R0 or MY only, because their M4 pins lie
@@ -501,15 +511,15 @@ matrix (MY), a channel and the vector store (R0). The report buffer ends each
 row at the east in R0, facing a ninth channel. A row holds 4 x 58.52 + 8.36 =
 242.44 um of macros. The channels share what is left of the core width up to
 8 um each, which gives 7.992 um on the 0.054 um site grid, and the remaining
-73.9 um spreads the lanes 18.47 um apart. A lane then occupies 92.97 um of the
+69.6 um spreads the lanes 17.39 um apart. A lane then occupies 91.88 um of the
 row, and lane 2 (and lane 6 below it) stands over the keep-out.
 
-The band between the rows is 193.05 - 2 x 42 = 109.05 um high and holds each
+The band between the rows is 190.89 - 2 x 42 = 106.89 um high and holds each
 lane's logic next to its macros. Ingest sits at the west end. The hub, scalar
 unit, aligner and sequencer are fenced into a strip of the band about 47 um
 wide that ends just west of the keep-out, and the compressor, report output
 and register file sit at the east end. The keep-out leaves about 20 um of band
-below it and 40 um above it, which the logic of lanes 2 and 6 fills.
+below it and 39 um above it, which the logic of lanes 2 and 6 fills.
 Broadcast and reduction wires go around the keep-out or over the macro rows on
 M5 to M7, with a register stage at the hub and at each lane.
 
@@ -517,7 +527,7 @@ The covariance link, ``clk``, ``rst_n``, ``scan_en`` and ``scan_in`` enter on
 the west edge (278 pins). The report link, the AHB-Lite slave, ``irq``,
 ``hclk``, ``hresetn`` and ``scan_out`` leave on the east edge (172 pins). The
 pins stand on M4, evenly spaced along the band between the macro rows, which
-puts the 278 west pins about 0.39 um apart.
+puts the 278 west pins about 0.38 um apart.
 
 Power grid
 ~~~~~~~~~~
@@ -579,6 +589,14 @@ write mask tied off) would each take two or three hold buffers.
 With the early clock the need falls to about 23 ps, which the clock-to-output
 covers.
 
+The first clock tree on the placed design moves the 42 SRAM clock pins (one
+on each of the 26 single-port macros and two on each working matrix) one
+stage above the leaves and
+routes the trunk nets on M6 and M7. Its skew is still 244 ps, because the
+branches behind clock gates are not balanced against the free ones, and it
+needs 13,648 hold buffers, so balancing the gated branches is open. The
+trunk share has not been measured on it yet.
+
 Scan
 ----
 
@@ -592,7 +610,11 @@ stay off the chains. Every other
 flip-flop becomes a scan flip-flop after the floorplan, and since the kit's
 scan flip-flop has only an inverted output, a chain inverts its data at every
 stage. A bit shifted through a chain of n flip-flops therefore comes out
-inverted when n is odd, and the shift simulation must allow for it.
+inverted when n is odd, and the shift simulation must allow for it. In the
+scan shift check of the placed netlist, twelve ``clk`` chains hold 1,708
+flip-flops, chains 4, 9 and 14 hold 1,709 and come out inverted, and the
+``hclk`` chain holds 88, so a full load takes about 1,710 shift cycles, or
+17.1 us at 100 MHz.
 Clock gates are ``ICGx*_ASAP7_75t_*`` cells behind a wrapper, with ``SE`` on
 ``scan_en``. Shift runs at 100 MHz, and every scan port has a quarter of the
 period, 2.5 ns, each way.
@@ -602,79 +624,74 @@ Lane count
 
 The lane count ``LANES`` is the sizing parameter, 8 planned and 4 to 10
 accepted. A lane owns ceil(32 / LANES) rows and needs one bank of each of its
-four macros for every four rows. The cycles come from the cycle model at 4
-layers, N3 = 19 and M = 8, and the cells from the plan's unit estimates.
+four macros for every four rows. The pivot loop grows by a cycle for every two
+rows beyond four.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 12 12 10 14 14 14 14
+   :widths: 11 11 11 11 12 18 26
 
    * - LANES
      - rows a lane
      - banks a macro
      - macros
-     - cells (plan)
      - pivot loop
-     - subband cycles
-     - report cycles
+     - subband, model
+     - subband, RTL
    * - 4
      - 8
      - 2
      - 34
-     - 48,800
      - 15
-     - 20,907
-     - 416,195
+     - 23,324
+     - 23,813
    * - 5
      - 7
      - 2
      - 42
-     - 55,300
      - 15
-     - 19,699
-     - 391,089
+     - 22,726
+     - 23,219
    * - 6
      - 6
      - 2
      - 50
-     - 61,800
      - 14
-     - 18,127
-     - 359,068
+     - 20,680
+     - not run
    * - 7
      - 5
      - 2
      - 58
-     - 68,300
      - 14
-     - 16,431
-     - 324,707
+     - 18,194
+     - not run
    * - 8
      - 4
      - 1
      - 34
-     - 74,800
      - 13
-     - 14,587
-     - 287,531
+     - 15,268
+     - 15,411 warm, 15,685 cold
    * - 9
      - 4
      - 1
      - 38
-     - 81,300
      - 13
-     - 14,891
-     - 293,300
+     - 16,092
+     - not run
    * - 10
      - 4
      - 1
      - 42
-     - 87,800
      - 13
-     - 15,275
-     - 300,592
+     - 16,996
+     - 17,437
 
-Only 8 to 10 lanes meet the throughput limits, and 8 is the smallest of them.
-Dropping to 4 lanes would remove about a third of the cells and keep the
-macro count, but the subband would take 43% longer. The outline is sized for
-8 lanes, and every lane count from 4 to 10 must elaborate.
+The RTL figures come from simulating the gaps case at 4, 5 and 10 lanes and
+the workload run at 8. Only 8 lanes meets the subband limit. At 9 and 10
+lanes a lane still owns up to four rows, so the extra lanes shorten nothing.
+The lanes are 84% of the synthesized cells, so dropping to 4 lanes would
+remove about 42% of them and keep the macro count, but the subband would take
+52% longer. The outline is sized for 8 lanes, and every lane count from 4 to
+10 elaborates.
