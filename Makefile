@@ -11,7 +11,7 @@ all: test
 test: model-check unit function
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 4 --out build/signoff-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-function
 
 # Constraints and taps on the placed design
 early: signoff-early

@@ -15,8 +15,8 @@ the logic in the band between the rows.
 
 ## Status
 
-Figures come from commit 048b498 (the RTL, constraints and flow of the current main), run from an
-empty build in a fresh clone exactly as CI runs it. The design is placed, not yet routed, and it is
+Figures come from commit 048b498 (the same RTL, constraints and flow as the current main), run from
+an empty build in a fresh clone exactly as CI runs it; coverage comes from the RTL of commit b8876a7. The design is placed, not yet routed, and it is
 not signed off.
 
 | target | specification | measured | run |
@@ -25,6 +25,7 @@ not signed off.
 | subband time | at most 16,000 cycles | 15,685 | workload run, `FIGURE subband_cycles` |
 | report time | at most 309,657 cycles | 302,245 | workload run, `FIGURE report_cycles` |
 | mutants | 26 of 30, and 14 of 20 in control | both bars met (5 survivors listed below) | `make test` |
+| coverage | 90% of lines and branches | 99.3% of lines, 98.9% of branches | `make test` (sign-off coverage) |
 | accuracy | bar in *Numerics* | warm layers within 4.4e-5 (bar 1e-4) | `make model-check` |
 | core clock | 1105.92 MHz at SS, aged | placed WNS +30.3 ps, TNS 0, hold +7.5 ps (ideal clocks) | `make place place-timing` |
 | size | about 78,000 placed instances | 155,180 synthesized, 184,777 placed (miss) | `runs/cell_count.rst` |
@@ -63,8 +64,8 @@ CI took 29 minutes for the whole `.ci/run`.
 - Mutant survivors that the bench does not yet catch: a carry bit of the hub's adder tree below
   the report's resolution, the report port's reset synchronizer clocked on the wrong edge, a clock
   gate's reset in lane 0, a lane-6 row select and one sequencer state match.
-- Coverage, gate-level simulation, equivalence and the RTL freeze with its fixed outline come with
-  the routed design.
+- Gate-level simulation, equivalence and the RTL freeze with its fixed outline come with the routed
+  design.
 
 ## Using the repository
 
