@@ -17,3 +17,6 @@ RTL    stage         WNS ps  TNS ps    hold ps           overflow     DRC      s
 =====  ============  ======  ========  ================  ===========  =======  =============  ===========================
 
 The flow time of CI (R12 of the design review) is recorded here from the CI runs of each landing.
+The whole ``.ci/run`` from an empty build at commit 7bb38d6 took 26 minutes on 4 threads: the test
+command 815 s (of it the mutants about 700 s), placement 146 s, the early sign-off run 298 s, the
+floorplan check 19 s, the scan shift simulation 285 s and the reset check under a second.

@@ -37,7 +37,7 @@ not signed off.
 | constraints | both modes, by the limits | sign-off early run: taps, exceptions, constrained and sdc pass | `make early` |
 | clock tree, routing, IR drop, DRC, LVS, trunks, max transition after routing | see *Specification* | not reached yet | |
 
-CI took 29 minutes for the whole `.ci/run`.
+The whole `.ci/run` took 26 minutes from an empty build at commit 7bb38d6, with 6 of 6 steps passing.
 
 ### Closed
 - The specification, interface, numerics, compression, microarchitecture, integration notes and
