@@ -1,6 +1,6 @@
-# Synthesis of vaportrail with gatesyn: gatesyn tools/synth.tcl FILE_LIST NETLIST REPORTS
+# Synthesis of vaportrail with gatesyn: gatesyn tools/synth.tcl FILE_LIST NETLIST REPORTS [STAGES]
 
-lassign $argv file_list netlist reports
+lassign $argv file_list netlist reports stages
 set platform $::env(PLATFORM_DIR)
 set libs $platform/lib/NLDM
 
@@ -61,6 +61,8 @@ read_sdc -read_dir /opt/signoff constraints/vaportrail_func.sdc
 # Options of synthesize, from SYNTH_OPTIONS where a run record compares others
 set options {-effort high}
 if {[info exists ::env(SYNTH_OPTIONS)]} { set options $::env(SYNTH_OPTIONS) }
+# The inner stages guide the equivalence check and leave the netlist as it is.
+if {$stages ne ""} { lappend options -stages $stages }
 synthesize {*}$options
 
 report_results > $reports/synth_results.txt
