@@ -281,6 +281,54 @@ task automatic run_buffers();
   wait_reports();
   check_counters(case_segments - 1);
   check_report_cycles();
+  stalled_report_time(50);
+endtask
+
+// REPORT_CYCLES of the first of three reports held up by a stalled link.
+// Reports 0 and 1 wait in the report buffers, report 2's subband is taken,
+// and after release_cycles the link opens for report 0 alone. Soon after the
+// subband is taken, report 2 is still computed; much later it waits in its
+// tail. Either way REPORT_CYCLES must give report 0's own time.
+task automatic stalled_report_time(input int release_cycles);
+  logic [31:0] cycles;
+  longint accepted;
+  int sent;
+  rpt_hold_low = 1'b1;
+  begin_segment(0);
+  accepted = cov_accepted;
+  sent = reports_checked;
+  for (int i = 0; i < REPORT_WAIT_CYCLES && cov_accepted < accepted + 3 * 67; i++)
+    @(posedge clk);
+  if (cov_accepted < accepted + 3 * 67)
+    fail("the third report's subband was not taken with two reports waiting");
+  repeat (release_cycles) @(posedge clk);
+  if (reports_checked != sent || header_cycles.size() != 3)
+    fail($sformatf("%0d reports sent and %0d headers taken during the stall, expected none and 3",
+                   reports_checked - sent, header_cycles.size()));
+  hold_after_report = 1'b1;
+  rpt_hold_low = 1'b0;
+  for (int i = 0; i < REPORT_WAIT_CYCLES && reports_checked == sent; i++)
+    @(posedge clk);
+  reg_read(REG_REPORT_CYCLES, cycles);
+  note($sformatf("link opened %0d cycles after the third report's subband: REPORT_CYCLES %0d, the bench counted %0d",
+                 release_cycles, cycles, report_cycles_last));
+  if (cycles !== 32'(report_cycles_last))
+    fail($sformatf("REPORT_CYCLES %0d for the first of three stalled reports (link opened %0d cycles after the third report's subband), the bench counted %0d",
+                   cycles, release_cycles, report_cycles_last));
+  rpt_hold_low = 1'b0;
+  wait_driver();
+  wait_reports();
+  check_counters(0);
+endtask
+
+// The same stall held until the third report waits in its tail and the
+// fourth report's header is held
+task automatic run_report_stall();
+  power_up();
+  measure_reports = 1'b1;
+  load_case("short");
+  stalled_report_time(20_000);
+  check_report_cycles();
 endtask
 
 // Random gaps and backpressure, with one report stall long enough that two
@@ -793,4 +841,5 @@ task automatic run_crossing();
   play_case("extremes");
   play_case("dominant_port");
   play_case("amplitude_edge");
+  play_case("hub_carry");
 endtask

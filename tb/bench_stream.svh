@@ -15,6 +15,7 @@ int cov_gap_pct = 0;
 // Report side
 int rpt_stall_pct = 0;
 bit rpt_hold_low = 1'b0;
+bit hold_after_report = 1'b0;
 int rpt_stall_left = 0;
 
 // Checker state
@@ -227,6 +228,12 @@ always @(posedge clk) begin
         if (report_cycles_last > report_cycles_max)
           report_cycles_max = report_cycles_last;
         reports_measured++;
+      end
+
+      // Close the link right behind a report's last beat, before the next report's first
+      if (rpt_last === 1'b1 && hold_after_report) begin
+        rpt_hold_low = 1'b1;
+        hold_after_report = 1'b0;
       end
     end
     cov_taken_last_edge = cov_valid === 1'b1 && cov_ready === 1'b1;

@@ -113,7 +113,7 @@ module vaportrail_tb;
   initial begin
     #(0.002);
     if (!(test inside {"workload", "gaps", "reset_core", "reset_bus", "buffers", "malformed", "registers",
-                       "crossing"})) begin
+                       "crossing", "report_stall"})) begin
       fail($sformatf("unknown run %s", test));
       finish_run();
     end
@@ -179,6 +179,14 @@ module vaportrail_tb;
     #(0.002);
     if (test == "crossing") begin
       run_crossing();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #(0.002);
+    if (test == "report_stall") begin
+      run_report_stall();
       finish_run();
     end
   end

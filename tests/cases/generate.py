@@ -200,6 +200,19 @@ def amplitude_edge():
     return [segment]
 
 
+def hub_carry():
+    """A back-solve sum that a small error in the hub's adder tree would round the other way.
+
+    In layer 1's second back solve, the imaginary sum of row 28 ends 5 below half a step of 2^16,
+    so its broadcast value moves by one if the sum gains 16. Lanes 0 to 3 give it the bit pattern
+    in which a carry out of bit 3 of the first adder stage would add exactly that. The seed was
+    found by searching Multipath channels for a report that such an error changes.
+    """
+    segment = Segment(True, config_word(1, 4))
+    segment.report([channels.Multipath(2341).covariance(0, 0)])
+    return [segment]
+
+
 CASES = {
     "workload": workload,
     "gaps": gaps,
@@ -213,6 +226,7 @@ CASES = {
     "extremes": extremes,
     "dominant_port": dominant_port,
     "amplitude_edge": amplitude_edge,
+    "hub_carry": hub_carry,
 }
 
 META_FIELDS = ("start (0 cold, 1 warm)", "CONFIG", "first input line", "input lines",
