@@ -462,9 +462,11 @@ module vt_sequencer #(
   reg [31:0] now;
   reg [31:0] stamp_pending;
   reg [31:0] stamp_report;
-  reg [31:0] stamp_sending [0:1];
-  reg        sending_write;
-  reg        sending_read;
+  // A stalled report link can hold three finished reports: one sending, one in the other buffer
+  // and one waiting in its DFT tail, so three stamps are kept.
+  reg [31:0] stamp_sending [0:2];
+  reg [1:0]  sending_write;
+  reg [1:0]  sending_read;
   reg [31:0] subband_start;
 
   // Rounds of the DFT: the MAC commands fill the end of a round, and gathers of the previous
@@ -591,8 +593,8 @@ module vt_sequencer #(
       weak_reference_count <= 32'd0;
       cold_seed_count <= 32'd0;
       stamp_pending <= 32'd0;
-      sending_write <= 1'b0;
-      sending_read <= 1'b0;
+      sending_write <= 2'd0;
+      sending_read <= 2'd0;
       written_seen <= 1'b0;
       pivot_state <= PIVOT_IDLE;
       operation <= OP_TRACE;
@@ -613,7 +615,7 @@ module vt_sequencer #(
       end
       if (report_sent) begin
         report_cycles <= now - stamp_sending[sending_read];
-        sending_read <= ~sending_read;
+        sending_read <= (sending_read == 2'd2) ? 2'd0 : sending_read + 2'd1;
         report_count <= report_count + 32'd1;
         report_done <= 1'b1;
       end
@@ -1545,7 +1547,7 @@ module vt_sequencer #(
           if (last & status_report_open) begin
             status_report_open <= 1'b0;
             stamp_sending[sending_write] <= stamp_report;
-            sending_write <= ~sending_write;
+            sending_write <= (sending_write == 2'd2) ? 2'd0 : sending_write + 2'd1;
             report_begin <= 1'b1;
             report_count_n3 <= count;
             report_keep_m1 <= keep_m1;
