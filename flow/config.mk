@@ -51,12 +51,34 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export PLACE_DENSITY = 0.68
 
 # Clock tree
-# The stock repair after the tree is left out: our hook moves the macro clock pins, routes the trunks
-# on M6-M7, reads the constraints again for the port budgets and repairs. FLOW_SDC carries the
+# The stock repair after the tree is left out. Our hooks take the macro clock pins out of the tree
+# and hang them on it again after, keep the trunks on M6-M7, read the constraints again for the
+# port budgets and repair. FLOW_SDC carries the
 # constraints' path into that stage, which drops SDC_FILE.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export FLOW_SDC = $(PROJECT_DIR)/constraints/vaportrail_func.sdc
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40
+export CTS_SETUP_MARGIN = 60
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Global route
+# The repair after the global route fixes hold at the fast corner and keeps threshold swaps out,
+# so that the SLVT share stays under its limit.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export SKIP_VT_SWAP = 1
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 5
+export TNS_END_PERCENT = 100
+
+# Detailed route
+# A repair on extracted parasitics follows the route, with a smaller hold margin than before it.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
+export ROUTE_HOLD_MARGIN = 2
+
+# Final report
+# Sign-off extracts and times the layout itself, so the stock metrics are left out.
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
+export SKIP_REPORT_METRICS = 1

@@ -26,7 +26,8 @@ puts [format "keep-out: x %.3f-%.3f um, y %.3f-%.3f um" $keepout_lx $keepout_ux 
 
 # Rows inside the keep-out are taken out, so that neither taps nor rails land there. So are the
 # rows just above and below it along its width, because the rail that they would share with the
-# keep-out's edge is cut there.
+# keep-out's edge is cut there. Every row that is cut stops two sites short of the keep-out: a rail
+# that ended at its corner broke the M2 end-of-line keep-out rule against its obstruction.
 set row_dbu [expr {round($row * $dbu)}]
 foreach old_row [$block getRows] {
     set bounds [$old_row getBBox]
@@ -37,8 +38,9 @@ foreach old_row [$block getRows] {
     set name [$old_row getName]
     set origin_y [lindex [$old_row getOrigin] 1]
     set orient [$old_row getOrient]
-    set left_sites [expr {([lindex $box 0] - [$bounds xMin]) / $site_width}]
-    set right_start [expr {[$bounds xMin] + int(ceil(double([lindex $box 2] - [$bounds xMin]) / $site_width)) * $site_width}]
+    set gap [expr {2 * $site_width}]
+    set left_sites [expr {([lindex $box 0] - [$bounds xMin] - $gap) / $site_width}]
+    set right_start [expr {[$bounds xMin] + int(ceil(double([lindex $box 2] + $gap - [$bounds xMin]) / $site_width)) * $site_width}]
     set right_sites [expr {([$bounds xMax] - $right_start) / $site_width}]
     set row_start [$bounds xMin]
     odb::dbRow_destroy $old_row

@@ -1,6 +1,7 @@
-# Timing of a placed database (DB) in the functional mode, with wires estimated from the placement.
-# TIMING_CORNER (SS or FF) picks the libraries and derates, STAGE names the reports in REPORTS, and
-# CLOCK_TREE_BUILT=1 times a database with its clock tree.
+# Timing of a database (DB) in the functional mode, with wires estimated from the placement or,
+# with PARASITICS=extract, extracted from the routed wires. TIMING_CORNER (SS or FF) picks the
+# libraries and derates, STAGE names the reports in REPORTS, and CLOCK_TREE_BUILT=1 times a
+# database with its clock tree.
 
 set platform $::env(PLATFORM_DIR)
 set libs $platform/lib/NLDM
@@ -22,7 +23,14 @@ unset -nocomplain ::env(SCAN_EN_FREE)
 if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} { set ::clock_tree_built 1 }
 read_sdc $::env(PROJECT_DIR)/constraints/vaportrail_func.sdc
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "extract"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $::env(REPORTS)/${stage}.spef
+    read_spef $::env(REPORTS)/${stage}.spef
+} else {
+    estimate_parasitics -placement
+}
 
 set reports $::env(REPORTS)
 report_worst_slack -max > $reports/${stage}_wns.txt
@@ -32,6 +40,8 @@ report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -field
     -format full_clock_expanded > $reports/${stage}_paths.txt
 report_checks -path_delay max -group_path_count 100000 -slack_max 0 -format end > $reports/${stage}_ends.txt
 report_check_types -max_slew -max_capacitance -violators > $reports/${stage}_electrical.txt
+report_checks -path_delay min -group_path_count 100000 -slack_max 0 -format end > $reports/${stage}_hold_ends.txt
+report_clock_skew > $reports/${stage}_skew.txt
 # Failing ends by unit
 set channel [open $reports/${stage}_ends.txt]
 set units {}

@@ -14,6 +14,9 @@ RTL    stage         WNS ps  TNS ps    hold ps           overflow     DRC      s
 04:36  clock tree    +0.36   0         +9.8 SS, +1.0 FF  not run      not run  205,361        ``first_clock_tree.rst``
 05:00  placement     +30.3   0         +7.5              not run      not run  184,777        ``placed_timing.rst``
 05:00  clock tree    +3.9    0         +4.5 SS, -4.1 FF  not run      not run  203,644        ``first_clock_tree.rst``
+05:00  clock tree    +14.6   0         +5.0 with margin  not run      not run  193,954        ``macro_clock_pins.rst``
+05:00  global route  -68.1   -13,795   met               2,682 trk    not run  194,775        ``first_route.rst``
+05:00  routed        -44.7   -6,767    +3.7 SS, +0.4 FF  none short   0 (+4)   192,546        ``first_route.rst``
 =====  ============  ======  ========  ================  ===========  =======  =============  ===========================
 
 The flow time of CI (R12 of the design review) is recorded here from the CI runs of each landing.
