@@ -16,8 +16,10 @@ OPENROAD ?= openroad
 FOUR_STATE_SIM ?= poppy sim --threads 4
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on make's command line. DFFHQx4 has no
-# scan twin, and falling-edge flops, latches and the asynchronous flop are never inferred.
-LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL* SDFL* DFFASRHQN* ICGx*DC*
+# scan twin, and falling-edge flops, latches and the asynchronous flop are never inferred. The weak
+# xp cells stay out, all but the HB delay cells, which give hold repair more delay per cell.
+LAYOUT_DONT_USE := *x1p*_ASAP7* *xp33_ASAP7* *xp25_ASAP7* *xp5_ASAP7* *xp75_ASAP7* *xp2_ASAP7* \
+    INVxp67* NAND2xp67* NOR2xp67* AOI31xp67* OAI31xp67* DFFHQx4* DFFL* DHL* DLL* SDFL* DFFASRHQN* ICGx*DC*
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(abspath flow/config.mk) FLOW_BUILD=$(abspath $(FLOW_BUILD)) \
     WORK_HOME=$(abspath $(ORFS_WORK)) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) \
@@ -26,7 +28,8 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 RTL_FILES = $(shell grep -v '^\s*\(//\|#\|+\|$$\)' rtl/files.f 2>/dev/null)
 SDC_FILES = $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan place picture check-floorplan signoff-early place-timing place-congestion cts cts-timing
+.PHONY: synth floorplan place picture check-floorplan signoff-early place-timing place-congestion cts cts-timing \
+    route route-timing final final-timing
 
 # Synthesis
 synth: $(FLOW_RESULTS)/synth.v $(FLOW_REPORTS)/cells_by_unit.txt
@@ -73,7 +76,7 @@ $(ORFS_RESULTS)/3_place.odb: $(ORFS_RESULTS)/3_1_place_gp_skip_io.odb flow/place
 floorplan: $(ORFS_RESULTS)/2_floorplan.odb
 
 # Clock tree, timed at both corners from here on
-$(ORFS_RESULTS)/4_cts.odb: $(ORFS_RESULTS)/3_place.odb flow/cts.tcl
+$(ORFS_RESULTS)/4_cts.odb: $(ORFS_RESULTS)/3_place.odb flow/cts_prepare.tcl flow/cts.tcl
 	$(ORFS_STEP) CORNERS="slow fast" do-4_1_cts do-4_cts
 
 cts: $(FLOW_RESULTS)/cts.def
@@ -86,6 +89,48 @@ cts-timing: $(ORFS_RESULTS)/4_cts.odb flow/timing.tcl
 	for corner in SS FF; do \
 	    PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_DIR=$(CURDIR) DB=$< REPORTS=$(FLOW_REPORTS) STAGE=cts_$$corner \
 	        TIMING_CORNER=$$corner CLOCK_TREE_BUILT=1 $(LAYPNR) -exit flow/timing.tcl || exit 1; \
+	done
+
+# Global route with its repair, antenna repair, detailed route and filler cells, at both corners
+$(ORFS_RESULTS)/5_1_grt.odb: $(ORFS_RESULTS)/4_cts.odb flow/global_route.tcl flow/config.mk
+	$(ORFS_STEP) CORNERS="slow fast" do-5_1_grt
+$(ORFS_RESULTS)/5_2_route.odb: $(ORFS_RESULTS)/5_1_grt.odb flow/route_repair.tcl
+	$(ORFS_STEP) CORNERS="slow fast" do-5_2_route
+$(ORFS_RESULTS)/5_route.odb: $(ORFS_RESULTS)/5_2_route.odb
+	$(ORFS_STEP) CORNERS="slow fast" do-5_3_fillcell do-5_route do-5_route.sdc
+
+route: $(FLOW_RESULTS)/route.def
+
+$(FLOW_RESULTS)/route.def: $(ORFS_RESULTS)/5_route.odb tools/write_def.tcl
+	DB=$< DEF=$@ $(LAYPNR) -exit tools/write_def.tcl
+
+# Final database, its DEF and netlist, and the GDS merged with the kit's cells
+$(ORFS_RESULTS)/6_final.odb: $(ORFS_RESULTS)/5_route.odb flow/final_report.tcl
+	$(ORFS_STEP) CORNERS="slow fast" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+$(ORFS_RESULTS)/6_final.gds: $(ORFS_RESULTS)/6_final.odb
+	$(ORFS_STEP) do-gds
+
+final: $(FLOW_RESULTS)/final.def $(FLOW_RESULTS)/final.gds $(FLOW_RESULTS)/final.v
+
+$(FLOW_RESULTS)/final.def $(FLOW_RESULTS)/final.v &: $(ORFS_RESULTS)/6_final.odb
+	cp $(ORFS_RESULTS)/6_final.def $(FLOW_RESULTS)/final.def
+	cp $(ORFS_RESULTS)/6_final.v $(FLOW_RESULTS)/final.v
+$(FLOW_RESULTS)/final.gds: $(ORFS_RESULTS)/6_final.gds
+	cp $< $@
+
+# Routed timing, both corners, with parasitics extracted from the wires
+route-timing: $(ORFS_RESULTS)/5_route.odb flow/timing.tcl
+	mkdir -p $(FLOW_REPORTS)
+	for corner in SS FF; do \
+	    PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_DIR=$(CURDIR) DB=$< REPORTS=$(FLOW_REPORTS) STAGE=route_$$corner \
+	        TIMING_CORNER=$$corner CLOCK_TREE_BUILT=1 PARASITICS=extract $(LAYPNR) -exit flow/timing.tcl || exit 1; \
+	done
+
+final-timing: $(ORFS_RESULTS)/6_final.odb flow/timing.tcl
+	mkdir -p $(FLOW_REPORTS)
+	for corner in SS FF; do \
+	    PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_DIR=$(CURDIR) DB=$< REPORTS=$(FLOW_REPORTS) STAGE=final_$$corner \
+	        TIMING_CORNER=$$corner CLOCK_TREE_BUILT=1 PARASITICS=extract $(LAYPNR) -exit flow/timing.tcl || exit 1; \
 	done
 
 # Placed design as DEF, for sign-off's early run and for the pictures
