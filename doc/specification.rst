@@ -493,7 +493,9 @@ size of the scan flip-flop that replaces it.
      - 70,356
 
 The smallest die that gives this area with the keep-out and margins taken out
-is 386.10 x 193.05 um, with a core of 383.94 x 190.89 um (61.9%). The plan
+is 386.10 x 193.05 um (74,536.6 um2), with a core of 383.94 x 190.89 um
+(73,290.3 um2) and a utilization of 61.9%. This outline is fixed with the RTL
+freeze, and later work keeps it. The plan
 counted 11,000 um2 of cells (about 78,000 instances), which gave a die of
 322 x 161 um. The keep-out for the aging monitor and thermal sensor is
 57.92 x 48.26 um, centered at 60% across and 45% up. It spans x 202.7 to

@@ -28,8 +28,12 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
 export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
-# The outline follows from the netlist's area at 62% utilization (flow/outline.tcl).
--include $(FLOW_BUILD)/outline.mk
+# The outline is fixed with the RTL freeze. flow/outline.tcl derived it from the frozen netlist's
+# area at 62% utilization (cells 23,844.0 um2 counted at their scan twins' size, macros 19,803.2
+# um2): a 2:1 die with a margin of four rows around the core. `make outline` derives it again for
+# comparison; the layout no longer follows it.
+export DIE_AREA = 0 0 386.100 193.050
+export CORE_AREA = 1.080 1.080 385.020 191.970
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
