@@ -28,7 +28,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 RTL_FILES = $(shell grep -v '^\s*\(//\|#\|+\|$$\)' rtl/files.f 2>/dev/null)
 SDC_FILES = $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan place picture check-floorplan signoff-early place-timing place-congestion cts cts-timing \
+.PHONY: outline synth floorplan place picture check-floorplan signoff-early place-timing place-congestion cts cts-timing \
     route route-timing final final-timing
 
 # Synthesis
@@ -40,8 +40,10 @@ $(FLOW_RESULTS)/synth.v: tools/synth.tcl rtl/files.f $(RTL_FILES) $(SDC_FILES)
 	    2>&1 | tee $(FLOW_REPORTS)/synth.log
 	test -s $@
 
-$(FLOW_BUILD)/outline.mk: $(FLOW_RESULTS)/synth.v flow/outline.tcl
-	PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$< OUTLINE_MK=$@ $(OPENROAD) -exit -no_init flow/outline.tcl
+# The outline that 62% utilization of the synthesized netlist gives, beside the fixed one in flow/config.mk
+outline: $(FLOW_RESULTS)/synth.v flow/outline.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$< OUTLINE_MK=$(FLOW_BUILD)/outline.mk $(OPENROAD) -exit -no_init flow/outline.tcl
+	cat $(FLOW_BUILD)/outline.mk
 
 $(FLOW_REPORTS)/cells_by_unit.txt: $(FLOW_RESULTS)/synth.v scripts/cell_count.tcl
 	mkdir -p $(FLOW_REPORTS)
@@ -58,7 +60,7 @@ $(ORFS_RESULTS)/1_2_yosys.v: $(FLOW_RESULTS)/synth.v | $(FLOW_REPORTS)/cells_by_
 # change.
 ORFS_STEP = $(ORFS) -o $(abspath $(ORFS_RESULTS)/1_2_yosys.v) -o $(abspath $(ORFS_RESULTS)/1_2_yosys.sdc)
 
-$(ORFS_RESULTS)/1_synth.odb: $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/outline.mk flow/config.mk
+$(ORFS_RESULTS)/1_synth.odb: $(ORFS_RESULTS)/1_2_yosys.v flow/config.mk
 	$(ORFS_STEP) do-1_synth
 $(ORFS_RESULTS)/2_1_floorplan.odb: $(ORFS_RESULTS)/1_synth.odb flow/floorplan.tcl flow/pins.tcl
 	$(ORFS_STEP) do-2_1_floorplan
