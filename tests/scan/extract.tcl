@@ -1,4 +1,4 @@
-# Netlist (NETLIST) and chain table (CHAINS) of a placed DEF (DEF), for the shift simulation
+# Netlist (NETLIST) and chain table (CHAINS) of a placed or routed DEF (DEF), for the shift simulation
 
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -8,11 +8,11 @@ read_def $::env(DEF)
 set block [ord::get_db_block]
 
 # Netlist
-# Tap cells have no logic and no model, so they stay out.
+# Tap, fill and decap cells have no logic and no model, so they stay out.
 set physical {}
 foreach library [[ord::get_db] getLibs] {
     foreach master [$library getMasters] {
-        if {[string match TAPCELL* [$master getName]]} { lappend physical [$master getName] }
+        if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} { lappend physical [$master getName] }
     }
 }
 write_verilog -remove_cells $physical $::env(NETLIST)

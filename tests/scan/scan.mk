@@ -1,4 +1,4 @@
-# Shift simulation of the placed netlist through every scan chain, in Verilator
+# Shift simulation of the final netlist through every scan chain, in Verilator
 
 SCAN_BUILD := build/scan
 SCAN_THREADS := 4
@@ -8,8 +8,8 @@ SCAN_KIT_FILES := $(addprefix $(SCAN_KIT)/asap7sc7p5t_,AO_RVT_TT_201020.v OA_RVT
 SCAN_CELLS := $(wildcard tests/scan/cells/*.v) tests/unit/cells/ICGx1_ASAP7_75t_L.v \
     tests/unit/cells/DFFASRHQNx1_ASAP7_75t_L.v
 
-# SCAN_NETLIST can name another netlist of the same placement, in its own SCAN_WORK folder.
-SCAN_NETLIST ?= $(SCAN_BUILD)/placed.v
+# SCAN_NETLIST can name another netlist of the same layout, in its own SCAN_WORK folder.
+SCAN_NETLIST ?= $(SCAN_BUILD)/final.v
 SCAN_WORK ?= $(SCAN_BUILD)/shift
 
 ifeq ($(firstword $(MAKEFILE_LIST)),tests/scan/scan.mk)
@@ -20,10 +20,10 @@ OPENROAD ?= openroad
 
 .PHONY: scan-check
 
-# Netlist and chain table of the placed design
-$(SCAN_BUILD)/placed.v $(SCAN_BUILD)/chains.txt &: $(FLOW_RESULTS)/placed.def tests/scan/extract.tcl
+# Netlist and chain table of the routed design
+$(SCAN_BUILD)/final.v $(SCAN_BUILD)/chains.txt &: $(FLOW_RESULTS)/final.def tests/scan/extract.tcl
 	mkdir -p $(SCAN_BUILD)
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 DEF=$< NETLIST=$(SCAN_BUILD)/placed.v CHAINS=$(SCAN_BUILD)/chains.txt \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 DEF=$< NETLIST=$(SCAN_BUILD)/final.v CHAINS=$(SCAN_BUILD)/chains.txt \
 	    $(OPENROAD) -exit -no_init -threads $(SCAN_THREADS) tests/scan/extract.tcl > $(SCAN_BUILD)/extract.log 2>&1 \
 	    || (tail -5 $(SCAN_BUILD)/extract.log; exit 1)
 	grep '^chain' $(SCAN_BUILD)/extract.log
