@@ -28,7 +28,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 RTL_FILES = $(shell grep -v '^\s*\(//\|#\|+\|$$\)' rtl/files.f 2>/dev/null)
 SDC_FILES = $(wildcard constraints/*.sdc)
 
-.PHONY: outline synth floorplan place picture check-floorplan signoff-early place-timing place-congestion cts cts-timing \
+.PHONY: routed-picture outline synth floorplan place picture check-floorplan signoff-early place-timing place-congestion cts cts-timing \
     route route-timing final final-timing
 
 # Synthesis
@@ -144,12 +144,21 @@ $(FLOW_RESULTS)/placed.def: $(ORFS_RESULTS)/3_place.odb tools/write_def.tcl
 # Layout picture
 picture: runs/vaportrail_placed.png
 
+routed-picture: runs/vaportrail_routed.png
+
 # The viewer leaves out cells under a pixel, so the picture is drawn large and then scaled down.
 runs/vaportrail_placed.png: $(FLOW_RESULTS)/placed.def flow/picture.tcl
 	mkdir -p $(FLOW_REPORTS)
 	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< IMAGE=$(abspath $(FLOW_REPORTS))/placed_full.png \
 	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/picture.tcl
 	convert $(FLOW_REPORTS)/placed_full.png -resize 1200x -colors 32 $@
+
+# Routed design with its signal wires, the power grid on M8-M9 left out
+runs/vaportrail_routed.png: $(FLOW_RESULTS)/final.def flow/picture.tcl
+	mkdir -p $(FLOW_REPORTS)
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< IMAGE=$(abspath $(FLOW_REPORTS))/routed_full.png HIDE_LAYERS="M8 M9 V8" \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/picture.tcl
+	convert $(FLOW_REPORTS)/routed_full.png -resize 1200x -colors 64 $@
 
 # Floorplan and scan check
 check-floorplan: $(FLOW_RESULTS)/placed.def
