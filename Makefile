@@ -16,9 +16,12 @@ function:
 # Constraints and taps on the placed design
 early: signoff-early
 
-# Whole sign-off of the routed design
-signoff: place
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff
+# Whole sign-off of the routed design, then our own checks of what it doesn't measure
+signoff: final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 3 --out build/signoff || status=1; \
+	$(MAKE) -k route-check trunk-report vt-mix check-floorplan scan-check reset-check equiv || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*
@@ -31,3 +34,5 @@ include tests/scan/scan.mk
 include tests/reset/reset.mk
 include tb/bench.mk
 include tools/tools.mk
+include tools/equiv.mk
+include tools/handoff.mk
