@@ -7,65 +7,76 @@ a compressed precoder report (DFT bins across subbands, 3-bit amplitude and 16-P
 link. Software configures it over AHB-Lite. The block is one flat level, `vaportrail`, on ASAP7 at
 1105.92 MHz at SS, with 8 MAC lanes and 34 SRAM macros.
 
-![Placed layout](runs/vaportrail_placed.png)
+![Routed layout](runs/vaportrail_routed.png)
 
-The picture shows the placed design: the two macro rows along the north and south edges (lanes 0-3
-and 4-7, report buffers at the east end), the keep-out for the aging monitor and thermal sensor, and
-the logic in the band between the rows.
+The picture shows the routed design with its signal wires (the power grid on M8-M9 left out): the
+two macro rows along the north and south edges (lanes 0-3 and 4-7, report buffers at the east
+end), the keep-out for the aging monitor and thermal sensor, and the logic in the band between the
+rows. `runs/vaportrail_placed.png` shows the placement.
 
 ## Status
 
-Figures come from commit 048b498 (the same RTL, constraints and flow as the current main), run from
-an empty build in a fresh clone exactly as CI runs it; coverage comes from the RTL of commit b8876a7. The design is placed, not yet routed, and it is
-not signed off.
+**RTL freeze: commit 27a87c4.** From then on every RTL change needs a reason from a report, a
+review or a failing test. **Outline, fixed with the freeze:** die 386.10 x 193.05 um
+(74,536.6 um2), core 383.94 x 190.89 um (73,290.3 um2), 61.9% utilization of the frozen netlist
+(`flow/config.mk`).
+
+The design is routed to a GDS and has had its first whole sign-off run; it is **not signed off**
+(the run's verdict is not SIGNOFF PASS). Layout figures come from `make final` at commit 52ca9c4
+with the RTL of 27a87c4 (same RTL, constraints and flow as the current main), and the sign-off
+figures from `signoff run signoff/vaportrail.toml -j 3` on that layout (`runs/whole_signoff.rst`).
+The level is flat, so sign-off timing is flat timing.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| function | bench against the bit-exact model | 9 of 9 runs pass, every report beat equal | `make test` (sign-off bench) |
-| subband time | at most 16,000 cycles | 15,685 | workload run, `FIGURE subband_cycles` |
-| report time | at most 309,657 cycles | 302,245 | workload run, `FIGURE report_cycles` |
-| mutants | 26 of 30, and 14 of 20 in control | both bars met (5 survivors listed below) | `make test` |
-| coverage | 90% of lines and branches | 99.3% of lines, 98.9% of branches | `make test` (sign-off coverage) |
-| accuracy | bar in *Numerics* | warm layers within 4.4e-5 (bar 1e-4) | `make model-check` |
-| core clock | 1105.92 MHz at SS, aged | placed WNS +30.3 ps, TNS 0, hold +7.5 ps (ideal clocks) | `make place place-timing` |
-| size | about 78,000 placed instances | 155,180 synthesized, 184,777 placed (miss) | `runs/cell_count.rst` |
-| Vt mix | SLVT at most 32% | 29.5% of placed cells | `make check-floorplan` |
-| utilization | 62% at the start | outline 386.1 x 193.05 um from 62% of the synthesized area; 66.7% placed | `make check-floorplan` |
-| floorplan | keep-out, pin sides, macro rows, layers | check passes | `make check-floorplan` |
-| scan | 16 domain-pure chains | 15 x 1,708-1,709 in clk, 88 in hclk, shift simulation passes | `make scan-check` |
+| function | bench against the bit-exact model | 10 of 10 runs pass in Verilator and in four states | `make test`, sign-off bench 13 of 13 |
+| subband time | at most 16,000 cycles | 15,691 | workload run |
+| report time | at most 309,657 cycles | 301,983 | workload run |
+| coverage | 90% of lines and branches | sign-off coverage passes (99.3% lines, 98.9% branches at b8876a7) | sign-off coverage |
+| equivalence | routed netlist equal to the RTL | equal (sign-off equiv; `make equiv` 101 s) | `runs/whole_signoff.rst` |
+| core clock | 1105.92 MHz at SS, aged | setup -9.3 ps on 9 of 54,255 ends (miss, pending); hold met at every corner | sign-off slack |
+| max transition | 120 ps | 204 pins over at SS, worst 234.7 ps (miss, pending) | sign-off electrical |
+| IR drop | static, at the M9 pins | VDD 8.79 mV worst, 1.26% (estimate: SRAM views typical only); check passes | sign-off ir |
+| power | from the workload | check passes (estimate: SRAM views typical only) | sign-off power |
+| routing | no DRC, no unrouted net | 0 router violations, 214,546 nets routed | `make route-check` |
+| LVS | traced layout | passes (no device deck for asap7: metal traced to cell pins) | sign-off lvs |
+| size | about 78,000 placed instances | 155,464 synthesized, 203,393 placed logic cells (miss, pending) | `runs/cell_count.rst` |
+| hold buffers | recorded | 12,436 in the final netlist | `runs/whole_signoff.rst` |
+| clock trunks | at least 95% of trunk wire on M6-M7 | 89.8% (miss, pending) | `make trunk-report` |
+| Vt mix | SLVT at most 32% | 24.2% of 203,393 instances | `make vt-mix` |
+| scan | 16 domain-pure chains | 15 in clk, 1 in hclk; shift through the final netlist, 0 mismatches | `make scan-check` |
 | reset | no control output unknown after reset | passes from an all-X start | `make reset-check` |
-| constraints | both modes, by the limits | sign-off early run: taps, exceptions, constrained and sdc pass | `make early` |
-| clock tree, routing, IR drop, DRC, LVS, trunks, max transition after routing | see *Specification* | not reached yet | |
-
-The whole `.ci/run` took 26 minutes from an empty build at commit 7bb38d6, with 6 of 6 steps passing.
 
 ### Closed
 - The specification, interface, numerics, compression, microarchitecture, integration notes and
-  the review table (R1 to R19) in `doc/`.
-- A bit-exact reference model with its accuracy check against double precision, a cycle model,
-  and the RTL of every unit at full size (8 lanes, 34 macros), which matches the model on every
-  report beat and meets both cycle limits. The pivot loop takes 13 cycles at 8 lanes, measured by an
-  assertion on every pivot.
-- The testbench (written from the interface document) with its workload, gap, reset, buffer,
-  malformed, register and crossing runs, and the mutant bars.
-- Constraints by mode with the aging derates, the floorplan, macro rows, keep-out, power grid and
-  scan chains, and a placed design that meets the clock at SS.
+  the review table in `doc/`; the bit-exact model and cycle model; the RTL at full size (8 lanes,
+  34 macros), frozen.
+- The testbench with its workload, gap, reset, buffer, malformed, register, crossing and
+  report-stall runs. The report-stall run failed on the RTL before the freeze (REPORT_CYCLES wrong
+  when a stalled link holds three reports), which the last RTL change mended.
+- Constraints by mode, floorplan, power grid, scan chains, clock tree (macro clock pins one stage
+  above the leaves), global and detailed routing, fill, final DEF, netlist and merged GDS.
+- In the whole sign-off run: lock, size, design, structure, placement, equiv, grid, crossings,
+  bench, coverage, lvs, rtl, parasitics, corners, macros, power and ir pass; antenna is N/A.
 
 ### Open
-- Size (`signoff/pending`): the lanes hold about 16,200 cells each against 6,500 planned, because
-  the look-ahead factorization keeps its per-row state in flip-flops. Only 8 lanes meets the cycle
-  limits, and a leaner lane costs about 4,000 cycles a subband. At this size the whole sign-off run
-  does not fit this machine (about 110,000 synthesized cells), so the lane has to shrink before the
-  first whole sign-off.
-- The clock tree is built by `make cts` but not finished: the gated and free branches differ by
-  about 240 ps of skew, which costs about 13,600 hold buffers, and FF hold misses by 4 ps
-  (`runs/first_clock_tree.rst`). Nothing is routed, so routing, antennas, parasitic timing, power,
-  IR drop, DRC, LVS and the trunk report have not been run.
-- Mutant survivors that the bench does not yet catch: a carry bit of the hub's adder tree below
-  the report's resolution, the report port's reset synchronizer clocked on the wrong edge, a clock
-  gate's reset in lane 0, a lane-6 row select and one sequencer state match.
-- Gate-level simulation, equivalence and the RTL freeze with its fixed outline come with the routed
-  design.
+Every miss stands in `signoff/pending`:
+- Setup at SS misses by 9.3 ps on 9 ends in lane 6, and 204 pins exceed the 120 ps transition
+  limit at SS; both wait for an ECO stage on the routed database.
+- The clock trunk share on M6-M7 is 89.8% against 95%.
+- Size: 203,393 placed logic cells against about 78,000 planned (the lanes' look-ahead state).
+- The project's timing check disagrees with sign-off on hold at FF (-0.5 ps against met) and calls
+  23,401 shift-mode ends unconstrained; the cause is not yet found, and CI lists it as open.
+- The checks drc, mutants, clocks, sdc, constrained, exceptions, goals, record, levels, gatesim and
+  faults had not printed their verdicts on this layout when the figures above were written.
+- Own checks not yet seen to fail on a bad input: Vt mix, route check and supply check (the trunk
+  report fails on the design itself). The floorplan check reads only the placed DEF, because the
+  routed DEF's wires need a call that this OpenROAD lacks.
+- Mutant survivors: the hub_carry case aims at the hub's carry and the report-stall run at the
+  sequencer's stamp; whether they now kill those mutants is not yet measured. The report port's
+  reset synchronizer edge, lane 0's clock gate reset and a lane-6 row select still have no test.
+- Hand-off views (`make handoff`: LEF, netlist, SPEF, SDC, Liberty by corner) are scripted but not
+  yet run.
 
 ## Using the repository
 
@@ -73,8 +84,13 @@ The whole `.ci/run` took 26 minutes from an empty build at commit 7bb38d6, with 
 model, the unit benches, and the sign-off command's lock, design and bench checks (the top-level
 testbench on the RTL in all its runs). `make place` synthesizes and places the design at full size,
 `make check-floorplan` holds the placement to the floorplan and scan targets, `make early` gives the
-placed design to the sign-off command's early run, and `make signoff` runs the whole sign-off.
-`.ci/run` runs all of these and ends with a pass and fail count.
+placed design to the sign-off command's early run, and `make final` carries it through the clock
+tree, routing and fill to the final DEF, netlist and GDS. `make route-check`, `make supply-check`,
+`make timing-check`, `make trunk-report`, `make vt-mix`, `make scan-check` and `make equiv` check the
+routed design. `make signoff` rebuilds the level to GDS and runs the whole sign-off and these
+checks. `.ci/run` runs the test command beside the flow through detailed routing and the checks,
+and ends with a pass and fail count; a check of our own whose miss is listed in `signoff/pending`
+counts as open, not passed.
 
 | folder | contents |
 |---|---|
