@@ -17,7 +17,10 @@ RTL    stage         WNS ps  TNS ps    hold ps           overflow     DRC      s
 05:00  clock tree    +14.6   0         +5.0 with margin  not run      not run  193,954        ``macro_clock_pins.rst``
 05:00  global route  -68.1   -13,795   met               2,682 trk    not run  194,775        ``first_route.rst``
 05:00  routed        -44.7   -6,767    +3.7 SS, +0.4 FF  none short   0 (+4)   192,546        ``first_route.rst``
+final  routed        -9.3    -29.9     met, all corners  none short   0        203,393        ``whole_signoff.rst``
 =====  ============  ======  ========  ================  ===========  =======  =============  ===========================
+
+The row ``final`` is the frozen RTL of commit 27a87c4, timed by the whole sign-off run.
 
 The flow time of CI (R12 of the design review) is recorded here from the CI runs of each landing.
 The whole ``.ci/run`` from an empty build at commit 7bb38d6 took 26 minutes on 4 threads: the test
