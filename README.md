@@ -29,6 +29,7 @@ The level is flat, so sign-off timing is flat timing.
 
 | target | specification | measured | run |
 |---|---|---|---|
+| mutants | 26 of 30, and 14 of 20 in control | both bars met, 4 survivors listed below | `make test` (sign-off mutants) |
 | function | bench against the bit-exact model | 10 of 10 runs pass in Verilator and in four states | `make test`, sign-off bench 13 of 13 |
 | subband time | at most 16,000 cycles | 15,691 | workload run |
 | report time | at most 309,657 cycles | 301,983 | workload run |
@@ -72,9 +73,11 @@ Every miss stands in `signoff/pending`:
 - Own checks not yet seen to fail on a bad input: Vt mix, route check and supply check (the trunk
   report fails on the design itself). The floorplan check reads only the placed DEF, because the
   routed DEF's wires need a call that this OpenROAD lacks.
-- Mutant survivors: the hub_carry case aims at the hub's carry and the report-stall run at the
-  sequencer's stamp; whether they now kill those mutants is not yet measured. The report port's
-  reset synchronizer edge, lane 0's clock gate reset and a lane-6 row select still have no test.
+- Mutant survivors (sign-off mutants passes both bars with 4 survivors, in the CI run of this
+  landing): the report port's reset synchronizer clocked on the wrong edge, lane 0's clock gate
+  reset stuck high, a lane-6 row select, and the sequencer's S_SUBBAND_END match in the stamp
+  logic, which the report-stall run does not yet catch. The hub_carry case now kills the hub's
+  carry mutant.
 - Hand-off views (`make handoff`: LEF, netlist, SPEF, SDC, Liberty by corner) are scripted but not
   yet run.
 
