@@ -23,6 +23,12 @@ final  routed        -9.3    -29.9     met, all corners  none short   0        2
 The row ``final`` is the frozen RTL of commit 27a87c4, timed by the whole sign-off run.
 
 The flow time of CI (R12 of the design review) is recorded here from the CI runs of each landing.
+The whole ``.ci/run`` from an empty build in a fresh clone at commit b0c65ae (the flow and checks of
+this landing) took 3,501 s (58 minutes), 12 of 12 steps passing, two of them as open misses listed
+in ``signoff/pending`` (timing check, trunks): flow to GDS on 8 threads 915 s, route check 129 s,
+supply check 275 s, timing check 786 s, equivalence 231 s, early sign-off run 568 s, floorplan
+check 37 s, trunk report 30 s, Vt mix 27 s, then the scan and reset checks; the test command ran
+beside them on 4 threads and took 3,489 s (of it the mutants 1,022 s).
 The whole ``.ci/run`` from an empty build at commit 7bb38d6 took 26 minutes on 4 threads: the test
 command 815 s (of it the mutants about 700 s), placement 146 s, the early sign-off run 298 s, the
 floorplan check 19 s, the scan shift simulation 285 s and the reset check under a second.

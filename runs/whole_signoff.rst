@@ -51,15 +51,17 @@ on with the rest):
             note: ... power and IR drop are estimates
     PASS  ir           2 of 2 items passed, 7665 s
             note: static, with ideal supplies: VDD over its 22 pin shapes on M9; VSS over its 22 pin shapes on M9
+    PASS  gatesim      18 of 18 items passed, 10288 s
 
 Hold passes in both modes at every corner, and the whole setup miss is 9 ends in lane 6 beside the
 keep-out, 9.3 ps at worst. The static IR drop of VDD is 8.79 mV worst (1.26%), 1.31 mV on average;
 it is an estimate, since the SRAMs' power comes from their typical views only. The slew misses sit
 on nets behind buffers that the placement's repair inserted and that routing lengthened.
 
-The checks drc, mutants, clocks, sdc, constrained, exceptions, goals, record, levels, gatesim and
-faults had not printed when this record was written, so their verdicts are not known from this run.
-The earlier discovery run on the layout before the RTL freeze passed gatesim (18 of 18) in 5,203 s.
+The checks drc, mutants, clocks, sdc, constrained, exceptions, goals, record, levels and faults had
+not printed when this record was written, so their verdicts are not known from this run. Of them,
+the CI run of the same commits passed sdc (23 of 23) in the early run on the placed design, and
+mutants (2 of 2, 4 survivors) on the RTL.
 
 Own checks on the same layout
 -----------------------------

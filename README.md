@@ -42,6 +42,7 @@ The level is flat, so sign-off timing is flat timing.
 | routing | no DRC, no unrouted net | 0 router violations, 214,546 nets routed | `make route-check` |
 | LVS | traced layout | passes (no device deck for asap7: metal traced to cell pins) | sign-off lvs |
 | size | about 78,000 placed instances | 155,464 synthesized, 203,393 placed logic cells (miss, pending) | `runs/cell_count.rst` |
+| CI | routes the design and proves equivalence | 12 of 12 steps, 58 minutes from an empty build at b0c65ae | `.ci/run`, `runs/README.rst` |
 | hold buffers | recorded | 12,436 in the final netlist | `runs/whole_signoff.rst` |
 | clock trunks | at least 95% of trunk wire on M6-M7 | 89.8% (miss, pending) | `make trunk-report` |
 | Vt mix | SLVT at most 32% | 24.2% of 203,393 instances | `make vt-mix` |
@@ -58,7 +59,7 @@ The level is flat, so sign-off timing is flat timing.
 - Constraints by mode, floorplan, power grid, scan chains, clock tree (macro clock pins one stage
   above the leaves), global and detailed routing, fill, final DEF, netlist and merged GDS.
 - In the whole sign-off run: lock, size, design, structure, placement, equiv, grid, crossings,
-  bench, coverage, lvs, rtl, parasitics, corners, macros, power and ir pass; antenna is N/A.
+  bench, coverage, lvs, rtl, parasitics, corners, macros, power, ir and gatesim pass; antenna is N/A.
 
 ### Open
 Every miss stands in `signoff/pending`:
@@ -68,8 +69,9 @@ Every miss stands in `signoff/pending`:
 - Size: 203,393 placed logic cells against about 78,000 planned (the lanes' look-ahead state).
 - The project's timing check disagrees with sign-off on hold at FF (-0.5 ps against met) and calls
   23,401 shift-mode ends unconstrained; the cause is not yet found, and CI lists it as open.
-- The checks drc, mutants, clocks, sdc, constrained, exceptions, goals, record, levels, gatesim and
-  faults had not printed their verdicts on this layout when the figures above were written.
+- The checks drc, mutants, clocks, sdc, constrained, exceptions, goals, record, levels and faults
+  had not printed their verdicts on this layout when the figures above were written (gatesim passed
+  18 of 18).
 - Own checks not yet seen to fail on a bad input: Vt mix, route check and supply check (the trunk
   report fails on the design itself). The floorplan check reads only the placed DEF, because the
   routed DEF's wires need a call that this OpenROAD lacks.
