@@ -81,6 +81,34 @@ unset -nocomplain ::env(SCAN_EN_FREE)
 set ::clock_tree_built 1
 read_sdc $project/constraints/vaportrail_$mode.sdc
 set_propagated_clock [all_clocks]
+
+# The timer passes no clock edge through a clock gate whose test enable is held at 1, so in the
+# shift mode every register behind a gate would go untimed. There the value of scan_en is held at
+# the scan flops' select pins instead of at the port: the gates pass the clock, their enables are
+# timed as data, and any other logic that scan_en reaches is timed both ways, which is the
+# stricter reading.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set scan_selects [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDF*"] -filter "name == SE"]
+    if {![llength $scan_selects]} {
+        puts "FAIL timing check: no scan flop select pins to hold in the shift mode"
+        exit 1
+    }
+    set_case_analysis 1 $scan_selects
+    puts "shift: scan_en held at [llength $scan_selects] scan flop select pins"
+}
+
+# The timer keeps the scan flops' SI checks with their select held at 0. In the functional mode the
+# flops capture D, so SI is timed in the shift mode alone, as sign-off does.
+if {$mode eq "func"} {
+    set scan_inputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDF*"] -filter "name == SI"]
+    if {![llength $scan_inputs]} {
+        puts "FAIL timing check: no scan flop SI pins in the functional mode"
+        exit 1
+    }
+    set_false_path -to $scan_inputs
+    puts "func: [llength $scan_inputs] scan flop SI pins left to the shift mode"
+}
 if {![info exists ::env(SPEF)] || [catch {read_spef $::env(SPEF)} message]} {
     puts "FAIL timing check: no parasitics to read ([expr {[info exists ::env(SPEF)] ? $message : {SPEF is not set}}])"
     exit 1
