@@ -21,7 +21,7 @@ HANDOFF_VIEW = PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(ROUTED_DEF) OUT=$(HANDOFF_DIR)
     $(LAYPNR) -exit -no_init scripts/handoff.tcl
 
 .PHONY: handoff handoff-views routed-design routed-checks trunk-report vt-mix route-check supply-check \
-    timing-check run-trunk-report run-vt-mix run-route-check run-supply-check run-timing-check
+    timing-check run-trunk-report run-vt-mix run-route-check run-supply-check run-timing-check check-bad-inputs
 
 routed-design:
 	@test -s $(ROUTED_DEF) || { echo "no routed design at $(ROUTED_DEF): the flow must run first"; exit 1; }
@@ -88,3 +88,18 @@ run-timing-%: $(HANDOFF_DIR)/vaportrail.spef
 	MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) SPEF=$< PROJECT_DIR=$(CURDIR) \
 	    $(ROUTED_CHECK) scripts/timing_check.tcl > $(CHECK_DIR)/timing-$*.log 2>&1; status=$$?; \
 	    grep -v '^\[INFO ODB\|^\[WARNING STA-1212\]' $(CHECK_DIR)/timing-$*.log; exit $$status
+
+# Each own layout check must fail on a broken copy of the routed DEF, for the reason it was broken.
+BAD_DIR := $(CHECK_DIR)/bad
+BAD_CASES := vt_mix:vt:FAIL.Vt.mix:.SLVT.share route_check:route:FAIL.unrouted supply_check:supply:FAIL.supply:.the.VDD.grid
+
+check-bad-inputs: routed-design
+	python3 tests/cases/bad_layout.py $(ROUTED_DEF) $(BAD_DIR)
+	for entry in $(BAD_CASES); do \
+	    script=$${entry%%:*}; rest=$${entry#*:}; name=$${rest%%:*}; expected=$$(echo $${rest#*:} | tr . ' '); \
+	    PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(BAD_DIR)/$$name.def DRC_REPORT=$(ROUTE_DRC_REPORT) REPORTS=$(BAD_DIR) \
+	        $(OPENROAD) -exit -no_init scripts/$$script.tcl > $(BAD_DIR)/$$name.log 2>&1 && \
+	        { echo "$$script passed the broken $$name.def"; exit 1; }; \
+	    grep -q "^$$expected" $(BAD_DIR)/$$name.log || { echo "$$script failed on $$name.def without '$$expected'"; exit 1; }; \
+	    echo "$$script fails on $$name.def: $$(grep -m1 "^$$expected" $(BAD_DIR)/$$name.log)"; \
+	done
