@@ -56,7 +56,16 @@ foreach blockage [$block getBlockages] {
     if {[covers $keepout [$blockage getBBox]] && ![$blockage isSoft]} { set blocked 1 }
 }
 if {!$blocked} { fail "keep-out: no hard placement blockage covers it" }
-foreach level {1 2 3 4 5 6 7} {
+# The final stage takes the routing obstructions off, so a routed DEF is held to its wires instead
+# (see the routing layers below).
+set routed 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+foreach level [expr {$routed ? {} : {1 2 3 4 5 6 7}}] {
     set closed 0
     foreach obstruction [$block getObstructions] {
         if {[[[$obstruction getBBox] getTechLayer] getName] eq "M$level" && [covers $keepout [$obstruction getBBox]]} {
@@ -186,15 +195,29 @@ foreach {side entries} $rows {
 if {[dict get $settings MIN_ROUTING_LAYER] ne "M2" || [dict get $settings MAX_ROUTING_LAYER] ne "M7"} {
     fail "layers: the flow routes signals on [dict get $settings MIN_ROUTING_LAYER] to [dict get $settings MAX_ROUTING_LAYER]"
 }
+# A routed DEF's signal wires are read segment by segment, and none may cross the keep-out either.
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set signal_segments 0
 foreach net [$block getNets] {
     set wire [$net getWire]
-    if {$wire ne "NULL" && ![$net isSpecial]} {
-        foreach shape [$wire getShapes] {
+    if {$wire eq "NULL" || [$net isSpecial]} continue
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
             if {[$shape isVia]} continue
-            if {[[$shape getTechLayer] getRoutingLevel] > 7} { fail "layers: signal [$net getName] runs on [[$shape getTechLayer] getName]" }
+            incr signal_segments
+            set layer [$shape getTechLayer]
+            if {[$layer getRoutingLevel] > 7} { fail "layers: signal [$net getName] runs on [$layer getName]" }
+            if {[overlaps $keepout $shape]} {
+                fail "keep-out: signal [$net getName] has a wire on [$layer getName] in it"
+            }
         }
     }
 }
+puts "layers: $signal_segments signal wire segments read"
 foreach level {8 9} {
     set found 0
     foreach net [$block getNets] {
