@@ -21,7 +21,7 @@ HANDOFF_VIEW = PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(ROUTED_DEF) OUT=$(HANDOFF_DIR)
     $(LAYPNR) -exit -no_init scripts/handoff.tcl
 
 .PHONY: handoff handoff-views routed-design routed-checks trunk-report vt-mix route-check supply-check \
-    timing-check run-trunk-report run-vt-mix run-route-check run-supply-check run-timing-check check-bad-inputs
+    timing-check run-trunk-report run-vt-mix run-route-check run-supply-check run-timing-check check-bad-inputs check-routed-floorplan
 
 routed-design:
 	@test -s $(ROUTED_DEF) || { echo "no routed design at $(ROUTED_DEF): the flow must run first"; exit 1; }
@@ -81,6 +81,12 @@ run-supply-check: export REPORTS = $(CHECK_DIR)
 
 run-timing-check: $(addprefix run-,$(TIMING_CHECKS))
 
+# The floorplan check again on the routed design: keep-out, pins, macros, signal layers and chains
+check-routed-floorplan: routed-design
+	mkdir -p $(CHECK_DIR)
+	CONFIG=flow/config.mk $(ROUTED_CHECK) scripts/check_floorplan.tcl > $(CHECK_DIR)/floorplan.log 2>&1; status=$$?; \
+	    grep -v '^\[INFO ODB' $(CHECK_DIR)/floorplan.log; exit $$status
+
 # The cells' Liberty files repeat one warning about their tables many times, so it is left out of the
 # printed log.
 run-timing-%: $(HANDOFF_DIR)/vaportrail.spef
@@ -91,13 +97,14 @@ run-timing-%: $(HANDOFF_DIR)/vaportrail.spef
 
 # Each own layout check must fail on a broken copy of the routed DEF, for the reason it was broken.
 BAD_DIR := $(CHECK_DIR)/bad
-BAD_CASES := vt_mix:vt:FAIL.Vt.mix:.SLVT.share route_check:route:FAIL.unrouted supply_check:supply:FAIL.supply:.the.VDD.grid
+BAD_CASES := vt_mix:vt:FAIL.Vt.mix:.SLVT.share route_check:route:FAIL.unrouted supply_check:supply:FAIL.supply:.the.VDD.grid \
+    check_floorplan:keepout:FAIL.keep-out:.signal
 
 check-bad-inputs: routed-design
 	python3 tests/cases/bad_layout.py $(ROUTED_DEF) $(BAD_DIR)
 	for entry in $(BAD_CASES); do \
 	    script=$${entry%%:*}; rest=$${entry#*:}; name=$${rest%%:*}; expected=$$(echo $${rest#*:} | tr . ' '); \
-	    PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(BAD_DIR)/$$name.def DRC_REPORT=$(ROUTE_DRC_REPORT) REPORTS=$(BAD_DIR) \
+	    PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(BAD_DIR)/$$name.def DRC_REPORT=$(ROUTE_DRC_REPORT) REPORTS=$(BAD_DIR) CONFIG=flow/config.mk \
 	        $(OPENROAD) -exit -no_init scripts/$$script.tcl > $(BAD_DIR)/$$name.log 2>&1 && \
 	        { echo "$$script passed the broken $$name.def"; exit 1; }; \
 	    grep -q "^$$expected" $(BAD_DIR)/$$name.log || { echo "$$script failed on $$name.def without '$$expected'"; exit 1; }; \
