@@ -64,7 +64,8 @@ switch -- $view {
     }
     lef {
         # Abstract
-        # Occupied layers are blocked whole, so the integrator routes over the block on M8 and M9 only.
+        # Every occupied layer is blocked whole, M8 and M9 too since the grid fills them, so the integrator
+        # reaches the block through its pins alone.
         write_abstract_lef -bloat_occupied_layers $out/vaportrail.lef
     }
     netlist {
