@@ -75,11 +75,12 @@ Every miss stands in `signoff/pending`:
 - Own checks not yet seen to fail on a bad input: Vt mix, route check and supply check (the trunk
   report fails on the design itself). The floorplan check reads only the placed DEF, because the
   routed DEF's wires need a call that this OpenROAD lacks.
-- Mutant survivors (sign-off mutants passes both bars with 4 survivors, in the CI run of this
-  landing): the report port's reset synchronizer clocked on the wrong edge, lane 0's clock gate
-  reset stuck high, a lane-6 row select, and the sequencer's S_SUBBAND_END match in the stamp
-  logic, which the report-stall run does not yet catch. The hub_carry case now kills the hub's
-  carry mutant.
+- Mutant survivors (sign-off mutants passes both bars with 4 survivors): the report port's reset
+  synchronizer with its first stage on the falling edge, the sequencer's hub value pipeline without
+  its reset hold, lane 6's column write into row 25 without the row test, and the report stamp
+  written all through a report's last subband. None of them can change a port, so no test can
+  catch them; `tb/README.rst` gives the reason for each. The hub_carry case kills the hub's carry
+  mutant.
 - Hand-off views (`make handoff`: LEF, netlist, SPEF, SDC, Liberty by corner) are scripted but not
   yet run.
 
