@@ -78,8 +78,9 @@ Every miss stands in `signoff/pending`:
 - Mutant survivors (sign-off mutants passes both bars with 4 survivors): the report port's reset
   synchronizer with its first stage on the falling edge, the sequencer's hub value pipeline without
   its reset hold, lane 6's column write into row 25 without the row test, and the report stamp
-  written all through a report's last subband. None of them can change a port, so no test can
-  catch them; `tb/README.rst` gives the reason for each. The hub_carry case kills the hub's carry
+  written all through a report's last subband. `tb/README.rst` argues for each that it cannot
+  change a port (not proved; simulated beside the real RTL, no port differed), so the bench has no
+  check for them. The hub_carry case kills the hub's carry
   mutant.
 - Hand-off views (`make handoff`: LEF, netlist, SPEF, SDC, Liberty by corner) are scripted but not
   yet run.
