@@ -78,8 +78,12 @@ export HOLD_SLACK_MARGIN = 5
 export TNS_END_PERCENT = 100
 
 # Detailed route
-# A repair on extracted parasitics follows the route, with a smaller hold margin than before it.
-export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
+# A repair on extracted parasitics follows the route, in rounds that are routed and extracted again
+# and taken back when they make things worse (runs/routed_closure.rst). It aims at 5 ps of setup
+# slack, for the difference between the flow's extraction and sign-off's, and a smaller hold margin
+# than before the route. The hook uses a command of the router's own, so it lives in tools/.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/route_repair.tcl
+export ROUTE_SETUP_MARGIN = 5
 export ROUTE_HOLD_MARGIN = 2
 
 # Final report
