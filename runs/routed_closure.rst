@@ -1,12 +1,11 @@
-Closing the routed design: what was tried
-=========================================
+Closing the routed design
+=========================
 
-The routed design of the frozen RTL misses setup at SS by 9.3 ps on 9 ends and has 204 pins over
-the 120 ps transition limit at SS (``runs/whole_signoff.rst``). We tried three repairs on the
-routed database and one with larger margins after the global route. None of them improved the
-design, so the flow stays as it was and both misses stay open in ``signoff/pending``. All runs
-started from ``make final FLOW_THREADS=8`` at commit 7662dad, whose layout is the one that sign-off
-judged, and each read the flow's own extraction.
+The routed design of the frozen RTL missed setup at SS by 9.3 ps on 9 ends and had 204 pins over
+the 120 ps transition limit at SS (``runs/whole_signoff.rst``). Four repairs of our own on the
+routed database failed, and the router's own routed-timing repair then closed both misses on the
+same placement and clock tree. All runs started from ``make final FLOW_THREADS=8`` at commit 7662dad,
+whose layout is the one that the whole sign-off run judged.
 
 Cause
 -----
@@ -54,10 +53,43 @@ setup worse, and the setup repair could not win back what that cost: it stops wh
 outweighs its gain, and on the routed design it stopped short even with more area allowed. The incremental
 routes around the new buffers detoured further or did not close.
 
-What is left
-------------
+The repair that closed
+----------------------
 
-The cure has to make room at the corner before routing, not after it. The candidates are to keep
-the compressor and lane 7 out of the band east of the keep-out, or to fence lane 6 into the room
-under and east of the keep-out, and to balance the lane's free and gated clock branches. None of
-these has been tried yet. The separate ECO stage is not part of the flow, since it did not help.
+The router has a repair of its own for routed designs. It repairs slew, load, setup and hold on
+extracted parasitics, routes and extracts the changed nets again, and keeps a round only if it does
+not make things worse. It places new buffers where their wires went round. Three rounds were kept:
+
+.. code-block:: text
+
+    Round 1 kept: setup slack -3.405, total -7.596, hold slack 2.630, pins at or over limits 24.
+    Round 2 kept: setup slack 4.678, total 0.000, hold slack 2.630, pins at or over limits 0.
+    Round 3 kept: setup slack 10.453, total 0.000, hold slack 2.630, pins at or over limits 0.
+
+Sign-off's slack and electrical checks on the result (``signoff run --only slack,electrical``):
+
+==========================  ================  ==================
+item                        before            after
+==========================  ================  ==================
+setup, func, SS             -9.3 ps, 9 ends   +19.1 ps
+setup, func, TT / FF        met               +181.0 / +241.3 ps
+hold, func, FF              met               +0.9 ps
+slew at SS                  204 pins over     none over
+electrical, slack           fail, fail        pass (only the two pending rows left to remove)
+==========================  ================  ==================
+
+Shift mode reads the same hold figures, and setup there has over 6.7 ns to spare. The sign-off log
+of that run, whose only failures are the two pending rows that had nothing left to list:
+
+.. code-block:: text
+
+    FAIL  electrical   13 of 14 items passed, 1582 s
+            fail pending/slew/*: nothing fails under the pending row vaportrail:electrical:slew/*: remove the row
+    FAIL  slack        42 of 43 items passed, 1584 s
+            fail pending/setup/func/SS: nothing fails under the pending row vaportrail:slack:setup/func/SS: remove the row
+    figures: period_ns=0.90422 setup_slack_ns=0.019072 hold_slack_ns=0.000923
+
+The flow now runs this repair after the detailed route (``tools/route_repair.tcl``), aiming at 5 ps
+of setup slack. Hold at FF has only 0.9 ps to spare. We also tried holding the 512 clock trunk nets
+to M6-M7 from the global route on, for the trunk share, but the router then left 383 violations
+after its first pass and setup fell to -24.9 ps before the repair, so that was dropped.
