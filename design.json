@@ -74,7 +74,8 @@
       "+test=buffers",
       "+test=malformed",
       "+test=registers",
-      "+test=crossing"
+      "+test=crossing",
+      "+test=report_stall"
     ]
   },
   "spec": "doc/specification.rst",
