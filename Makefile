@@ -20,7 +20,8 @@ early: signoff-early
 signoff: final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 3 --out build/signoff || status=1; \
-	$(MAKE) -k route-check trunk-report vt-mix check-floorplan scan-check reset-check equiv || status=1; \
+	$(MAKE) -k route-check supply-check timing-check trunk-report vt-mix check-floorplan check-routed-floorplan \
+	    scan-check reset-check equiv || status=1; \
 	exit $$status
 
 clean:

@@ -1,4 +1,6 @@
 Runs
+====
+
 =====  ============  ======  ========  ================  ===========  =======  =============  ===========================
 RTL    stage         WNS ps  TNS ps    hold ps           overflow     DRC      size           record
 =====  ============  ======  ========  ================  ===========  =======  =============  ===========================
@@ -18,9 +20,11 @@ RTL    stage         WNS ps  TNS ps    hold ps           overflow     DRC      s
 05:00  global route  -68.1   -13,795   met               2,682 trk    not run  194,775        ``first_route.rst``
 05:00  routed        -44.7   -6,767    +3.7 SS, +0.4 FF  none short   0 (+4)   192,546        ``first_route.rst``
 final  routed        -9.3    -29.9     met, all corners  none short   0        203,393        ``whole_signoff.rst``
+final  routed, rep.  +19.1   0         +0.9 FF           none short   0        202,253        ``closed_signoff.rst``
 =====  ============  ======  ========  ================  ===========  =======  =============  ===========================
 
-The row ``final`` is the frozen RTL of commit 27a87c4, timed by the whole sign-off run.
+The rows ``final`` are the frozen RTL of commit 27a87c4, timed by whole sign-off runs: the first
+routed design, and the same placement and tree after the router's routed-timing repair (``rep.``).
 
 The flow time of CI (R12 of the design review) is recorded here from the CI runs of each landing.
 The whole ``.ci/run`` from an empty build in a fresh clone at commit b0c65ae (the flow and checks of
