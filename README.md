@@ -21,31 +21,36 @@ review or a failing test. **Outline, fixed with the freeze:** die 386.10 x 193.0
 (74,536.6 um2), core 383.94 x 190.89 um (73,290.3 um2), 61.9% utilization of the frozen netlist
 (`flow/config.mk`).
 
-The design is routed to a GDS and has had its first whole sign-off run; it is **not signed off**
-(the run's verdict is not SIGNOFF PASS). Layout figures come from `make final` at commit 52ca9c4
-with the RTL of 27a87c4 (same RTL, constraints and flow as the current main), and the sign-off
-figures from `signoff run signoff/vaportrail.toml -j 3` on that layout (`runs/whole_signoff.rst`).
-The level is flat, so sign-off timing is flat timing.
+The design is routed to a GDS and setup, hold and slew close at every corner in both modes; it is
+**not signed off**. The clock tree misses the kit's clock-pin slew limit at TT, and the whole
+sign-off run of the closed layout was killed by the machine running out of memory after its ir
+check, so gatesim, clocks, sdc, drc and mutants have not been judged on that layout. Layout figures
+come from `make final FLOW_THREADS=8` with the flow of commit 86fdc1b (the current main's flow gives
+the same DEF byte for byte), and the sign-off figures from `signoff run signoff/vaportrail.toml -j 3`
+on that layout as far as it got, and from a partial run (`runs/closed_signoff.rst`). The first
+routed design's whole run is in `runs/whole_signoff.rst`. The level is flat, so sign-off timing is
+flat timing.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| mutants | 26 of 30, and 14 of 20 in control | both bars met, 4 survivors listed below | `make test` (sign-off mutants) |
-| function | bench against the bit-exact model | 10 of 10 runs pass in Verilator and in four states | `make test`, sign-off bench 13 of 13 |
-| subband time | at most 16,000 cycles | 15,691 | workload run |
-| report time | at most 309,657 cycles | 301,983 | workload run |
-| coverage | 90% of lines and branches | sign-off coverage passes (99.3% lines, 98.9% branches at b8876a7) | sign-off coverage |
-| equivalence | routed netlist equal to the RTL | equal (sign-off equiv; `make equiv` 101 s) | `runs/whole_signoff.rst` |
-| core clock | 1105.92 MHz at SS, aged | setup -9.3 ps on 9 of 54,255 ends (miss, pending); hold met at every corner | sign-off slack |
-| max transition | 120 ps | 204 pins over at SS, worst 234.7 ps (miss, pending) | sign-off electrical |
-| IR drop | static, at the M9 pins | VDD 8.79 mV worst, 1.26% (estimate: SRAM views typical only); check passes | sign-off ir |
-| power | from the workload | check passes (estimate: SRAM views typical only) | sign-off power |
-| routing | no DRC, no unrouted net | 0 router violations, 214,546 nets routed | `make route-check` |
+| mutants | 26 of 30, and 14 of 20 in control | both bars met (28 of 30, 18 of 20), 4 survivors (listed below) | sign-off mutants |
+| function | bench against the bit-exact model | 10 of 10 runs pass (sign-off bench 14 of 14) | sign-off bench |
+| subband time | at most 16,000 cycles | 15,685 | sign-off bench figures |
+| report time | at most 309,657 cycles | about 302,250 | sign-off bench figures |
+| coverage | 90% of lines and branches | sign-off coverage passes | sign-off coverage |
+| equivalence | routed netlist equal to the RTL | sign-off equiv and rtl pass | `runs/closed_signoff.rst` |
+| core clock | 1105.92 MHz at SS, aged | setup +19.1 ps at SS; hold +0.9 ps at FF | sign-off slack |
+| max transition | 120 ps | no pin over, every corner | sign-off electrical |
+| clock-pin slew | 60 ps at TT | 57 pins over, worst 69.9 ps (miss, pending) | sign-off clocks |
+| IR drop | static, at the M9 pins | VDD 8.79 mV worst (1.26%), VSS 11.6 mV (1.66%); estimate (SRAM views typical only); check passes | sign-off ir |
+| power | from the workload | check passes (estimate: SRAM views typical only); 301.1 mW on the first routed design | sign-off power |
+| routing | no DRC, no unrouted net | 0 router violations, 213,406 nets routed; the DRC deck passed on the first routed design, not yet run on the closed layout | sign-off drc, `make route-check` |
 | LVS | traced layout | passes (no device deck for asap7: metal traced to cell pins) | sign-off lvs |
-| size | about 78,000 placed instances | 155,464 synthesized, 203,393 placed logic cells (miss, pending) | `runs/cell_count.rst` |
-| CI | routes the design and proves equivalence | 12 of 12 steps, 58 minutes from an empty build at b0c65ae | `.ci/run`, `runs/README.rst` |
-| hold buffers | recorded | 12,436 in the final netlist | `runs/whole_signoff.rst` |
-| clock trunks | at least 95% of trunk wire on M6-M7 | 89.8% (miss, pending) | `make trunk-report` |
-| Vt mix | SLVT at most 32% | 24.2% of 203,393 instances | `make vt-mix` |
+| size | about 78,000 placed instances | 155,464 synthesized, 202,253 placed logic cells (miss, pending) | `runs/cell_count.rst` |
+| CI | routes the design and proves equivalence | last measured at b0c65ae: 12 of 12 steps, 58 minutes | `runs/README.rst` |
+| hold buffers | recorded | 10,999 in the final netlist | `runs/closed_signoff.rst` |
+| clock trunks | at least 95% of trunk wire on M6-M7 | 89.7% (miss, pending) | `make trunk-report` |
+| Vt mix | SLVT at most 32% | 24.7% of 202,253 instances | `make vt-mix` |
 | scan | 16 domain-pure chains | 15 in clk, 1 in hclk; shift through the final netlist, 0 mismatches | `make scan-check` |
 | reset | no control output unknown after reset | passes from an all-X start | `make reset-check` |
 
@@ -54,50 +59,55 @@ The level is flat, so sign-off timing is flat timing.
   the review table in `doc/`; the bit-exact model and cycle model; the RTL at full size (8 lanes,
   34 macros), frozen.
 - The testbench with its workload, gap, reset, buffer, malformed, register, crossing and
-  report-stall runs. The report-stall run failed on the RTL before the freeze (REPORT_CYCLES wrong
-  when a stalled link holds three reports), which the last RTL change mended.
+  report-stall runs, all ten now run by sign-off.
 - Constraints by mode, floorplan, power grid, scan chains, clock tree (macro clock pins one stage
-  above the leaves), global and detailed routing, fill, final DEF, netlist and merged GDS.
-- In the whole sign-off run: lock, size, design, structure, placement, equiv, grid, crossings,
-  bench, coverage, lvs, rtl, parasitics, corners, macros, power, ir and gatesim pass; antenna is N/A.
+  above the leaves), global and detailed routing, the repair on the routed design, fill, final DEF,
+  netlist and merged GDS, and the hand-off views (`runs/handoff.rst`).
+- Setup and slew on the routed design: the router's routed-timing repair took setup at SS from
+  -9.3 ps to +19.1 ps and the pins over 120 ps from 204 to none (`runs/routed_closure.rst`).
+- The own checks, each seen to fail on a broken copy of the routed DEF (`make check-bad-inputs`,
+  run in CI): Vt mix, route check, supply check and the floorplan check, which now reads the routed
+  DEF's wires too. The project's timing check times the shift mode through the clock gates.
+- On the closed layout sign-off's lock, size, placement, structure, design, crossings, grid,
+  lvs, equiv, coverage, bench, electrical, parasitics, slack, corners, rtl, power, macros, ir and
+  routing pass. On the first routed design, with the same placement and tree, gatesim, exceptions,
+  constrained, sdc, drc and mutants passed too (`runs/whole_signoff.rst`).
 
 ### Open
 Every miss stands in `signoff/pending`:
-- Setup at SS misses by 9.3 ps on 9 ends in lane 6, and 204 pins exceed the 120 ps transition
-  limit at SS; both wait for an ECO stage on the routed database.
-- The clock trunk share on M6-M7 is 89.8% against 95%.
-- Size: 203,393 placed logic cells against about 78,000 planned (the lanes' look-ahead state).
-- The project's timing check disagrees with sign-off on hold at FF (-0.5 ps against met) and calls
-  23,401 shift-mode ends unconstrained; the cause is not yet found, and CI lists it as open.
-- The checks drc, mutants, clocks, sdc, constrained, exceptions, goals, record, levels and faults
-  had not printed their verdicts on this layout when the figures above were written (gatesim passed
-  18 of 18).
-- Own checks not yet seen to fail on a bad input: Vt mix, route check and supply check (the trunk
-  report fails on the design itself). The floorplan check reads only the placed DEF, because the
-  routed DEF's wires need a call that this OpenROAD lacks.
-- Mutant survivors (sign-off mutants passes both bars with 4 survivors): the report port's reset
-  synchronizer with its first stage on the falling edge, the sequencer's hub value pipeline without
-  its reset hold, lane 6's column write into row 25 without the row test, and the report stamp
-  written all through a report's last subband. `tb/README.rst` argues for each that it cannot
-  change a port (not proved; simulated beside the real RTL, no port differed), so the bench has no
-  check for them. The hub_carry case kills the hub's carry
-  mutant.
-- Hand-off views (`make handoff`: LEF, netlist, SPEF, SDC, Liberty by corner) are scripted but not
-  yet run.
+- The closed layout still needs a whole sign-off run with the machine to itself: its first one was
+  killed after the ir check, so gatesim, clocks, sdc, drc and mutants are not yet judged on it.
+- Clock-pin slew at TT: 57 register clock pins over 60 ps, worst 69.9 ps, in the hub. Two cures
+  made routing and setup worse (`runs/clock_slew.rst`).
+- The clock trunk share on M6-M7 is 89.7% against 95%. Holding the trunk nets to M6-M7 in routing
+  left the router with 383 violations.
+- Size: 202,253 placed logic cells against about 78,000 planned (the lanes' look-ahead state).
+- The project's timing check reads hold in the shift mode at FF 0.5 ps short on one scan input,
+  which sign-off finds met (it reads a different extraction); CI lists it as open.
+- The sign-off record (`runs/signoff.csv`) has no row yet, so sign-off's record check fails; it is
+  written by a run with `--record`.
+- Mutant survivors: the report port's reset synchronizer with its first stage on the falling edge,
+  the sequencer's hub value pipeline without its reset hold, lane 6's column write into row 25
+  without the row test, and the report stamp written all through a report's last subband.
+  `tb/README.rst` argues for each that it cannot change a port (not proved; simulated beside the
+  real RTL, no port differed), so the bench has no check for them.
+- Hold at FF has 0.9 ps to spare on the closed layout.
 
 ## Using the repository
 
 `make test` is the test command: the model's accuracy check and the committed cases against the
-model, the unit benches, and the sign-off command's lock, design and bench checks (the top-level
-testbench on the RTL in all its runs). `make place` synthesizes and places the design at full size,
-`make check-floorplan` holds the placement to the floorplan and scan targets, `make early` gives the
-placed design to the sign-off command's early run, and `make final` carries it through the clock
-tree, routing and fill to the final DEF, netlist and GDS. `make route-check`, `make supply-check`,
-`make timing-check`, `make trunk-report`, `make vt-mix`, `make scan-check` and `make equiv` check the
-routed design. `make signoff` rebuilds the level to GDS and runs the whole sign-off and these
-checks. `.ci/run` runs the test command beside the flow through detailed routing and the checks,
-and ends with a pass and fail count; a check of our own whose miss is listed in `signoff/pending`
-counts as open, not passed.
+model, the unit benches, and the sign-off command's lock, design, bench, coverage and mutants
+checks (the top-level testbench on the RTL in all its runs). `make place` synthesizes and places
+the design at full size, `make check-floorplan` holds the placement to the floorplan and scan
+targets, `make early` gives the placed design to the sign-off command's early run, and `make final`
+carries it through the clock tree, routing, the repair on the routed wires and fill to the final
+DEF, netlist and GDS. `make route-check`, `make supply-check`, `make timing-check`,
+`make trunk-report`, `make vt-mix`, `make check-routed-floorplan`, `make scan-check` and
+`make equiv` check the routed design, `make check-bad-inputs` shows that the layout checks fail on
+broken copies of it, and `make handoff` writes the hand-off views. `make signoff` rebuilds the level
+to GDS and runs the whole sign-off and these checks. `.ci/run` runs the test command beside the
+flow through detailed routing and the checks, and ends with a count of passed, open and failed
+steps; a check of our own whose miss is listed in `signoff/pending` counts as open.
 
 | folder | contents |
 |---|---|
