@@ -33,7 +33,7 @@ flat timing.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| mutants | 26 of 30, and 14 of 20 in control | both bars met (28 of 30, 18 of 20), 4 survivors (listed below) | sign-off mutants |
+| mutants | 26 of 30, and 14 of 20 in control | both bars met (28 of 30, 18 of 20), 4 survivors (listed below) | `make test` (sign-off mutants), before the report-stall run joined the bench |
 | function | bench against the bit-exact model | 10 of 10 runs pass (sign-off bench 14 of 14) | sign-off bench |
 | subband time | at most 16,000 cycles | 15,685 | sign-off bench figures |
 | report time | at most 309,657 cycles | about 302,250 | sign-off bench figures |
@@ -74,16 +74,18 @@ flat timing.
   constrained, sdc, drc and mutants passed too (`runs/whole_signoff.rst`).
 
 ### Open
-Every miss stands in `signoff/pending`:
+The misses stand in `signoff/pending`; the rest is work still to do.
 - The closed layout still needs a whole sign-off run with the machine to itself: its first one was
   killed after the ir check, so gatesim, clocks, sdc, drc and mutants are not yet judged on it.
-- Clock-pin slew at TT: 57 register clock pins over 60 ps, worst 69.9 ps, in the hub. Two cures
+- Clock-pin slew at TT: 57 register clock pins over 60 ps, worst 69.9 ps on a hub register. Two cures
   made routing and setup worse (`runs/clock_slew.rst`).
 - The clock trunk share on M6-M7 is 89.7% against 95%. Holding the trunk nets to M6-M7 in routing
   left the router with 383 violations.
 - Size: 202,253 placed logic cells against about 78,000 planned (the lanes' look-ahead state).
-- The project's timing check reads hold in the shift mode at FF 0.5 ps short on one scan input,
-  which sign-off finds met (it reads a different extraction); CI lists it as open.
+- The project's timing check, which reads the hand-off SPEF with OpenROAD's timer, is pessimistic
+  against sign-off: setup at SS -1.1 ps on the closed layout where sign-off reads +19.1 ps, and on
+  the first routed design hold at FF 0.5 ps short on one scan input where sign-off found it met.
+  CI lists it as open.
 - The sign-off record (`runs/signoff.csv`) has no row yet, so sign-off's record check fails; it is
   written by a run with `--record`.
 - Mutant survivors: the report port's reset synchronizer with its first stage on the falling edge,
