@@ -65,7 +65,8 @@ Partial run (``--only size,placement,routing,power,slack,bench,constrained,excep
     PASS  slack        42 of 42 items passed, 3029 s
     PASS  routing      5 of 5 items passed, 3799 s
 
-Its constrained, exceptions and record checks had not printed when this record was written.
+It was stopped before its constrained, exceptions and record checks printed, so it wrote no row
+for the record.
 
 Static IR drop, fed at the 22 M9 pin shapes of each net: VDD 8.79 mV worst (1.26%), 1.31 mV on
 average; VSS 11.6 mV worst (1.66%). Both are estimates, because the SRAMs have typical views only.
