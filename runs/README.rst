@@ -26,9 +26,11 @@ final  routed, rep.  +19.1   0         +0.9 FF           none short   0        2
 The rows ``final`` are the frozen RTL of commit 27a87c4, timed by whole sign-off runs: the first
 routed design, and the same placement and tree after the router's routed-timing repair (``rep.``).
 
-The flow time of CI (R12 of the design review) is recorded here from the CI runs of each landing.
+The flow time of CI, which the design review asks to be recorded, is kept here from the CI runs of each landing.
+The CI run of the landing at commit bc7fbe6 (the flow of commit 86fdc1b, with the routed-timing
+repair) passed in 2,493 s (42 minutes), as the CI service reported it; its step times were not kept.
 The whole ``.ci/run`` from an empty build in a fresh clone at commit b0c65ae (the flow and checks of
-this landing) took 3,501 s (58 minutes), 12 of 12 steps passing, two of them as open misses listed
+that landing) took 3,501 s (58 minutes), 12 of 12 steps passing, two of them as open misses listed
 in ``signoff/pending`` (timing check, trunks): flow to GDS on 8 threads 915 s, route check 129 s,
 supply check 275 s, timing check 786 s, equivalence 231 s, early sign-off run 568 s, floorplan
 check 37 s, trunk report 30 s, Vt mix 27 s, then the scan and reset checks; the test command ran

@@ -22,18 +22,17 @@ review or a failing test. **Outline, fixed with the freeze:** die 386.10 x 193.0
 (`flow/config.mk`).
 
 The design is routed to a GDS and setup, hold and slew close at every corner in both modes; it is
-**not signed off**. The clock tree misses the kit's clock-pin slew limit at TT, and the whole
-sign-off run of the closed layout was killed by the machine running out of memory after its ir
-check, so gatesim, clocks, sdc, drc and mutants have not been judged on that layout. Layout figures
-come from `make final FLOW_THREADS=8` with the flow of commit 86fdc1b (the current main's flow gives
-the same DEF byte for byte), and the sign-off figures from `signoff run signoff/vaportrail.toml -j 3`
-on that layout as far as it got, and from a partial run (`runs/closed_signoff.rst`). The first
-routed design's whole run is in `runs/whole_signoff.rst`. The level is flat, so sign-off timing is
-flat timing.
+**not signed off**. The whole sign-off run of the routed GDS in both modes ends **SIGNOFF OPEN**:
+27 checks pass and the one open check, clocks, is the clock tree's miss of the kit's clock-pin slew
+limit at TT, listed in `signoff/pending`. Layout figures come from `make final FLOW_THREADS=8` with
+the flow of commit 86fdc1b (the current main's flow gives the same DEF byte for byte), and the
+sign-off figures from `signoff run signoff/vaportrail.toml -j 3 --record` at commit bc7fbe6 on that
+layout (`runs/closed_signoff.rst`, record in `runs/signoff.csv`). The first routed design's whole
+run is in `runs/whole_signoff.rst`. The level is flat, so sign-off timing is flat timing.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| mutants | 26 of 30, and 14 of 20 in control | both bars met (28 of 30, 18 of 20), 4 survivors (listed below) | `make test` (sign-off mutants), before the report-stall run joined the bench |
+| mutants | 26 of 30, and 14 of 20 in control | both bars met (28 of 30, 18 of 20), 4 survivors (listed below) | sign-off mutants (whole run) and `make test` |
 | function | bench against the bit-exact model | 10 of 10 runs pass (sign-off bench 14 of 14) | sign-off bench |
 | subband time | at most 16,000 cycles | 15,685 | sign-off bench figures |
 | report time | at most 309,657 cycles | about 302,250 | sign-off bench figures |
@@ -41,13 +40,13 @@ flat timing.
 | equivalence | routed netlist equal to the RTL | sign-off equiv and rtl pass | `runs/closed_signoff.rst` |
 | core clock | 1105.92 MHz at SS, aged | setup +19.1 ps at SS; hold +0.9 ps at FF | sign-off slack |
 | max transition | 120 ps | no pin over, every corner | sign-off electrical |
-| clock-pin slew | 60 ps at TT | 57 pins over, worst 69.9 ps (miss, pending) | sign-off clocks |
-| IR drop | static, at the M9 pins | VDD 8.79 mV worst (1.26%), VSS 11.6 mV (1.66%); estimate (SRAM views typical only); check passes | sign-off ir |
-| power | from the workload | check passes (estimate: SRAM views typical only); 301.1 mW on the first routed design | sign-off power |
-| routing | no DRC, no unrouted net | 0 router violations, 213,406 nets routed; the DRC deck passed on the first routed design, not yet run on the closed layout | sign-off drc, `make route-check` |
+| clock-pin slew | 60 ps at TT | 57 of 25,758 pins over, worst 69.8 ps (open, pending) | sign-off clocks |
+| IR drop | static, at the M9 pins | 11.6 mV worst (1.66%, VSS); estimate (SRAM views typical only); check passes | sign-off ir |
+| power | from the workload | 301.1 mW, check passes (estimate: SRAM views typical only) | sign-off power |
+| routing | no DRC, no unrouted net | 0 router violations, 213,406 nets routed; the DRC deck passes | sign-off drc and routing, `make route-check` |
 | LVS | traced layout | passes (no device deck for asap7: metal traced to cell pins) | sign-off lvs |
 | size | about 78,000 placed instances | 155,464 synthesized, 202,253 placed logic cells (miss, pending) | `runs/cell_count.rst` |
-| CI | routes the design and proves equivalence | last measured at b0c65ae: 12 of 12 steps, 58 minutes | `runs/README.rst` |
+| CI | routes the design and proves equivalence | passed at bc7fbe6 in 2,493 s (42 minutes); step times last kept at b0c65ae | `runs/README.rst` |
 | hold buffers | recorded | 10,999 in the final netlist | `runs/closed_signoff.rst` |
 | clock trunks | at least 95% of trunk wire on M6-M7 | 89.7% (miss, pending) | `make trunk-report` |
 | Vt mix | SLVT at most 32% | 24.7% of 202,253 instances | `make vt-mix` |
@@ -68,15 +67,13 @@ flat timing.
 - The own checks, each seen to fail on a broken copy of the routed DEF (`make check-bad-inputs`,
   run in CI): Vt mix, route check, supply check and the floorplan check, which now reads the routed
   DEF's wires too. The project's timing check times the shift mode through the clock gates.
-- On the closed layout sign-off's lock, size, placement, structure, design, crossings, grid,
-  lvs, equiv, coverage, bench, electrical, parasitics, slack, corners, rtl, power, macros, ir and
-  routing pass. On the first routed design, with the same placement and tree, gatesim, exceptions,
-  constrained, sdc, drc and mutants passed too (`runs/whole_signoff.rst`).
+- The whole sign-off run of the closed layout in both modes, SS, TT and FF, with extracted
+  parasitics, power from the workload and static IR drop at the M9 pins: every check but clocks
+  passes, among them gatesim, drc, lvs, equiv, slack, electrical, sdc, constrained, exceptions,
+  mutants and goals, and it wrote the record (`runs/closed_signoff.rst`, `runs/signoff.csv`).
 
 ### Open
 The misses stand in `signoff/pending`; the rest is work still to do.
-- The closed layout still needs a whole sign-off run with the machine to itself: its first one was
-  killed after the ir check, so gatesim, clocks, sdc, drc and mutants are not yet judged on it.
 - Clock-pin slew at TT: 57 register clock pins over 60 ps, worst 69.9 ps on a hub register. Two cures
   made routing and setup worse (`runs/clock_slew.rst`).
 - The clock trunk share on M6-M7 is 89.7% against 95%. Holding the trunk nets to M6-M7 in routing
@@ -86,8 +83,6 @@ The misses stand in `signoff/pending`; the rest is work still to do.
   against sign-off: setup at SS -1.1 ps on the closed layout where sign-off reads +19.1 ps, and on
   the first routed design hold at FF 0.5 ps short on one scan input where sign-off found it met.
   CI lists it as open.
-- The sign-off record (`runs/signoff.csv`) has no row yet, so sign-off's record check fails; it is
-  written by a run with `--record`.
 - Mutant survivors: the report port's reset synchronizer with its first stage on the falling edge,
   the sequencer's hub value pipeline without its reset hold, lane 6's column write into row 25
   without the row test, and the report stamp written all through a report's last subband.
