@@ -56,14 +56,15 @@ export PLACE_DENSITY = 0.68
 
 # Clock tree
 # The stock repair after the tree is left out. Our hooks take the macro clock pins out of the tree
-# and hang them on it again after, keep the trunks on M6-M7, read the constraints again for the
-# port budgets and repair. FLOW_SDC carries the
-# constraints' path into that stage, which drops SDC_FILE.
+# and hang them on it again after, move leaf buffers that stand far from their registers, keep the
+# trunks on M6-M7, read the constraints again for the port budgets and repair. FLOW_SDC carries the
+# constraints' path into that stage, which drops SDC_FILE. CTS_TOOL_ARGS comes from tools/tools.mk:
+# the tree builder's own limit on the clock slew at the registers (runs/clock_slew.rst).
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export FLOW_SDC = $(PROJECT_DIR)/constraints/vaportrail_func.sdc
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 $(CTS_TOOL_ARGS)
 export CTS_SETUP_MARGIN = 60
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

@@ -86,6 +86,105 @@ foreach inst [$block getInsts] {
 global_connect
 puts "clock tree: $fed macros clocked one stage above the leaves, each within [expr {$farthest / $dbu}] um"
 
+# Leaf buffers amid their registers
+# Leaf buffers can stand at the edge of their registers: in the hub one stood 35 um from the centre
+# of its 57 registers, and the farthest of them got 70 ps of clock slew at TT against the kit's
+# 60 ps. A leaf buffer more than 10 um from the centre of the registers it drives is put on the
+# nearest site to that centre clear of fixed cells and blockages (the legalizer alone sends a moved
+# cell back where it stood), held there while the cells under it give way, and marked dont-touch.
+# The setup repair after the tree may still move a tree buffer back for the skew it gives: that
+# hub buffer ended 33 um off again in a trial with the tree of the first routed design, so the
+# slew limit at the registers that the tree builder is given (tools/tools.mk) does most of the
+# work. A leaf buffer whose farthest register is over 35 um away drives with at least a BUFx12f.
+set ::site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set ::rows_by_y {}
+foreach row [$block getRows] { dict lappend ::rows_by_y [[$row getBBox] yMin] $row }
+set ::row_ys [lsort -integer [dict keys $::rows_by_y]]
+set ::obstacles {}
+foreach inst [$block getInsts] {
+    if {[$inst isFixed]} { lappend ::obstacles [$inst getBBox] }
+}
+foreach blockage [$block getBlockages] { lappend ::obstacles [$blockage getBBox] }
+proc clear_of {x0 y0 x1 y1} {
+    foreach box $::obstacles {
+        if {$x0 < [$box xMax] && $x1 > [$box xMin] && $y0 < [$box yMax] && $y1 > [$box yMin]} { return 0 }
+    }
+    return 1
+}
+proc free_site {master cx cy} {
+    set dbu [[ord::get_db_block] getDefUnits]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set best ""
+    foreach y $::row_ys {
+        set dy [expr {abs($y + $height / 2 - $cy)}]
+        if {$dy > 20 * $dbu} continue
+        foreach row [dict get $::rows_by_y $y] {
+            set x0 [[$row getBBox] xMin]
+            set x1 [[$row getBBox] xMax]
+            set k [expr {round(($cx - $width / 2.0 - $x0) / $::site_width)}]
+            foreach step {0 1 -1 2 -2 3 -3 4 -4 6 -6 8 -8 12 -12 16 -16 24 -24} {
+                set x [expr {$x0 + ($k + $step) * $::site_width}]
+                if {$x < $x0 || $x + $width > $x1} continue
+                if {![clear_of $x $y [expr {$x + $width}] [expr {$y + $height}]]} continue
+                set cost [expr {abs($x + $width / 2 - $cx) + $dy}]
+                if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $x $y [$row getOrient]] }
+                break
+            }
+        }
+    }
+    return $best
+}
+set moved 0
+set sized 0
+set held {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match BUF* [$master getName]]} continue
+    set net [output_net $inst]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} { lappend sinks [centre [[$iterm getInst] getBBox]] }
+    }
+    if {[llength $sinks] < 2} continue
+    set sx 0
+    set sy 0
+    foreach sink $sinks { set sx [expr {$sx + [lindex $sink 0]}]; set sy [expr {$sy + [lindex $sink 1]}] }
+    set cx [expr {$sx / [llength $sinks]}]
+    set cy [expr {$sy / [llength $sinks]}]
+    lassign [centre [$inst getBBox]] x y
+    set move [expr {abs($x - $cx) + abs($y - $cy) > 10 * $dbu}]
+    if {$move} {
+        set x $cx
+        set y $cy
+    }
+    set far 0
+    foreach sink $sinks { set far [expr {max($far, abs([lindex $sink 0] - $x) + abs([lindex $sink 1] - $y))}] }
+    if {$far > 35 * $dbu && [regexp {^BUFx([0-9]+)} [$master getName] -> drive] && $drive < 12} {
+        $inst swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+        incr sized
+    }
+    if {$move} {
+        set site [free_site [$inst getMaster] $cx $cy]
+        if {$site ne ""} {
+            lassign $site cost sx sy orient
+            $inst setOrient $orient
+            $inst setLocation $sx $sy
+            $inst setPlacementStatus FIRM
+            lappend held $inst
+            lappend ::obstacles [$inst getBBox]
+            incr moved
+        }
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+    set_dont_touch [get_cells [$inst getName]]
+}
+puts "clock tree: $moved leaf buffers moved amid their registers, $sized sized up to BUFx12f"
+
 # Clock trunks
 # Every clock net above the leaf buffers is routed on M6 and M7, and the leaf nets go where their
 # pins need them.
