@@ -12,6 +12,11 @@ GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
 OPENROAD ?= openroad
 
+# The tree builder's own limit on the clock slew at register pins, which flow/config.mk adds to
+# CTS_ARGS: it aims at 4/5 of it, 57.6 ps, at the slow corner, so that the pins keep under the kit's
+# 60 ps at TT after routing (runs/clock_slew.rst).
+export CTS_TOOL_ARGS := -max_sink_slew 72
+
 # Four-state simulator for the bench's second run (tb/bench.mk)
 FOUR_STATE_SIM ?= poppy sim --threads 4
 
@@ -29,7 +34,7 @@ RTL_FILES = $(shell grep -v '^\s*\(//\|#\|+\|$$\)' rtl/files.f 2>/dev/null)
 SDC_FILES = $(wildcard constraints/*.sdc)
 
 .PHONY: routed-picture outline synth floorplan place picture check-floorplan signoff-early place-timing place-congestion cts cts-timing \
-    route route-timing final final-timing
+    route route-timing final final-timing clock-slew
 
 # Synthesis
 synth: $(FLOW_RESULTS)/synth.v $(FLOW_REPORTS)/cells_by_unit.txt
@@ -78,7 +83,7 @@ $(ORFS_RESULTS)/3_place.odb: $(ORFS_RESULTS)/3_1_place_gp_skip_io.odb flow/place
 floorplan: $(ORFS_RESULTS)/2_floorplan.odb
 
 # Clock tree, timed at both corners from here on
-$(ORFS_RESULTS)/4_cts.odb: $(ORFS_RESULTS)/3_place.odb flow/cts_prepare.tcl flow/cts.tcl
+$(ORFS_RESULTS)/4_cts.odb: $(ORFS_RESULTS)/3_place.odb flow/cts_prepare.tcl flow/cts.tcl tools/tools.mk
 	$(ORFS_STEP) CORNERS="slow fast" do-4_1_cts do-4_cts
 
 cts: $(FLOW_RESULTS)/cts.def
@@ -134,6 +139,12 @@ final-timing: $(ORFS_RESULTS)/6_final.odb flow/timing.tcl
 	    PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_DIR=$(CURDIR) DB=$< REPORTS=$(FLOW_REPORTS) STAGE=final_$$corner \
 	        TIMING_CORNER=$$corner CLOCK_TREE_BUILT=1 PARASITICS=extract $(LAYPNR) -exit flow/timing.tcl || exit 1; \
 	done
+
+# Register clock-pin slew of the routed design at TT, a quick look beside sign-off's clocks check
+clock-slew: $(ORFS_RESULTS)/6_final.odb flow/clock_slew.tcl
+	mkdir -p $(FLOW_REPORTS)
+	PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_DIR=$(CURDIR) DB=$< REPORTS=$(FLOW_REPORTS) TIMING_CORNER=TT \
+	    $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/clock_slew.tcl
 
 # Placed design as DEF, for sign-off's early run and for the pictures
 place: $(FLOW_RESULTS)/placed.def
