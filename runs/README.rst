@@ -21,10 +21,12 @@ RTL    stage         WNS ps  TNS ps    hold ps           overflow     DRC      s
 05:00  routed        -44.7   -6,767    +3.7 SS, +0.4 FF  none short   0 (+4)   192,546        ``first_route.rst``
 final  routed        -9.3    -29.9     met, all corners  none short   0        203,393        ``whole_signoff.rst``
 final  routed, rep.  +19.1   0         +0.9 FF           none short   0        202,253        ``closed_signoff.rst``
+final  routed, slew  +29.8   0         +4.6 FF           none short   0        202,295        ``slew_signoff.rst``
 =====  ============  ======  ========  ================  ===========  =======  =============  ===========================
 
 The rows ``final`` are the frozen RTL of commit 27a87c4, timed by whole sign-off runs: the first
-routed design, and the same placement and tree after the router's routed-timing repair (``rep.``).
+routed design, the same placement and tree after the router's routed-timing repair (``rep.``), and
+the same placement with the slew-limited clock tree (``slew``), which signs off.
 
 The flow time of CI, which the design review asks to be recorded, is kept here from the CI runs of each landing.
 The CI run of the landing at commit bc7fbe6 (the flow of commit 86fdc1b, with the routed-timing

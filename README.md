@@ -21,14 +21,18 @@ review or a failing test. **Outline, fixed with the freeze:** die 386.10 x 193.0
 (74,536.6 um2), core 383.94 x 190.89 um (73,290.3 um2), 61.9% utilization of the frozen netlist
 (`flow/config.mk`).
 
-The design is routed to a GDS and setup, hold and slew close at every corner in both modes; it is
-**not signed off**. The whole sign-off run of the routed GDS in both modes ends **SIGNOFF OPEN**:
-27 checks pass and the one open check, clocks, is the clock tree's miss of the kit's clock-pin slew
-limit at TT, listed in `signoff/pending`. Layout figures come from `make final FLOW_THREADS=8` with
-the flow of commit 86fdc1b (the current main's flow gives the same DEF byte for byte), and the
-sign-off figures from `signoff run signoff/vaportrail.toml -j 3 --record` at commit bc7fbe6 on that
-layout (`runs/closed_signoff.rst`, record in `runs/signoff.csv`). The first routed design's whole
-run is in `runs/whole_signoff.rst`. The level is flat, so sign-off timing is flat timing.
+The design is routed to a GDS, and the whole sign-off run of the routed GDS in both modes ends
+**SIGNOFF PASS**: every check of the sign-off command passes, among them slack (setup +29.8 ps at
+SS, hold +4.6 ps at FF), electrical, clocks (worst register clock-pin slew 53.9 ps at TT against
+60 ps), gatesim, drc, lvs, equiv, sdc, constrained, exceptions and mutants. Two of the project's own
+targets still miss and stand in `signoff/pending`: the clock trunk share on M6-M7 (92.4% against
+95%) and the placed size (202,295 cells against about 78,000). Layout figures come from
+`make final FLOW_THREADS=8` with the flow of commit 5a3d21f (the current main's flow gives the same
+DEF byte for byte), and the sign-off figures from `signoff run signoff/vaportrail.toml -j 3
+--record` at commit 66f366f on that layout (`runs/slew_signoff.rst`, record in `runs/signoff.csv`).
+The layout before the slew-limited clock tree and its whole run are in `runs/closed_signoff.rst`,
+the first routed design's in `runs/whole_signoff.rst`. The level is flat, so sign-off timing is
+flat timing.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -37,19 +41,19 @@ run is in `runs/whole_signoff.rst`. The level is flat, so sign-off timing is fla
 | subband time | at most 16,000 cycles | 15,685 | sign-off bench figures |
 | report time | at most 309,657 cycles | about 302,250 | sign-off bench figures |
 | coverage | 90% of lines and branches | sign-off coverage passes | sign-off coverage |
-| equivalence | routed netlist equal to the RTL | sign-off equiv and rtl pass | `runs/closed_signoff.rst` |
-| core clock | 1105.92 MHz at SS, aged | setup +19.1 ps at SS; hold +0.9 ps at FF | sign-off slack |
+| equivalence | routed netlist equal to the RTL | sign-off equiv and rtl pass; `make equiv` EQUIVALENT | `runs/slew_signoff.rst` |
+| core clock | 1105.92 MHz at SS, aged | setup +29.8 ps at SS; hold +4.6 ps at FF | sign-off slack |
 | max transition | 120 ps | no pin over, every corner | sign-off electrical |
-| clock-pin slew | 60 ps at TT | 57 of 25,758 pins over, worst 69.8 ps (open, pending) | sign-off clocks |
+| clock-pin slew | 60 ps at TT | none of 25,758 register clock pins over, worst 53.9 ps | sign-off clocks |
 | IR drop | static, at the M9 pins | 11.6 mV worst (1.66%, VSS); estimate (SRAM views typical only); check passes | sign-off ir |
 | power | from the workload | 301.1 mW, check passes (estimate: SRAM views typical only) | sign-off power |
-| routing | no DRC, no unrouted net | 0 router violations, 213,406 nets routed; the DRC deck passes | sign-off drc and routing, `make route-check` |
+| routing | no DRC, no unrouted net | 0 router violations, 213,420 nets routed; the DRC deck passes | sign-off drc and routing, `make route-check` |
 | LVS | traced layout | passes (no device deck for asap7: metal traced to cell pins) | sign-off lvs |
-| size | about 78,000 placed instances | 155,464 synthesized, 202,253 placed logic cells (miss, pending) | `runs/cell_count.rst` |
+| size | about 78,000 placed instances | 155,464 synthesized, 202,295 placed logic cells (miss, pending) | `runs/cell_count.rst` |
 | CI | routes the design and proves equivalence | passed at bc7fbe6 in 2,493 s (42 minutes); step times last kept at b0c65ae | `runs/README.rst` |
-| hold buffers | recorded | 10,999 in the final netlist | `runs/closed_signoff.rst` |
-| clock trunks | at least 95% of trunk wire on M6-M7 | 89.7% (miss, pending) | `make trunk-report` |
-| Vt mix | SLVT at most 32% | 24.7% of 202,253 instances | `make vt-mix` |
+| hold buffers | recorded | 10,826 in the final netlist | `runs/slew_signoff.rst` |
+| clock trunks | at least 95% of trunk wire on M6-M7 | 92.4% (miss, pending) | `make trunk-report` |
+| Vt mix | SLVT at most 32% | 24.1% of 202,295 instances | `make vt-mix` |
 | scan | 16 domain-pure chains | 15 in clk, 1 in hclk; shift through the final netlist, 0 mismatches | `make scan-check` |
 | reset | no control output unknown after reset | passes from an all-X start | `make reset-check` |
 
@@ -67,28 +71,28 @@ run is in `runs/whole_signoff.rst`. The level is flat, so sign-off timing is fla
 - The own checks, each seen to fail on a broken copy of the routed DEF (`make check-bad-inputs`,
   run in CI): Vt mix, route check, supply check and the floorplan check, which now reads the routed
   DEF's wires too. The project's timing check times the shift mode through the clock gates.
-- The whole sign-off run of the closed layout in both modes, SS, TT and FF, with extracted
-  parasitics, power from the workload and static IR drop at the M9 pins: every check but clocks
-  passes, among them gatesim, drc, lvs, equiv, slack, electrical, sdc, constrained, exceptions,
-  mutants and goals, and it wrote the record (`runs/closed_signoff.rst`, `runs/signoff.csv`).
+- The clock tree keeps every register clock pin under the kit's 60 ps at TT: the tree builder's
+  slew limit at the registers splits the wide leaf clusters of the hub, and leaf buffers that stood
+  far from their registers are placed amid them (`runs/clock_slew.rst`).
+- The whole sign-off run of the routed GDS in both modes, SS, TT and FF, with extracted
+  parasitics, power from the workload and static IR drop at the M9 pins, passes every check and
+  wrote the record (`runs/slew_signoff.rst`, `runs/signoff.csv`).
 
 ### Open
 The misses stand in `signoff/pending`; the rest is work still to do.
-- Clock-pin slew at TT: 57 register clock pins over 60 ps, worst 69.9 ps on a hub register. Two cures
-  made routing and setup worse (`runs/clock_slew.rst`).
-- The clock trunk share on M6-M7 is 89.7% against 95%. Holding the trunk nets to M6-M7 in routing
-  left the router with 383 violations.
-- Size: 202,253 placed logic cells against about 78,000 planned (the lanes' look-ahead state).
-- The project's timing check, which reads the hand-off SPEF with OpenROAD's timer, is pessimistic
-  against sign-off: setup at SS -1.1 ps on the closed layout where sign-off reads +19.1 ps, and on
-  the first routed design hold at FF 0.5 ps short on one scan input where sign-off found it met.
-  CI lists it as open.
+- The clock trunk share on M6-M7 is 92.4% against 95%. The trunk nets that also feed clock gates
+  take the signal layers; holding them to M6-M7 reaches 97-98%, but each such trial left pins over
+  slew or load limits after the routed repair (`runs/clock_slew.rst`).
+- Size: 202,295 placed logic cells against about 78,000 planned (the lanes' look-ahead state).
+- The project's timing check, which reads the hand-off SPEF with OpenROAD's timer, reads less
+  slack than sign-off (setup at SS +12.1 ps where sign-off reads +29.8 ps); it passes on this layout,
+  but missed by 1.1 ps on the closed one, so a margin near zero may show up as a miss there first.
 - Mutant survivors: the report port's reset synchronizer with its first stage on the falling edge,
   the sequencer's hub value pipeline without its reset hold, lane 6's column write into row 25
   without the row test, and the report stamp written all through a report's last subband.
   `tb/README.rst` argues for each that it cannot change a port (not proved; simulated beside the
   real RTL, no port differed), so the bench has no check for them.
-- Hold at FF has 0.9 ps to spare on the closed layout.
+- Hold at FF has 4.6 ps to spare.
 
 ## Using the repository
 
@@ -100,7 +104,7 @@ targets, `make early` gives the placed design to the sign-off command's early ru
 carries it through the clock tree, routing, the repair on the routed wires and fill to the final
 DEF, netlist and GDS. `make route-check`, `make supply-check`, `make timing-check`,
 `make trunk-report`, `make vt-mix`, `make check-routed-floorplan`, `make scan-check` and
-`make equiv` check the routed design, `make check-bad-inputs` shows that the layout checks fail on
+`make equiv` check the routed design, `make clock-slew` reads its register clock-pin slew at TT, `make check-bad-inputs` shows that the layout checks fail on
 broken copies of it, and `make handoff` writes the hand-off views. `make signoff` rebuilds the level
 to GDS and runs the whole sign-off and these checks. `.ci/run` runs the test command beside the
 flow through detailed routing and the checks, and ends with a count of passed, open and failed
