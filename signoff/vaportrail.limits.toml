@@ -95,3 +95,8 @@ max = 16000
 [[goal]]
 figure = "bench_report_cycles"
 max = 309657
+
+# Outline fixed at RTL freeze: 2:1, 386.10 x 193.05 um from 62% utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 74537
