@@ -582,7 +582,37 @@ Clock tree
 
 The ``clk`` tree has its trunks on M6 and M7 down to the leaf buffers, and at
 least 95% of its wire above the leaf buffers must lie on those layers, as the
-project's trunk report measures. The SRAM clock pins hang on the tree one
+project's trunk report measures. The report sorts every net of the tree, from
+the ``clk`` port down through buffers, inverters and clock gates, into one of
+three levels by what the net drives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - level
+     - the net drives
+     - why
+   * - leaf net
+     - at least one register clock pin
+     - it must come down to the register pins on M1, so its wire lies
+       where the pins are
+   * - macro clock net
+     - at least one SRAM clock pin
+     - it hangs one stage above the leaves and comes down to the macro's
+       M4 pin, so it is reported apart
+   * - trunk net
+     - only buffers, inverters and clock gates
+     - everything it drives lies above the leaf buffers, so its wire
+       counts toward the 95%
+
+A net that feeds clock gates alone is a trunk net, because each gate drives
+leaf buffers or registers below it. For example, the hub's group clock gate
+is fed by a trunk net and drives a BUFx16f, whose net to 57 registers is a
+leaf net. Vias do not count as wire, but the short pieces of M2 to M5 wire
+that reach a pin count against the share.
+
+The SRAM clock pins hang on the tree one
 buffer stage above the leaves, so they are clocked about 35 ps early. The
 macro inputs need 50 ps of hold in the typical view, about 58 ps at FF with
 the derate, against about 28 ps of flip-flop clock-to-output. Clocked at the

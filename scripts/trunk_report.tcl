@@ -16,10 +16,11 @@ set target 95.0
 set trunk_layers {M6 M7}
 
 # Clock tree
-# Buffers, inverters and clock gates pass the clock on. A trunk net drives buffers or inverters of
-# the tree, and a leaf net drives none, only registers, clock gates and other sinks. A net that
-# reaches a macro clock pin hangs one stage above the leaves by design, and is reported apart from
-# the trunks, because it must come down to the macro's M4 pin.
+# Buffers, inverters and clock gates pass the clock on. A leaf net drives register clock pins, a
+# macro clock net drives SRAM clock pins, and a trunk net drives only cells that pass the clock on.
+# A net that feeds clock gates alone is therefore a trunk net, since the gates drive the leaf
+# buffers below them. Macro clock nets hang one stage above the leaves by design and are reported
+# apart, because they must come down to the macro's M4 pin.
 proc repeats_clock {iterm} {
     regexp {^(BUF|INV|CKINV|HB)} [[[$iterm getInst] getMaster] getName]
 }
@@ -39,7 +40,7 @@ while {[llength $pending]} {
     set net [lindex $pending end]
     set pending [lrange $pending 0 end-1]
     if {[dict exists $classes [$net getName]]} continue
-    set drives_tree 0
+    set drives_sink 0
     set drives_macro 0
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
@@ -47,18 +48,19 @@ while {[llength $pending]} {
         if {[[$inst getMaster] isBlock]} {
             set drives_macro 1
         } elseif {[passes_clock $iterm]} {
-            if {[repeats_clock $iterm]} { set drives_tree 1 }
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
             }
+        } else {
+            set drives_sink 1
         }
     }
     if {$drives_macro} {
         dict set classes [$net getName] macro
-    } elseif {$drives_tree} {
-        dict set classes [$net getName] trunk
-    } else {
+    } elseif {$drives_sink} {
         dict set classes [$net getName] leaf
+    } else {
+        dict set classes [$net getName] trunk
     }
 }
 
@@ -73,19 +75,24 @@ foreach class {trunk macro leaf} {
 set paths [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
+set off_layers {}
 dict for {name class} $classes {
     dict incr counts $class
     set wire [[$block findNet $name] getWire]
     if {$wire eq "NULL"} continue
+    set off 0.0
     $paths begin $wire
     while {[$paths getNextPath $path]} {
         while {[$paths getNextShape $path_shape]} {
             set shape [$path_shape cget -shape]
             if {[$shape isVia]} continue
             set layer [[$shape getTechLayer] getName]
-            dict set lengths $class $layer [expr {[dict get $lengths $class $layer] + [$shape getLength] / $dbu}]
+            set length [expr {[$shape getLength] / $dbu}]
+            dict set lengths $class $layer [expr {[dict get $lengths $class $layer] + $length}]
+            if {$layer ni $trunk_layers} { set off [expr {$off + $length}] }
         }
     }
+    if {$class eq "trunk"} { lappend off_layers [list $name $off] }
 }
 
 proc total {class} {
@@ -116,6 +123,12 @@ if {$trunk_wire <= 0.0} {
 set high 0.0
 foreach layer $trunk_layers { set high [expr {$high + [dict get $lengths trunk $layer]}] }
 set share [expr {100.0 * $high / $trunk_wire}]
+# Trunk nets with the most wire off the trunk layers
+puts "trunk nets with the most wire off [join $trunk_layers -]:"
+foreach entry [lrange [lsort -real -decreasing -index 1 $off_layers] 0 9] {
+    puts [format "  %-40s %8.1f um" {*}$entry]
+}
+puts ""
 puts [format "trunk share on %s: %.1f%% (%.1f of %.1f um), target at least %.0f%%" \
     [join $trunk_layers -] $share $high $trunk_wire $target]
 if {$share < $target} {
