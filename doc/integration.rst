@@ -2,89 +2,232 @@ Integration
 ===========
 
 Vaportrail-EVT is handed to chip integration as one hardened block,
-``vaportrail``, of 386.10 x 193.05 um in ASAP7, with its supply pins on M9 and
-its signal pins on the west and east edges. The modem has one instance. This
-document gives what the chip team needs to place, connect, constrain and test
-it.
+``vaportrail``, of 386.10 x 193.05 um in ASAP7. The modem has one instance.
+Its signal pins stand on M4 on the west and east edges, its supply pins are
+straps on M9, and it uses every metal layer from M1 to M9 over its whole area.
 The ports, registers and reset behaviour are specified in *Interface*, and the
-sizes and floorplan are derived in *Specification*.
+sizes and floorplan are derived in *Specification*. This document gives what
+the chip team needs to place, power, constrain, time and test the block.
 
-Clocks and resets
------------------
+The figures below come from the routed layout that the whole sign-off run
+judged (signoff 1.6d, whole run at commit 66f366f, SIGNOFF PASS in both
+modes at SS, TT and FF), and the views are built from that same DEF by
+``make handoff``.
 
-The block has two clocks with no phase relation between them. ``clk`` runs at
-1105.92 MHz, nine times the 122.88 MHz sample rate, and must come from the
-modem's sample-rate PLL. ``hclk`` is the 400 MHz fabric clock of the AHB-Lite
-bus. Neither is divided inside the block, and every port is timed to the
-undivided clock of its own domain. Every signal between the two domains
-passes a synchronizer inside the block.
+Outline and pins
+----------------
 
-``rst_n`` belongs to ``clk`` and ``hresetn`` to ``hclk``. Both are active low,
-can be asserted at any time, and are released through a two-stage synchronizer
-in their own domain, so the chip can drive them straight from its reset
-controller. Each must stay low for at least four cycles of its own clock, with
-the clock running, because the flip-flops below the synchronizer reset
-synchronously. The two resets are independent, and a reset of one domain
-alone leaves the other running, as *Interface* describes.
-
-``rst_n`` also reaches ``cov_ready`` and ``rpt_valid`` through the
-asynchronous input of a reset synchronizer beside each of the two pins and an
-AND gate, so that neither link transfers from the moment the reset is
-asserted. Neither reset pin has a
-recovery or removal check. Instead the constraints bound ``rst_n`` to one
-``clk`` period to its synchronizer, the core-reset flag and the two gated
-outputs, and ``hresetn`` to one ``hclk`` period to its synchronizer and
-``ahb_hreadyout``, with no hold check. The chip's reset tree must therefore
-deliver both resets without a relation to either clock, which is the normal
-case for a reset controller.
-
-The constraints also bound every crossing between the clocks to one ``clk``
-period with no hold check, so that the bits of a held word arrive together.
-The chip team needs no constraint of its own for these paths, since they lie
-inside the block.
-
-Constraints by mode
--------------------
-
-The block is signed off in two modes at the SS, TT and FF corners. The
-constraints of both modes are in the repository under ``constraints/``, with
-the aging derates by corner (*Specification*, section Clocks, resets and
-modes). A chip-level timing run must use the same derates on the block's
-views.
+The abstract is a ``CLASS BLOCK`` macro with its origin at the lower left
+corner. The macros stand in two rows along the north and south edges, and the
+pins keep to the band between the rows, from y = 45.07 um to y = 147.94 um on
+both edges. Every signal pin is a 0.192 x 0.024 um shape on M4 at the die
+edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 22 22 42
+   :widths: 10 10 80
+
+   * - edge
+     - pins
+     - ports
+   * - west
+     - 278
+     - ``cov_data[255:0]``, ``cov_valid``, ``cov_last``, ``cov_ready``,
+       ``clk``, ``rst_n``, ``scan_en``, ``scan_in[15:0]``
+   * - east
+     - 172
+     - ``rpt_data[63:0]``, ``rpt_valid``, ``rpt_last``, ``rpt_ready``,
+       ``ahb_*``, ``irq``, ``hclk``, ``hresetn``, ``scan_out[15:0]``
+
+The west pins are about 0.37 um apart and the east pins about 0.60 um, so the
+top should place the block with its west edge facing the channel estimator
+and its east edge facing the report consumer and the AHB fabric. ``clk``
+stands near the middle of the west edge.
+
+Power
+-----
+
+The block's grid has rails on M1 and M2, straps on M5 over the macros, straps
+on M6 and M7, and a mesh on M8 and M9. The M9 straps are the supply pins, 22
+for each rail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - pin
+     - use
+     - shapes
+   * - ``VDD``
+     - power
+     - 22 vertical straps on M9, 1.6 um wide, 17.28 um apart, x = 6.88 to
+       371.36 um, each from y = 1.071 to 191.979 um
+   * - ``VSS``
+     - ground
+     - the same, 2.6 um west of each ``VDD`` strap (x = 4.28 to 368.76 um)
+
+The abstract blocks M9 over the whole block, so the chip's grid cannot run
+its own M9 over the block. It reaches the straps from above instead:
+horizontal straps on the Pad layer cross every ``VDD`` and ``VSS`` strap, and
+V9 vias join them. Neither V9 nor Pad is blocked in the abstract.
+
+In the workload run the block draws 301.1 mW at TT, 95.0 mW of it the macro
+estimates below, which is about 430 mA on each rail at 0.70 V. The figure is
+an estimate, because the SRAM views are typical only.
+
+The block's static IR-drop limit is 2% of the supply on each rail, measured
+from its M9 pins to its cells. Sign-off computed the drop at the typical
+supply of 0.70 V, with the macro estimates added to each macro's own power
+from the workload, and with every M9 strap held at the ideal supply:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 16 16 40
+
+   * - rail
+     - drop
+     - share
+     - limit
+     - left inside the block's share
+   * - ``VDD``
+     - 8.79 mV
+     - 1.26%
+     - 2% (14.0 mV)
+     - 5.2 mV
+   * - ``VSS``
+     - 11.6 mV
+     - 1.66%
+     - 2% (14.0 mV)
+     - 2.4 mV
+
+The drops are estimates for the same reason as the power. The chip's drop
+from its bumps to the block's M9 pins adds to the block's own, so the chip's
+limit for the whole path must be 2% plus whatever the top grid is allowed. If
+the chip holds the whole path to 2%, nothing is left for the top grid, and
+the block's share has to be lowered, which needs a new drop analysis of the
+block against the lower limit. At the measured 1.66% a share of 1.7% would
+still hold on both rails.
+
+Clocks
+------
+
+The block has two clocks with no phase relation between them. ``clk`` runs at
+1105.92 MHz (904.224 ps), nine times the 122.88 MHz sample rate, and must
+come from the modem's sample-rate PLL. ``hclk`` is the 400 MHz (2.5 ns) fabric
+clock of the AHB-Lite bus and is asynchronous to ``clk``. Neither is divided
+inside the block, and every port is timed to its own undivided clock. Every
+signal between the two domains passes a synchronizer inside the block, so
+the top needs no constraint of its own for these paths. The top should treat
+the two clocks as asynchronous groups.
+
+Each clock has its own tree inside the block. The port budgets count from the
+mean arrival of the clock at the block's registers, so the top should clock
+its senders and receivers at that time, that is, deliver the edge to the
+block's clock pin this much earlier than to its own flip-flops:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 328.0 ps
+     - 239.4 ps
+     - 194.8 ps
+   * - ``hclk``
+     - 92.2 ps
+     - 67.9 ps
+     - 55.8 ps
+
+The register skew inside the block is 71 ps on ``clk``, and the registers on
+the ports are within 11 ps of the mean.
+
+Resets
+------
+
+``rst_n`` belongs to ``clk`` and ``hresetn`` to ``hclk``. Both are active low,
+can be asserted at any time, and are released through a two-stage
+synchronizer in their own domain, so the chip can drive them straight from
+its reset controller. Each must stay low for at least four cycles of its own
+clock, with that clock running, because the flip-flops below the synchronizer
+reset synchronously. The logic behind a port leaves reset on the second or
+third rising edge of its clock after the reset pin rises.
+
+The two resets are independent. A reset of one domain alone does the
+following at the ports (*Interface*, section Resets, gives the whole
+behaviour):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - reset
+     - seen at the ports
+   * - ``rst_n`` alone
+     - ``cov_ready`` and ``rpt_valid`` go low at once, without waiting for a
+       clock, because each is ANDed after its flip-flop with a reset
+       synchronizer beside its pin. A report being sent is cut off without
+       ``rpt_last``. The bus side keeps running: CORE_RESET is set,
+       core-register reads get ERROR, and CONFIG writes complete OKAY.
+   * - ``hresetn`` alone
+     - ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY, ``ahb_hrdata`` is
+       zero, ``irq`` is low and no address phase takes effect. The core
+       finishes the report in flight, so both stream links keep running.
+
+After ``rst_n`` rises, the covariance link takes no beat until the
+configuration has landed (within 32 ``hclk`` cycles). After ``hresetn``
+rises, a transfer offered at the first ``hclk`` edge is captured and served.
+
+Neither reset pin has a recovery or removal check. The constraints bound
+``rst_n`` to one ``clk`` period to its synchronizers, the core-reset flag and
+the two gated outputs, and ``hresetn`` to one ``hclk`` period to its
+synchronizer and ``ahb_hreadyout``, with no hold check. The chip's reset tree
+must therefore deliver both resets without a relation to either clock.
+
+Constraints
+-----------
+
+The block is signed off in two modes at the SS, TT and FF corners. In
+``func`` both clocks run at their own frequency and ``scan_en`` is held low.
+In ``shift`` both clock ports carry the 10 ns (100 MHz) test clock and
+``scan_en`` is held high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 34 18
 
    * - mode
      - ``clk``
      - ``hclk``
-     - ports
+     - ``scan_en``
    * - ``func``
      - 904.224 ps, uncertainty 27 ps setup, 8 ps hold
      - 2.5 ns, uncertainty 75 ps setup, 8 ps hold
-     - budgets below, ``scan_en`` held low
+     - 0
    * - ``shift``
-     - 10 ns test clock, uncertainty 75 ps setup, 8 ps hold
-     - same test clock
-     - 2.5 ns each way on every port, ``scan_en`` held high
+     - 10 ns, uncertainty 75 ps setup, 8 ps hold
+     - the same test clock
+     - 1
 
 In both modes every input is driven by ``BUFx4_ASAP7_75t_L`` and every output
-is loaded with 5 fF. The maximum transition at SS is 120 ps on data and 80 ps
-on clock nets.
+is loaded with 5 fF, which the chip replaces by its own drivers and loads.
+The maximum transition at SS is 120 ps on data and 80 ps on clock nets.
 
 Port budgets
-------------
+~~~~~~~~~~~~
 
-The external delays below are what the chip may spend outside the block. The
-internal budget is what remains of the period after the uncertainty, and the
-block meets it with a flip-flop on every pin of the stream links.
+The external delays are what the chip may spend outside the block, counted
+from the mean clock arrival given above. The internal budget is what remains
+of the period after the uncertainty.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 14 14 36
+   :widths: 36 16 16 32
 
-   * - ports
+   * - ports (``func``)
      - input delay
      - output delay
      - internal budget
@@ -105,116 +248,258 @@ block meets it with a flip-flop on every pin of the stream links.
      - 1.1 ns
      - 1.325 ns
    * - ``scan_en``, ``scan_in``, ``scan_out``
-     - 25% of the period
-     - 25% of the period
-     - 2.5 ns in ``shift``
+     - 226 ps (``clk``), 625 ps (``hclk``)
+     - 226 ps (``clk``), 625 ps (``hclk``)
+     - 651 ps (``clk``), 1.8 ns (``hclk``)
 
-``cov_ready`` and ``rpt_valid``, ``rpt_data`` and ``rpt_last`` leave from
-flip-flops, and ``rpt_ready`` lands in one, so the chip can pipeline either
-link with a register slice on its own side without changing the protocol.
+The scan ports get a quarter of the period of their clock, against ``clk``
+for chains 0 to 14 and against ``hclk`` for chain 15, and ``scan_en`` against
+both. In ``shift`` every port has 2.5 ns each way against the 10 ns test
+clock.
 
-Power grid and supply pins
---------------------------
+``cov_ready``, ``rpt_valid``, ``rpt_data`` and ``rpt_last`` leave from
+flip-flops, ``cov_ready`` and ``rpt_valid`` through their reset gates.
+``rpt_ready`` reaches the report buffers' enables as well as flip-flops, and
+that path to a macro is the worst setup path of the block at TT, so its
+timing is an estimate.
 
-The block's grid has rails on M1 and M2, straps over the macros on M5 that
-reach their M4 supply pins, straps on M6 and M7, and a mesh on M8 and M9.
-The M9 straps are the block's ``VDD`` and ``VSS`` pins, and the chip's grid
-connects to them from above. The block routes signals on M1 to M7 only, so
-M8 and M9 over the block carry power only.
+Derates by corner
+~~~~~~~~~~~~~~~~~
 
-The static IR drop limit is 2% of the supply on each rail (``VDD`` and
-``VSS`` separately), for example 12.6 mV at the 0.63 V of the SS corner. In a
-hierarchy the drops of the levels add, so a limit for the whole path is
-divided between them. The block is one flat level, and its whole 2% lies
-between its M9 pins and its cells. The chip's drop from the bumps to those
-pins comes on top. The chip team must either budget it separately or give the
-block a smaller share, and in that case the block's limit is lowered to
-match. The block's analysis takes the macro estimates below and the cell
-power from the workload run's activity. It has not been run yet, because the
-design is not yet routed.
+The 15-year mission profile is applied as derates on top of the 5% OCV, and
+they differ by corner. The hand-off therefore holds one constraint file for
+each mode and corner, each with that corner's derates, and a top level reads
+the file of the corner it times:
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 16 16 16
+   :widths: 8 30 22 10 14 16
 
-   * - macro
-     - count
-     - estimate
-     - total
-   * - ``fakeram_256x64``
-     - 24
-     - 3.0 mW
-     - 72.0 mW
-   * - ``fakeregfile_128x64``
-     - 8
-     - 2.5 mW
-     - 20.0 mW
-   * - ``fakeram7_256x32``
-     - 2
-     - 1.5 mW
-     - 3.0 mW
-   * - all macros
-     - 34
-     -
-     - 95.0 mW
+   * - corner
+     - files
+     - late cell
+     - early cell
+     - nets (late, early)
+     - macros (late, early)
+   * - SS
+     - ``vaportrail_func_SS.sdc``, ``vaportrail_shift_SS.sdc``
+     - 1.09 (OCV and 4% aging on all cells)
+     - 0.95
+     - 1.05, 0.95
+     - 1.14, 0.90
+   * - TT
+     - ``vaportrail_func_TT.sdc``, ``vaportrail_shift_TT.sdc``
+     - 1.05
+     - 0.95
+     - 1.05, 0.95
+     - 1.10, 0.90
+   * - FF
+     - ``vaportrail_func_FF.sdc``, ``vaportrail_shift_FF.sdc``
+     - data 1.05, clock 1.08 (3% aging on clock cells)
+     - 0.95
+     - 1.05, 0.95
+     - 1.10, 0.90
 
-The macro figures and all macro timing rest on the kit's typical-only macro
-views, so they are estimates, and the chip team should replace them when
-characterized memories are used.
+The macros take a wider window because their views are typical only. The
+files are written by the timer from the constraints of the repository, so
+their port budgets name the block's reference register pins, and they read
+without a warning beside the routed design and the hand-off SPEF. The derates
+in them are written for the whole design. A chip that ages its own logic
+differently must apply them to the block's cells only.
 
-Hand-off views
---------------
+Timing
+------
 
-The chip team receives the views below. The design is placed but not yet
-routed, so the Makefile does not build them yet, and the list states what
-each will hold.
+The block's sign-off timing is flat timing of its netlist with the SPEF. Both
+are handed over, and the chip's own sign-off should time the block the same
+way, at each corner with that corner's constraint file above. The SPEF is one
+extraction of the routed wires and serves every corner.
+
+The timing models (``vaportrail_SS.lib``, ``vaportrail_TT.lib`` and
+``vaportrail_FF.lib``) are for placement and early timing at the top. Each was
+written in a session of its own, from the same SPEF and from the functional
+constraints without their driving cells, so that no arc counts the clock
+port's driver. Compared with the block's own timing of the same paths, the
+setup arcs of the inputs agree within 0.1 ps at every corner, but the
+clock-to-output arcs do not carry the derates, and the hold arcs are off by
+up to 24 ps either way. Until the top is timed flat, add these margins to the
+models:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 40 20 20 20
 
-   * - view
-     - contents
-   * - GDS
-     - the routed layout with the macros' layouts merged in
-   * - LEF
-     - abstract with the outline, pins and obstructions, with the keep-out
-       left open on M1 to M7
-   * - Liberty
-     - timing views of the block at SS, TT and FF, made from the routed
-       database with the aging derates applied
-   * - netlist
-     - the routed Verilog netlist with scan chains stitched
-   * - SPEF
-     - extracted parasitics of the routed block, one per corner
-   * - SDC
-     - the constraints of ``func`` and ``shift``
-   * - trunk report
-     - the share of ``clk`` tree wire above the leaf buffers on M6 and M7,
-       which must be at least 95%
+   * - arcs (model against block)
+     - SS
+     - TT
+     - FF
+   * - clock to output, late (model early by)
+     - 49 ps
+     - 23 ps
+     - 21 ps
+   * - clock to output, early (model late by)
+     - 22 ps
+     - 16 ps
+     - 13 ps
+   * - hold of the inputs (model short by)
+     - 24 ps
+     - 14 ps
+     - none (model long by 9 ps or more)
 
-The macro power estimates above are handed over with the views.
+The arcs of ``rpt_ready``, which ends at a report buffer macro, and every
+macro figure inside the models rest on the typical-only SRAM views and are
+estimates. The port-by-port comparison is in the hand-off files
+``model_check_SS.txt``, ``model_check_TT.txt`` and ``model_check_FF.txt``.
+
+At FF the block has only 4.6 ps of hold to spare inside it (sign-off), so
+flat timing at the top should watch hold inside the block first.
+
+Timing correlation
+~~~~~~~~~~~~~~~~~~
+
+The correlation between the project's timing check, which reads the hand-off
+SPEF, and sign-off (about 17 ps more setup slack at SS in sign-off) is being
+measured, and its result will be given here.
 
 Scan
 ----
 
-The block has 16 scan chains, stitched by location in layout. Chains 0 to 14
-hold ``clk`` flip-flops and chain 15 holds the ``hclk`` flip-flops, so no
-chain crosses a domain. In ``shift`` both clock ports must carry the same
-100 MHz test clock and ``scan_en`` must be high. ``scan_en`` also drives the
-``SE`` pin of every clock gate, so gated registers shift. In functional
-operation ``scan_en`` must be held low. ``scan_out`` is tied low in the RTL,
-so only the stitched netlist can be used for scan.
+The block has 16 scan chains, stitched by location in layout, from
+``scan_in[c]`` to ``scan_out[c]``. Chains 0 to 14 hold ``clk`` flip-flops
+(1,710 or 1,711 each) and chain 15 holds the 88 ``hclk`` flip-flops, so no
+chain crosses a domain and a full load takes 1,711 shift cycles (17.1 us at
+100 MHz). The kit's scan flip-flop has an inverted output only, so a chain of
+odd length inverts its data: chains 2, 4, 6, 8, 10, 12 and 14 do, the others
+do not. In ``shift`` both clock ports must carry the same 100 MHz test clock
+and ``scan_en`` must be high. ``scan_en`` also drives the ``SE`` pin of every
+clock gate, so gated registers shift. In functional operation ``scan_en``
+must be held low. ``scan_out`` is tied low in the RTL, so only the stitched
+netlist of the hand-off can be used for test.
 
-Keep-out for the aging monitor and thermal sensor
--------------------------------------------------
+Keep-out and routing over the block
+-----------------------------------
 
-The safety manager's aging monitor and thermal sensor sit inside the block in
-a keep-out of 57.92 x 48.26 um (15% of the width by 25% of the height),
-centered at 60% across and 45% up. In block coordinates it spans x 202.7 to
-260.6 um and y 62.7 to 111.0 um. The block places no cell there and routes nothing on M1 to M7,
-and the LEF carries the matching obstructions. The chip places both
-instances in it and connects them. The block's M8 and M9 mesh (1.6 um straps
-at a pitch of 17.28 um) passes over the keep-out. Because the block leaves only M8 and M9 above its own signal
-layers, and uses those for power, the route from the keep-out to the safety
-manager must be agreed with the block owner before the grid is frozen.
+The safety manager's aging monitor and thermal sensor sit in a keep-out of
+57.92 x 48.26 um (15% of the width by 25% of the height), centered at 60%
+across and 45% up, from x = 202.7 to 260.6 um and y = 62.7 to 111.0 um in
+block coordinates. The block places no cell there (its rows, and one row
+above and below, are removed) and routes nothing on M1 to M7, and it is kept
+empty for the two instances that the top places there. The block's M8 and M9
+mesh passes over the keep-out.
+
+The abstract blocks M1 to M9 over the whole outline, the keep-out included,
+so the top routes no signal over the block, and its placer and router cannot
+reach the keep-out through the abstract as it stands. The keep-out's opening
+in the abstract and the route from the monitor and sensor to the safety
+manager are open (see below).
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view from the routed DEF into ``build/handoff``,
+with a ``MANIFEST`` that names the commit, the DEF's MD5 and the MD5 and size
+of each file. None of them is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - contents
+   * - ``vaportrail.gds``
+     - the routed layout merged with the kit's cells. The SRAMs are the kit's
+       abstract macros, whose cells are empty in the GDS, so the chip's merge
+       must supply their layouts.
+   * - ``vaportrail.lef``
+     - the abstract: outline, pins, and M1 to M9 blocked over the whole block
+   * - ``vaportrail.v``
+     - the routed netlist with the scan chains stitched, without taps, fill
+       and decap cells
+   * - ``vaportrail.spef``
+     - parasitics extracted from the routed wires
+   * - ``vaportrail_MODE_CORNER.sdc``
+     - constraints of ``func`` and ``shift`` at SS, TT and FF, each with its
+       corner's derates
+   * - ``vaportrail_CORNER.lib``
+     - timing models at SS, TT and FF
+   * - ``trunk_report.txt``
+     - the share of ``clk`` tree wire above the leaf buffers on M6 and M7
+   * - ``macro_power.txt``
+     - the macro power estimates by the layout's macro counts, with the static
+       IR drop that sign-off computed from them
+   * - ``lef_readback.txt``
+     - the abstract read back by the router's LEF reader: outline, supply
+       pins, pin sides and layers, each against the DEF
+   * - ``model_check_CORNER.txt``
+     - each model's port arcs beside the block's own timing
+
+Macro power estimates
+---------------------
+
+The specification estimates each macro's power, and sign-off adds the
+estimate to the power that the macro's typical view gives for the workload.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 16 16
+
+   * - macro
+     - size
+     - count
+     - estimate
+     - total
+   * - ``fakeram_256x64``
+     - 256x64
+     - 24
+     - 3.0 mW
+     - 72.0 mW
+   * - ``fakeregfile_128x64``
+     - 128x64
+     - 8
+     - 2.5 mW
+     - 20.0 mW
+   * - ``fakeram7_256x32``
+     - 256x32
+     - 2
+     - 1.5 mW
+     - 3.0 mW
+   * - all macros
+     -
+     - 34
+     -
+     - 95.0 mW
+
+The chip team should replace these figures once characterized memories are
+used, and the block's drop analysis must then be run again.
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - item
+     - state
+   * - clock trunk share
+     - 92.4% of the ``clk`` wire above the leaf buffers is on M6 and M7,
+       against the target of 95%. The trunk nets that also feed clock gates
+       take the signal layers.
+   * - size
+     - 202,295 placed logic cells against about 78,000 planned (155,464
+       synthesized).
+   * - keep-out access
+     - the abstract blocks the keep-out on M1 to M7 like the rest of the
+       block, and every layer around it is used by the block, so the route out
+       of the keep-out to the safety manager must be agreed with the block
+       owner before the grid is frozen.
+   * - timing models
+     - their clock-to-output and hold arcs miss the derates (table above).
+   * - hold at FF
+     - 4.6 ps to spare inside the block.
+   * - timing check against sign-off
+     - the project's timing check reads +12.1 ps of setup at SS where
+       sign-off reads +29.8 ps (section Timing correlation).
+   * - mutant survivors
+     - four mutants survive the testbench. Each is argued in the testbench's
+       notes not to change a port, which is simulated but not proved.

@@ -1,5 +1,5 @@
 # Hand-off views of the routed design (DEF) into OUT, one kind a session: VIEW is spef, lef,
-# netlist, sdc (with MODE) or liberty (with CORNER and SPEF)
+# netlist, sdc (with MODE and CORNER) or liberty (with CORNER and SPEF)
 
 set platform $::env(PLATFORM_DIR)
 set view $::env(VIEW)
@@ -8,8 +8,8 @@ set project [expr {[info exists ::env(PROJECT_DIR)] ? $::env(PROJECT_DIR) : [pwd
 file mkdir $out
 
 # Libraries
-# Timing views and constraints need the cells' Liberty at their corner. The written SDC is taken at
-# the slow corner, whose derates sign-off reads for setup.
+# Timing views and constraints need the cells' Liberty at their corner, and the constraints take
+# that corner's derates.
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 if {$view in {liberty sdc}} {
     set libs $platform/lib/NLDM
@@ -60,7 +60,10 @@ switch -- $view {
         # Parasitics
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-        write_spef $out/vaportrail.spef
+
+        # The timing check reads this file, so the new one replaces it only when it is whole.
+        write_spef $out/vaportrail.spef.partial
+        file rename -force $out/vaportrail.spef.partial $out/vaportrail.spef
     }
     lef {
         # Abstract
@@ -78,10 +81,10 @@ switch -- $view {
         write_verilog -remove_cells [lsort -unique $physical] $out/vaportrail.v
     }
     sdc {
-        # Constraints of one mode as the timer holds them, with the slow corner's derates
+        # Constraints of one mode at one corner as the timer holds them, with that corner's derates
         set mode $::env(MODE)
         read_constraints $project/constraints/vaportrail_$mode.sdc
-        write_sdc -no_timestamp $out/vaportrail_$mode.sdc
+        write_sdc -no_timestamp $out/vaportrail_${mode}_$corner.sdc
     }
     liberty {
         # Timing model of one corner
