@@ -30,9 +30,23 @@ routed-design:
 handoff: routed-design
 	$(FROM_FLOW) handoff-views
 
-handoff-views: $(HANDOFF_DIR)/vaportrail.gds $(HANDOFF_DIR)/vaportrail.lef $(HANDOFF_DIR)/vaportrail.v \
-    $(HANDOFF_DIR)/vaportrail.spef $(foreach mode,$(MODES),$(HANDOFF_DIR)/vaportrail_$(mode).sdc) \
-    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/vaportrail_$(corner).lib) $(HANDOFF_DIR)/trunk_report.txt
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,vaportrail.gds vaportrail.lef vaportrail.v vaportrail.spef \
+    $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),vaportrail_$(mode)_$(corner).sdc)) \
+    $(foreach corner,$(HANDOFF_CORNERS),vaportrail_$(corner).lib) trunk_report.txt macro_power.txt)
+HANDOFF_CHECKS := $(addprefix $(HANDOFF_DIR)/,lef_readback.txt $(foreach corner,$(HANDOFF_CORNERS),model_check_$(corner).txt))
+SIGNOFF_REPORT ?= build/signoff/report.json
+
+handoff-views: $(HANDOFF_DIR)/MANIFEST
+
+# The manifest names the commit, with a note when the work tree differs from it, and the routed DEF.
+$(HANDOFF_DIR)/MANIFEST: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
+	{ echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ', work tree with uncommitted changes')"; \
+	    echo "routed DEF $(ROUTED_DEF) MD5 $$(md5sum < $(ROUTED_DEF) | cut -c1-32)"; \
+	    echo; \
+	    for file in $(notdir $^); do \
+	        printf '%s %12d %s\n' $$(md5sum < $(HANDOFF_DIR)/$$file | cut -c1-32) $$(stat -c %s $(HANDOFF_DIR)/$$file) $$file; \
+	    done; } > $@
+	cat $@
 
 $(HANDOFF_DIR)/vaportrail.gds: $(ROUTED_GDS)
 	mkdir -p $(HANDOFF_DIR)
@@ -47,8 +61,9 @@ $(HANDOFF_DIR)/vaportrail.v: $(ROUTED_DEF) scripts/handoff.tcl
 $(HANDOFF_DIR)/vaportrail.spef: $(ROUTED_DEF) scripts/handoff.tcl
 	VIEW=spef $(HANDOFF_VIEW)
 
+# One file a mode and corner, each with that corner's derates
 $(HANDOFF_DIR)/vaportrail_%.sdc: $(ROUTED_DEF) scripts/handoff.tcl $(SDC_FILES)
-	VIEW=sdc MODE=$* $(HANDOFF_VIEW)
+	VIEW=sdc MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(HANDOFF_VIEW)
 
 # One corner a session
 $(HANDOFF_DIR)/vaportrail_%.lib: $(ROUTED_DEF) $(HANDOFF_DIR)/vaportrail.spef scripts/handoff.tcl $(SDC_FILES)
@@ -59,6 +74,45 @@ $(HANDOFF_DIR)/trunk_report.txt: $(ROUTED_DEF) scripts/trunk_report.tcl
 	mkdir -p $(HANDOFF_DIR)
 	-$(ROUTED_CHECK) scripts/trunk_report.tcl > $@.log 2>&1
 	grep -v '^\[INFO ODB' $@.log > $@
+
+$(HANDOFF_DIR)/macro_power.txt: $(ROUTED_DEF) signoff/vaportrail.limits.toml scripts/macro_power.tcl $(wildcard $(SIGNOFF_REPORT))
+	mkdir -p $(HANDOFF_DIR)
+	DEF=$(ROUTED_DEF) DEF_SHA256=$$(sha256sum < $(ROUTED_DEF) | cut -c1-64) LIMITS=signoff/vaportrail.limits.toml \
+	    REPORT=$(SIGNOFF_REPORT) tclsh scripts/macro_power.tcl > $@.partial
+	mv $@.partial $@
+
+# The abstract read back by the router's own LEF reader; a failure stops the hand-off.
+READBACK = PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(ROUTED_DEF) $(LAYPNR) -exit -no_init scripts/lef_readback.tcl
+
+$(HANDOFF_DIR)/lef_readback.txt: $(HANDOFF_DIR)/vaportrail.lef $(ROUTED_DEF) scripts/lef_readback.tcl
+	LEF=$< $(READBACK) > $@.log 2>&1; status=$$?; \
+	    grep -v '^\[INFO\|^read \|^generated-by' $@.log > $@; cat $@; \
+	    if [ $$status -ne 0 ]; then rm $@; exit 1; fi
+
+# The model's port arcs beside the block's own timing, from the same SPEF and driverless constraints
+$(HANDOFF_DIR)/model_check_%.txt: $(HANDOFF_DIR)/vaportrail_%.lib $(HANDOFF_DIR)/vaportrail.spef $(ROUTED_DEF) scripts/model_check.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$* MODEL=$< DEF=$(ROUTED_DEF) SDC=$(HANDOFF_DIR)/constraints_$*/vaportrail_func.sdc \
+	    SPEF=$(HANDOFF_DIR)/vaportrail.spef $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) scripts/model_check.tcl > $@.log 2>&1; \
+	    status=$$?; grep -v '^\[\|^read \|^wrote \|^generated-by' $@.log > $@; cat $@; \
+	    if [ $$status -ne 0 ]; then rm $@; exit 1; fi
+
+# The read-back must fail on a copy of the abstract with cov_valid moved to the north edge.
+.PHONY: handoff-bad-lef run-handoff-bad-lef
+handoff-bad-lef: routed-design
+	$(FROM_FLOW) run-$@
+
+run-handoff-bad-lef: $(HANDOFF_DIR)/vaportrail.lef
+	folder=$$(mktemp -d); \
+	awk '/^  SIZE / { height = $$4 } /^  PIN cov_valid$$/ { moved = 1 } \
+	    moved && /^ *RECT / { $$0 = sprintf("        RECT  190 %.3f 190.024 %.3f ;", height - 0.192, height) } \
+	    /^  END cov_valid$$/ { moved = 0 } { print }' $< > $$folder/vaportrail.lef; \
+	diff $< $$folder/vaportrail.lef; \
+	LEF=$$folder/vaportrail.lef $(READBACK) > $$folder/readback.log 2>&1 && \
+	    { echo "the read-back passed $$folder/vaportrail.lef with cov_valid on the north edge"; exit 1; }; \
+	grep '^FAIL\|^abstract' $$folder/readback.log; \
+	grep -q '^FAIL pins: cov_valid is on the north edge' $$folder/readback.log || \
+	    { echo "the read-back failed on $$folder/vaportrail.lef, but not for cov_valid on the north edge"; exit 1; }; \
+	rm -r $$folder
 
 # Checks of the routed design
 # Each check writes its log to $(CHECK_DIR), and routed-checks runs the rest after a failure (-k).
@@ -110,3 +164,7 @@ check-bad-inputs: routed-design
 	    grep -q "^$$expected" $(BAD_DIR)/$$name.log || { echo "$$script failed on $$name.def without '$$expected'"; exit 1; }; \
 	    echo "$$script fails on $$name.def: $$(grep -m1 "^$$expected" $(BAD_DIR)/$$name.log)"; \
 	done
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=tests/cases/trunk_gate_net.def $(OPENROAD) -exit -no_init scripts/trunk_report.tcl \
+	    > $(BAD_DIR)/trunk_gate_net.log 2>&1 && { echo "trunk_report passed trunk_gate_net.def"; exit 1; }; \
+	    grep -q "^FAIL trunk report: 54.7%" $(BAD_DIR)/trunk_gate_net.log || { echo "trunk_report failed on trunk_gate_net.def for another reason"; exit 1; }; \
+	    echo "trunk_report fails on trunk_gate_net.def: $$(grep -m1 '^FAIL' $(BAD_DIR)/trunk_gate_net.log)"
