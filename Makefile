@@ -16,12 +16,13 @@ function:
 # Constraints and taps on the placed design
 early: signoff-early
 
-# Whole sign-off of the routed design, then our own checks of what it doesn't measure
+# Whole sign-off of the routed design, recorded in runs/signoff.csv, then our own checks of what it
+# doesn't measure and the hand-off views
 signoff: final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 3 --out build/signoff || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 3 --record --out build/signoff || status=1; \
 	$(MAKE) -k route-check supply-check timing-check trunk-report vt-mix check-floorplan check-routed-floorplan \
-	    scan-check reset-check equiv || status=1; \
+	    scan-check reset-check equiv handoff || status=1; \
 	exit $$status
 
 clean:
