@@ -37,4 +37,6 @@ include tests/reset/reset.mk
 include tb/bench.mk
 include tools/tools.mk
 include tools/equiv.mk
+include tests/unit/report_gate.mk
+include tools/mutants.mk
 include tools/handoff.mk

@@ -9,7 +9,7 @@ INGEST_RUNS := unit-ingest_4 unit-ingest_8 unit-ingest_10
 
 .PHONY: unit unit-wrappers unit-report unit-registers $(INGEST_RUNS)
 
-unit: unit-wrappers $(INGEST_RUNS) unit-report unit-registers
+unit: unit-wrappers $(INGEST_RUNS) unit-report unit-registers unit-report-gate unit-report-gate-mutant
 
 $(INGEST_RUNS): unit-ingest_%:
 	mkdir -p $(UNIT_BUILD)
