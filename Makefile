@@ -3,15 +3,18 @@
 SHELL := /bin/bash
 SIGNOFF_CONFIG := signoff/vaportrail.toml
 
-.PHONY: all test function early signoff lock-check clean
+.PHONY: all test function early equiv-inputs signoff lock-check clean
 
 all: test
 
-# Model, unit benches and the top-level bench under sign-off
-test: model-check unit function
+# The top-level bench under sign-off, the model and the unit benches
+# Sign-off's part is the longest, so it comes first, and under make -j 2 the rest runs beside it.
+SIGNOFF_JOBS ?= 4
+
+test: function model-check unit
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff-function
 
 # Constraints and taps on the placed design
 early: signoff-early
@@ -40,3 +43,6 @@ include tools/equiv.mk
 include tests/unit/report_gate.mk
 include tools/mutants.mk
 include tools/handoff.mk
+
+# Equivalence inputs that need only the RTL, which CI builds while the layout runs
+equiv-inputs: $(EQUIV_BUILD)/synth/synth.v $(EQUIV_BUILD)/ref/rtl_layout.v

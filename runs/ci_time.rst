@@ -1,0 +1,98 @@
+CI time
+=======
+
+CI runs ``.ci/run`` on a clean checkout: the test command (``make test``), the flow at full size
+through detailed routing, fill and the GDS, and our checks of the placed and the routed design.
+The last whole run we recorded (commit b0c65ae, empty build) took 3,501 s. There the test command
+ran beside the flow on four jobs and took 3,489 s, and every check after the flow waited for the one
+before it: route check 129 s, supply check 275 s, timing check 786 s, equivalence 231 s, early
+sign-off run 568 s, then the floorplan, trunk, Vt-mix, broken-input, scan and reset checks. About
+2,600 s of it came after the flow.
+
+Cause
+-----
+
+We timed the test command by itself in a clean clone at commit f93b705 on four jobs, with the
+machine already loaded by other runs (14 to 15 of 15 cores busy): the model check took 84 s, the
+unit benches 137 s and the sign-off part 1,378 s (bench 303 s, coverage 332 s, mutants 1,374 s).
+Within the mutants check, one single-threaded proof step takes about 7.5 minutes before the mutant
+runs begin, so more jobs only shorten what follows it. On that clone the early run of the placed
+design took 1,048 s at its default job count. Most of that is an audit of each mode at SS, which
+runs single-threaded for about 11 minutes. Everything after the flow was serial, so the checks of
+the routed design added their sum to the run, not the longest of them.
+
+Fix
+---
+
+- The test command starts first and runs as ``make -k -j 2 -O test SIGNOFF_JOBS=5``. Its
+  sign-off part now comes first in ``test``, so the model check and unit benches run beside it
+  instead of ahead of it.
+- The flow is split into ``make place`` and ``make final``. Once placement is done, the floorplan
+  check, the early run (``EARLY_JOBS``, three modes and corners at a time), the reset check and the
+  equivalence inputs that need only the RTL (``make equiv-inputs``) run beside the clock tree and
+  routing.
+- After the flow, five lanes run side by side: the timing check, equivalence then scan, route
+  check then routed floorplan, trunks and Vt mix, the supply check, and the broken-input checks.
+  ``make timing-check`` times its four modes and corners side by side, one thread each
+  (``TIMING_JOBS``), after the parasitics are written.
+- Each step writes its own log and status to ``build/ci``. A step that leaves no status fails.
+  When placement fails, its checks wait for the flow, so that only one make call runs flow stages.
+
+The router's own timer was not used for the timing check, because it has no ``check_timing``,
+which the script needs for unconstrained endpoints. The script is run by the same timer as before,
+so each mode and corner gives the same result as a serial run.
+
+Measured run
+------------
+
+The whole new ``.ci/run`` ran once in a fresh clone of f93b705 with these changes copied in, an
+empty build folder and an empty HOME. It passed: 15 passed, 1 open (trunks, listed in
+``signoff/pending``), 0 failed, in 3,310 s. The machine was shared throughout. Another flow, a
+router run, three equivalence proofs and a sign-off timing run were going at the same time, so the
+one-minute load averaged 17.1 on 15 cores, and half of the 5-second samples showed 14 or more cores
+busy. A 5-second sampler of the CI process tree saw at most 12.4 cores and 24.2 GB resident. Under
+this load the flow itself took 2,543 s against 915 s before: clock tree 14 min 43 s, global route
+6 min 54 s, detailed route and repair 10 min 26 s. So the total mostly reflects the shared machine.
+
+==================  =========  =========  ================  ====================================
+step                before s   after s    after starts at   after, threads
+==================  =========  =========  ================  ====================================
+test command        3,489      1,628      0                 5 jobs, 4 for unit benches
+place                          514        0                 8
+final               915        2,029      514               8
+floorplan           37         57         514               1
+early               568        2,089      571               3 jobs
+reset               < 1        1          514               4
+equiv inputs                   339        515               4
+route check         129        228        2,543             1
+supply check        275        350        2,543             1
+timing check        786        612        2,543             4 for SPEF, then 4 x 1
+equivalence         231        142        2,543             4
+scan                285        620        2,685             4
+routed floorplan               98         2,771             1
+trunks              30         21         2,869             1
+Vt mix              27         32         2,890             1
+bad inputs                     767        2,543             1
+total               3,501      3,310
+==================  =========  =========  ================  ====================================
+
+The "before" figures come from the run at b0c65ae, on a machine with less load. The "after" column
+is one run at f93b705, made under the load described above. From the SPEF time stamps, the
+parasitics took about 51 s and the four timing runs together about 9 minutes. The timing check
+lines of that run::
+
+    setup/func/SS: worst slack 12.1 ps, total negative slack 0.0 ps
+    hold/func/FF: worst slack 4.1 ps, total negative slack 0.0 ps
+    setup/shift/SS: worst slack 5494.8 ps, total negative slack 0.0 ps
+    hold/shift/FF: worst slack 3.9 ps, total negative slack 0.0 ps
+
+What is left
+------------
+
+After the flow, the longest lane is the broken-input checks (767 s). They run the route and supply
+checks again on full-size broken copies, one after another, and splitting them is the next step.
+The early run at three jobs took twice as long as at its default, but it ended at 2,660 s, before
+the checks of the routed design. We did not repeat the run on an idle machine, so the 30-minute
+aim is neither shown nor ruled out. From the step times, the flow (915 s when idle) plus the
+longest lane after it comes to under 30 minutes. The lock check was not applicable in the clone,
+because the locked limits are not laid beside it there.
