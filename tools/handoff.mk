@@ -58,8 +58,12 @@ $(HANDOFF_DIR)/vaportrail.lef: $(ROUTED_DEF) scripts/handoff.tcl
 $(HANDOFF_DIR)/vaportrail.v: $(ROUTED_DEF) scripts/handoff.tcl
 	VIEW=netlist $(HANDOFF_VIEW)
 
+# The SPEF comes from OpenROAD's own extraction, which sign-off runs too. laypnr's extraction of
+# the same wires read 9.5% more capacitance, and setup 17.7 ps worse at SS, than sign-off's
+# (runs/timing_correlation.rst).
 $(HANDOFF_DIR)/vaportrail.spef: $(ROUTED_DEF) scripts/handoff.tcl
-	VIEW=spef $(HANDOFF_VIEW)
+	VIEW=spef PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(ROUTED_DEF) OUT=$(HANDOFF_DIR) PROJECT_DIR=$(CURDIR) THREADS=$(FLOW_THREADS) \
+	    $(OPENROAD) -exit -no_init scripts/handoff.tcl
 
 # One file a mode and corner, each with that corner's derates
 $(HANDOFF_DIR)/vaportrail_%.sdc: $(ROUTED_DEF) scripts/handoff.tcl $(SDC_FILES)
@@ -122,8 +126,15 @@ TIMING_CHECKS := $(foreach mode,$(MODES),$(foreach corner,$(CHECK_CORNERS),timin
 routed-checks: routed-design
 	$(FROM_FLOW) -k $(addprefix run-,$(ROUTED_CHECKS))
 
-$(ROUTED_CHECKS): routed-design
+$(filter-out timing-check,$(ROUTED_CHECKS)): routed-design
 	$(FROM_FLOW) run-$@
+
+# The modes and corners of the timing check are timed side by side, one thread each, after the
+# parasitics are written. Each keeps its own log, and -O prints each one whole.
+TIMING_JOBS ?= $(words $(TIMING_CHECKS))
+
+timing-check: routed-design
+	$(FROM_FLOW) -k -j $(TIMING_JOBS) -O run-$@
 
 run-trunk-report run-vt-mix run-route-check run-supply-check:
 	mkdir -p $(CHECK_DIR)
@@ -146,8 +157,20 @@ check-routed-floorplan: routed-design
 run-timing-%: $(HANDOFF_DIR)/vaportrail.spef
 	mkdir -p $(CHECK_DIR)
 	MODE=$(word 1,$(subst -, ,$*)) CORNER=$(word 2,$(subst -, ,$*)) SPEF=$< PROJECT_DIR=$(CURDIR) \
-	    $(ROUTED_CHECK) scripts/timing_check.tcl > $(CHECK_DIR)/timing-$*.log 2>&1; status=$$?; \
+	    $(ROUTED_CHECK) -threads 1 scripts/timing_check.tcl > $(CHECK_DIR)/timing-$*.log 2>&1; status=$$?; \
 	    grep -v '^\[INFO ODB\|^\[WARNING STA-1212\]' $(CHECK_DIR)/timing-$*.log; exit $$status
+
+# Hold buffers by the class of path they fix, at FF with the scan enable free. The stock timer
+# crashes reading the script's paths, so it runs in the router's.
+.PHONY: hold-classes run-hold-classes
+hold-classes: routed-design
+	$(FROM_FLOW) run-hold-classes
+
+run-hold-classes: $(HANDOFF_DIR)/vaportrail.spef
+	mkdir -p $(CHECK_DIR)
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(ROUTED_DEF) SPEF=$< PROJECT_DIR=$(CURDIR) THREADS=$(FLOW_THREADS) \
+	    $(LAYPNR) -exit -no_init scripts/hold_classes.tcl > $(CHECK_DIR)/hold_classes.log 2>&1; status=$$?; \
+	    grep -v '^\[INFO ODB\|^\[WARNING STA-1212\]' $(CHECK_DIR)/hold_classes.log; exit $$status
 
 # Each own layout check must fail on a broken copy of the routed DEF, for the reason it was broken.
 BAD_DIR := $(CHECK_DIR)/bad
@@ -168,3 +191,7 @@ check-bad-inputs: routed-design
 	    > $(BAD_DIR)/trunk_gate_net.log 2>&1 && { echo "trunk_report passed trunk_gate_net.def"; exit 1; }; \
 	    grep -q "^FAIL trunk report: 54.7%" $(BAD_DIR)/trunk_gate_net.log || { echo "trunk_report failed on trunk_gate_net.def for another reason"; exit 1; }; \
 	    echo "trunk_report fails on trunk_gate_net.def: $$(grep -m1 '^FAIL' $(BAD_DIR)/trunk_gate_net.log)"
+	PLATFORM_DIR=$(PLATFORM_DIR) DEF=tests/cases/trunk_gate_net.def $(LAYPNR) -exit -no_init scripts/hold_classes.tcl \
+	    > $(BAD_DIR)/hold_gate_net.log 2>&1 && { echo "hold_classes passed trunk_gate_net.def"; exit 1; }; \
+	    grep -q "^FAIL hold classes: no hold buffer" $(BAD_DIR)/hold_gate_net.log || { echo "hold_classes failed on trunk_gate_net.def for another reason"; exit 1; }; \
+	    echo "hold_classes fails on trunk_gate_net.def: $$(grep -m1 '^FAIL' $(BAD_DIR)/hold_gate_net.log)"

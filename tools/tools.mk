@@ -178,8 +178,11 @@ check-floorplan: $(FLOW_RESULTS)/placed.def
 	PLATFORM_DIR=$(PLATFORM_DIR) DEF=$< $(OPENROAD) -exit -no_init scripts/cell_count.tcl \
 	    | tee $(FLOW_REPORTS)/placed_cells_by_unit.txt
 
+# The early run times its six modes and corners three at a time.
+EARLY_JOBS ?= 3
+
 signoff-early: $(FLOW_RESULTS)/placed.def
-	signoff run signoff/vaportrail.toml --early $< --out build/signoff-early
+	signoff run signoff/vaportrail.toml --early $< -j $(EARLY_JOBS) --out build/signoff-early
 
 # Placed timing, functional mode at SS
 place-timing: $(ORFS_RESULTS)/3_place.odb flow/timing.tcl
