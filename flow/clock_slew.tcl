@@ -1,6 +1,7 @@
-# Register clock-pin slew of a routed database (DB) at one corner (TIMING_CORNER, default TT), with
-# parasitics extracted from its wires: a quick look while working on the clock tree, beside the
-# sign-off check that judges it. REPORTS names the folder for the SPEF and the report.
+# Register clock-pin slew and the worst slew on any clock net of a routed database (DB) at one corner
+# (TIMING_CORNER, default TT), with parasitics extracted from its wires: a quick look while working
+# on the clock tree, beside the sign-off checks that judge it. REPORTS names the folder for the SPEF
+# and the report.
 
 set platform $::env(PLATFORM_DIR)
 set libs $platform/lib/NLDM
@@ -46,5 +47,19 @@ foreach row $rows { if {[lindex $row 0] > $limit} { incr over } }
 set channel [open $::env(REPORTS)/clock_slew_$corner.txt w]
 puts $channel [format "register clock pins %d at %s, over %.0f ps: %d" [llength $rows] $corner $limit $over]
 foreach row [lrange $rows 0 19] { puts $channel [format "%6.1f %s" {*}$row] }
+
+# Every input pin on a clock net, against the constraints' clock transition of 80 ps
+set worst {0.0 ""}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin eq ""} continue
+        set slew [get_property $pin slew_max]
+        if {$slew > [lindex $worst 0]} { set worst [list $slew [get_full_name $pin]] }
+    }
+}
+puts $channel [format "worst clock-net pin at %s: %.1f ps (%s), clock transition limit 80 ps" $corner {*}$worst]
 close $channel
 puts [exec cat $::env(REPORTS)/clock_slew_$corner.txt]
