@@ -140,11 +140,14 @@ final-timing: $(ORFS_RESULTS)/6_final.odb flow/timing.tcl
 	        TIMING_CORNER=$$corner CLOCK_TREE_BUILT=1 PARASITICS=extract $(LAYPNR) -exit flow/timing.tcl || exit 1; \
 	done
 
-# Register clock-pin slew of the routed design at TT, a quick look beside sign-off's clocks check
+# Register clock-pin slew of the routed design at TT (the kit's 60 ps) and at SS the worst clock-net
+# pin (the constraints' 80 ps), a quick look beside sign-off's clocks and electrical checks
 clock-slew: $(ORFS_RESULTS)/6_final.odb flow/clock_slew.tcl
 	mkdir -p $(FLOW_REPORTS)
-	PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_DIR=$(CURDIR) DB=$< REPORTS=$(FLOW_REPORTS) TIMING_CORNER=TT \
-	    $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/clock_slew.tcl
+	for corner in TT SS; do \
+	    PLATFORM_DIR=$(PLATFORM_DIR) PROJECT_DIR=$(CURDIR) DB=$< REPORTS=$(FLOW_REPORTS) TIMING_CORNER=$$corner \
+	        $(LAYPNR) -threads $(FLOW_THREADS) -exit flow/clock_slew.tcl || exit 1; \
+	done
 
 # Placed design as DEF, for sign-off's early run and for the pictures
 place: $(FLOW_RESULTS)/placed.def
