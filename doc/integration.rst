@@ -482,9 +482,18 @@ Open items
    * - item
      - state
    * - clock trunk share
-     - 92.4% of the ``clk`` wire above the leaf buffers is on M6 and M7,
-       against the target of 95%. The trunk nets that also feed clock gates
-       take the signal layers.
+     - 91.0% of the ``clk`` trunk wire is on M6 and M7, against the target
+       of 95%, with trunk nets defined as in the specification. The trunk
+       nets that also feed clock gates take the signal layers, and holding
+       them to M6 and M7 (97.4%) crowds the tracks along the keep-out's
+       edges, where the lanes' signal nets and the clock then miss timing
+       or slew.
+   * - hold buffers
+     - 10,826 hold buffers, 86% of them on paths between different leaf
+       branches of the tree (scan shift alone 7,606) and 1,008 at SRAM
+       inputs. The SRAM clock pins arrive within a few picoseconds of the
+       registers feeding them at FF, not a buffer stage early as planned,
+       because each macro's own clock buffer adds back the stage saved.
    * - size
      - 202,295 placed logic cells against about 78,000 planned (155,464
        synthesized).
