@@ -21,11 +21,26 @@ review or a failing test. **Outline, fixed with the freeze:** die 386.10 x 193.0
 (74,536.6 um2), core 383.94 x 190.89 um (73,290.3 um2), 61.9% utilization of the frozen netlist
 (`flow/config.mk`).
 
+**State at landing (commit of this README).** A `make signoff` from a clean checkout at commit
+7d9a280 rebuilt the same routed DEF byte for byte (MD5 3d4bec4de4cc25b9b2385a3aa2536ccf) and its
+whole sign-off run passed lock, design, size, placement, structure, equiv, crossings, lvs, grid,
+bench, rtl, coverage, electrical, parasitics, slack (setup +29.8 ps at SS, hold +4.6 ps at FF),
+corners, macros, gatesim and routing before the landing; its remaining checks had not ended. Its
+power check's workload simulation of the final netlist gave no verdict within sign-off's
+40-minute limit, in the whole run and again alone (`--only power,ir`, SIGNOFF FAIL on power and
+ir, 3,610 s), so that run is not a sign-off, and release 1.0 is not tagged. The last complete
+whole run of this DEF (commit 66f366f) ended SIGNOFF PASS and its figures stand below. Also open:
+the four mutant survivors (a unit bench catches the report gate's falling-edge mutant, and the
+equivalence proofs of all four ended undecided, `runs/mutant_survivors.rst`); CI took 3,310 s on a
+loaded machine, not yet near 30 minutes (`runs/ci_time.rst`); the timing check's lower setup
+figure is traced to the via resistance of the hand-off extraction, but its fix has not landed;
+hold buffers by class are in `runs/hold_buffers.rst`.
+
 The design is routed to a GDS, and the whole sign-off run of the routed GDS in both modes ends
 **SIGNOFF PASS**: every check of the sign-off command passes, among them slack (setup +29.8 ps at
 SS, hold +4.6 ps at FF), electrical, clocks (worst register clock-pin slew 53.9 ps at TT against
 60 ps), gatesim, drc, lvs, equiv, sdc, constrained, exceptions and mutants. Two of the project's own
-targets still miss and stand in `signoff/pending`: the clock trunk share on M6-M7 (92.4% against
+targets still miss and stand in `signoff/pending`: the clock trunk share on M6-M7 (91.0% against
 95%) and the placed size (202,295 cells against about 78,000). Layout figures come from
 `make final FLOW_THREADS=8` with the flow of commit 5a3d21f (the current main's flow gives the same
 DEF byte for byte), and the sign-off figures from `signoff run signoff/vaportrail.toml -j 3
@@ -43,7 +58,7 @@ flat timing.
 | coverage | 90% of lines and branches | sign-off coverage passes | sign-off coverage |
 | equivalence | routed netlist equal to the RTL | sign-off equiv and rtl pass; `make equiv` EQUIVALENT | `runs/slew_signoff.rst` |
 | core clock | 1105.92 MHz at SS, aged | setup +29.8 ps at SS; hold +4.6 ps at FF | sign-off slack |
-| max transition | 120 ps | no pin over, every corner | sign-off electrical |
+| max transition | 120 ps data, 80 ps clock at SS | no pin over, every corner; at SS worst data pin 116.6 ps (sign-off electrical, run at 7d9a280), worst clock-net pin 75.8 ps (`make clock-slew`, router's extraction) | sign-off electrical |
 | clock-pin slew | 60 ps at TT | none of 25,758 register clock pins over, worst 53.9 ps | sign-off clocks |
 | IR drop | static, at the M9 pins | 11.6 mV worst (1.66%, VSS); estimate (SRAM views typical only); check passes | sign-off ir |
 | power | from the workload | 301.1 mW, check passes (estimate: SRAM views typical only) | sign-off power |
@@ -52,7 +67,7 @@ flat timing.
 | size | about 78,000 placed instances | 155,464 synthesized, 202,295 placed logic cells (miss, pending) | `runs/cell_count.rst` |
 | CI | routes the design and proves equivalence | passed at bc7fbe6 in 2,493 s (42 minutes); step times last kept at b0c65ae | `runs/README.rst` |
 | hold buffers | recorded | 10,826 in the final netlist | `runs/slew_signoff.rst` |
-| clock trunks | at least 95% of trunk wire on M6-M7 | 92.4% (miss, pending) | `make trunk-report` |
+| clock trunks | at least 95% of trunk wire on M6-M7 | 91.0% under the specification's level rule (miss, pending; three designed-trunk attempts reached 97.4% but broke timing or slew, `runs/clock_trunks.rst`) | `make trunk-report` |
 | Vt mix | SLVT at most 32% | 24.1% of 202,295 instances | `make vt-mix` |
 | scan | 16 domain-pure chains | 15 in clk, 1 in hclk; shift through the final netlist, 0 mismatches | `make scan-check` |
 | reset | no control output unknown after reset | passes from an all-X start | `make reset-check` |
