@@ -313,17 +313,24 @@ Timing
 The block's sign-off timing is flat timing of its netlist with the SPEF. Both
 are handed over, and the chip's own sign-off should time the block the same
 way, at each corner with that corner's constraint file above. The SPEF is one
-extraction of the routed wires and serves every corner.
+extraction of the routed wires by OpenROAD's extractor, with the platform's
+via resistances, which is exactly the extraction that sign-off times, and it
+serves every corner.
 
 The timing models (``vaportrail_SS.lib``, ``vaportrail_TT.lib`` and
 ``vaportrail_FF.lib``) are for placement and early timing at the top. Each was
 written in a session of its own, from the same SPEF and from the functional
 constraints without their driving cells, so that no arc counts the clock
 port's driver. Compared with the block's own timing of the same paths, the
-setup arcs of the inputs agree within 0.1 ps at every corner, but the
-clock-to-output arcs do not carry the derates, and the hold arcs are off by
-up to 24 ps either way. Until the top is timed flat, add these margins to the
-models:
+setup arcs of the inputs agree within 0.1 ps at every corner and carry the
+derates. The clock-to-output arcs and the clock tree arcs do not. The model
+writer leaves the derates out of them, whether they are given for the design,
+for instances, for library cells or for nets, so the late arcs are short by
+the late derate of their path (about 8% at SS) and the early ones long by the
+early derate. The hold arcs are off by up to 22 ps either way, for a reason we
+have not found. Until the top is timed flat, add these margins to the models
+(SS from the model written with the current SPEF, TT and FF from the earlier
+extraction, whose SS margins differ from the current ones by up to 2 ps):
 
 .. list-table::
    :header-rows: 1
@@ -334,7 +341,7 @@ models:
      - TT
      - FF
    * - clock to output, late (model early by)
-     - 49 ps
+     - 47 ps
      - 23 ps
      - 21 ps
    * - clock to output, early (model late by)
@@ -342,7 +349,7 @@ models:
      - 16 ps
      - 13 ps
    * - hold of the inputs (model short by)
-     - 24 ps
+     - 22 ps
      - 14 ps
      - none (model long by 9 ps or more)
 
@@ -357,9 +364,58 @@ flat timing at the top should watch hold inside the block first.
 Timing correlation
 ~~~~~~~~~~~~~~~~~~
 
-The correlation between the project's timing check, which reads the hand-off
-SPEF, and sign-off (about 17 ps more setup slack at SS in sign-off) is being
-measured, and its result will be given here.
+The project's own timing check and the timing views read the hand-off SPEF.
+That file used to come from the router's extraction, which guesses via
+resistance from the via sizes (the kit's technology LEF gives none) and read
+31% more resistance and 9.5% more capacitance than sign-off's extraction. On
+the signed layout the check then read setup +12.1 ps at SS where sign-off
+reads +29.8 ps, almost all of it in wire delay. The SPEF is now written by
+OpenROAD's extractor with the platform's via resistances, as sign-off writes
+its own, and is the same file as sign-off's but for its date. The check
+also times the scan inputs in ``func`` now, as sign-off does. It then reads
+what sign-off reads (ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 18 18 18
+
+   * - mode
+     - corner
+     - setup, check
+     - setup, sign-off
+     - hold, check
+     - hold, sign-off
+   * - ``func``
+     - SS
+     - +29.8
+     - +29.8
+     - +10.2
+     - +10.2
+   * - ``func``
+     - FF
+     - +254.6
+     - +254.0
+     - +4.6
+     - +4.6
+   * - ``shift``
+     - SS
+     - +5,572.5
+     - +6,690.3
+     - +10.2
+     - +10.2
+   * - ``shift``
+     - FF
+     - +6,405.3
+     - +7,036.0
+     - +4.6
+     - +4.6
+
+In ``shift`` the check holds ``scan_en`` at the scan flops rather than at the
+port, so that it times the clock gates' enables as data, and its setup is
+lower on purpose. A top level that extracts the block's wires itself should
+use the same rules and via resistances, or expect the block to read up to
+about 20 ps worse at SS. The paths, figures and the timing model tests are in
+the run record of the correlation.
 
 Scan
 ----
@@ -503,12 +559,11 @@ Open items
        of the keep-out to the safety manager must be agreed with the block
        owner before the grid is frozen.
    * - timing models
-     - their clock-to-output and hold arcs miss the derates (table above).
+     - their clock-to-output arcs miss the derates, which the model writer
+       leaves out, and their hold arcs are off for a reason not yet found
+       (table above).
    * - hold at FF
      - 4.6 ps to spare inside the block.
-   * - timing check against sign-off
-     - the project's timing check reads +12.1 ps of setup at SS where
-       sign-off reads +29.8 ps (section Timing correlation).
    * - mutant survivors
      - four mutants survive the testbench. Each is argued in the testbench's
        notes not to change a port, which is simulated but not proved.

@@ -44,6 +44,14 @@ The SPEF is byte for byte the file that the timing check read before (MD5
 beside its name and renamed once whole, because the timing check reads it
 while it may be rebuilt.
 
+Later the SPEF view moved to OpenROAD's own extractor with the platform's via
+resistances, because the router's extraction read setup 17.7 ps worse at SS
+than sign-off's (``runs/timing_correlation.rst``). The new file is sign-off's
+SPEF line for line but for its date (MD5 44ed7b55..., 407.0 MB), and took
+4 minutes 20 seconds in under 1 GB. Only the SS model was written again from
+it so far, and its check is in that record. The figures below are those of
+the old SPEF.
+
 Constraints by corner
 ---------------------
 
@@ -62,8 +70,8 @@ SS has ``-cell_delay -late 1.0900`` and the macros at 1.14, and TT a plain
 session with the routed DEF and the hand-off SPEF, without a warning. The
 worst slacks read there with these files alone were +9.8 ps of setup at SS
 and +3.5 ps of hold at FF in ``func`` (+3.9 ps in ``shift``), against
-sign-off's +29.8 ps and +4.6 ps. We have not looked into the gap, which is
-part of the correlation work on the timing check.
+sign-off's +29.8 ps and +4.6 ps. The gap lay in the extraction, and the
+check reads sign-off's figures with the new SPEF (``runs/timing_correlation.rst``).
 
 Abstract read back
 ------------------

@@ -58,6 +58,13 @@ proc read_constraints {file} {
 switch -- $view {
     spef {
         # Parasitics
+        # The technology LEF gives no via resistance, so the cut layers take the platform's values
+        # (kOhm in setRC.tcl), as sign-off's extraction does (runs/timing_correlation.rst).
+        set channel [open $platform/setRC.tcl]
+        foreach {-> cut resistance} [regexp -all -inline -line {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} [read $channel]] {
+            [[ord::get_db_tech] findLayer $cut] setResistance [expr {$resistance * 1000.0}]
+        }
+        close $channel
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 

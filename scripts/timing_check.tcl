@@ -98,17 +98,6 @@ if {$mode eq "shift"} {
     puts "shift: scan_en held at [llength $scan_selects] scan flop select pins"
 }
 
-# The timer keeps the scan flops' SI checks with their select held at 0. In the functional mode the
-# flops capture D, so SI is timed in the shift mode alone, as sign-off does.
-if {$mode eq "func"} {
-    set scan_inputs [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDF*"] -filter "name == SI"]
-    if {![llength $scan_inputs]} {
-        puts "FAIL timing check: no scan flop SI pins in the functional mode"
-        exit 1
-    }
-    set_false_path -to $scan_inputs
-    puts "func: [llength $scan_inputs] scan flop SI pins left to the shift mode"
-}
 if {![info exists ::env(SPEF)] || [catch {read_spef $::env(SPEF)} message]} {
     puts "FAIL timing check: no parasitics to read ([expr {[info exists ::env(SPEF)] ? $message : {SPEF is not set}}])"
     exit 1

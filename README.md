@@ -33,7 +33,10 @@ whole run of this DEF (commit 66f366f) ended SIGNOFF PASS and its figures stand 
 the four mutant survivors (a unit bench catches the report gate's falling-edge mutant, and the
 equivalence proofs of all four ended undecided, `runs/mutant_survivors.rst`); CI took 3,310 s on a
 loaded machine, not yet near 30 minutes (`runs/ci_time.rst`); the timing check's lower setup
-figure is traced to the via resistance of the hand-off extraction, but its fix has not landed;
+figure came from the hand-off extraction, which lacked the platform's via resistances; with them
+its SPEF equals sign-off's and the check reads setup +29.8 ps and hold +4.6 ps as sign-off does
+(`runs/timing_correlation.rst`), while the timing models still leave the derates out of their
+clock-to-output arcs (`doc/integration.rst`);
 hold buffers by class are in `runs/hold_buffers.rst`.
 
 The design is routed to a GDS, and the whole sign-off run of the routed GDS in both modes ends
