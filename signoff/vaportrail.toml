@@ -1,6 +1,9 @@
 # Sign-off configuration of the vaportrail level
 include = "signoff/vaportrail.limits.toml"
 design = "design.json"
+# The final netlist holds about 200,000 cells: its workload simulation for the power check took
+# more than the default 40 minutes when other checks shared the machine, so every time-out is doubled
+patience = 2
 
 [files]
 synth = "build/flow/results/synth.v"
