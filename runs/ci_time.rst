@@ -96,3 +96,12 @@ the checks of the routed design. We did not repeat the run on an idle machine, s
 aim is neither shown nor ruled out. From the step times, the flow (915 s when idle) plus the
 longest lane after it comes to under 30 minutes. The lock check was not applicable in the clone,
 because the locked limits are not laid beside it there.
+
+CI of the landed change
+-----------------------
+
+CI ran ``.ci/run`` on a clean checkout of commit 9da0ed1, the first one with these changes on
+main, and passed in 1,975 s (32.9 minutes), against 2,493 s at bc7fbe6 and 3,501 s at b0c65ae
+before the split. Only the total is reported to us for that run, not its step times, and we did
+not measure the load of the machine that ran it. The aim of 30 minutes is missed by 2.9 minutes.
+The broken-input lane after the flow is still the first candidate for the rest.
