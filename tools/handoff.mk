@@ -69,7 +69,9 @@ $(HANDOFF_DIR)/vaportrail.spef: $(ROUTED_DEF) scripts/handoff.tcl
 $(HANDOFF_DIR)/vaportrail_%.sdc: $(ROUTED_DEF) scripts/handoff.tcl $(SDC_FILES)
 	VIEW=sdc MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(HANDOFF_VIEW)
 
-# One corner a session
+# One corner a session. laypnr's writer stays: OpenROAD's left the derates out of every arc and wrote no
+# early clock-to-output arc, where laypnr's leaves them out of the clock-to-output arcs alone
+# (runs/handoff.rst).
 $(HANDOFF_DIR)/vaportrail_%.lib: $(ROUTED_DEF) $(HANDOFF_DIR)/vaportrail.spef scripts/handoff.tcl $(SDC_FILES)
 	VIEW=liberty CORNER=$* SPEF=$(HANDOFF_DIR)/vaportrail.spef $(HANDOFF_VIEW)
 
@@ -93,14 +95,33 @@ $(HANDOFF_DIR)/lef_readback.txt: $(HANDOFF_DIR)/vaportrail.lef $(ROUTED_DEF) scr
 	    grep -v '^\[INFO\|^read \|^generated-by' $@.log > $@; cat $@; \
 	    if [ $$status -ne 0 ]; then rm $@; exit 1; fi
 
-# The model's port arcs beside the block's own timing, from the same SPEF and driverless constraints
+# The model's port arcs beside the block's own timing, from the same SPEF and driverless constraints.
+# The hand-off keeps the comparison whatever it finds, with the check's exit at its end, and
+# timing-model-check is the check that fails on it.
 $(HANDOFF_DIR)/model_check_%.txt: $(HANDOFF_DIR)/vaportrail_%.lib $(HANDOFF_DIR)/vaportrail.spef $(ROUTED_DEF) scripts/model_check.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$* MODEL=$< DEF=$(ROUTED_DEF) SDC=$(HANDOFF_DIR)/constraints_$*/vaportrail_func.sdc \
 	    SPEF=$(HANDOFF_DIR)/vaportrail.spef $(LAYPNR) -exit -no_init -threads $(FLOW_THREADS) scripts/model_check.tcl > $@.log 2>&1; \
-	    status=$$?; grep -v '^\[\|^read \|^wrote \|^generated-by' $@.log > $@; cat $@; \
-	    if [ $$status -ne 0 ]; then rm $@; exit 1; fi
+	    status=$$?; { grep -v '^\[\|^read \|^wrote \|^generated-by' $@.log; echo "exit $$status"; } > $@.partial; \
+	    mv $@.partial $@; cat $@
 
-# The read-back must fail on a copy of the abstract with cov_valid moved to the north edge.
+# Passes only where every corner's comparison ended with exit 0 and no failure
+.PHONY: timing-model-check run-timing-model-check
+timing-model-check: routed-design
+	$(FROM_FLOW) run-$@
+
+run-timing-model-check: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/model_check_$(corner).txt)
+	status=0; \
+	for report in $^; do \
+	    if grep -q '^FAIL' $$report || [ "$$(tail -n 1 $$report)" != "exit 0" ]; then \
+	        echo "model check fails: $$report"; grep '^FAIL' $$report; status=1; \
+	    else \
+	        echo "model check passes: $$report"; \
+	    fi; \
+	done; \
+	exit $$status
+
+# The read-back must fail on a copy of the abstract with cov_valid moved to the north edge, and on
+# one with the keep-out blocked on M1-M7 again.
 .PHONY: handoff-bad-lef run-handoff-bad-lef
 handoff-bad-lef: routed-design
 	$(FROM_FLOW) run-$@
@@ -116,6 +137,14 @@ run-handoff-bad-lef: $(HANDOFF_DIR)/vaportrail.lef
 	grep '^FAIL\|^abstract' $$folder/readback.log; \
 	grep -q '^FAIL pins: cov_valid is on the north edge' $$folder/readback.log || \
 	    { echo "the read-back failed on $$folder/vaportrail.lef, but not for cov_valid on the north edge"; exit 1; }; \
+	awk '/^  SIZE / { width = $$2; height = $$4 } /^  OBS$$/ { obs = 1 } \
+	    obs && /^    LAYER M[1-7] ;$$/ { print; printf "     RECT  0 0 %s %s ;\n", width, height; skip = 1; next } \
+	    skip && /^ *RECT / { next } { skip = 0; print }' $< > $$folder/whole.lef; \
+	LEF=$$folder/whole.lef $(READBACK) > $$folder/whole.log 2>&1 && \
+	    { echo "the read-back passed $$folder/whole.lef with the keep-out blocked on M1-M7"; exit 1; }; \
+	grep -q '^FAIL keep-out: M1 is blocked over' $$folder/whole.log || \
+	    { echo "the read-back failed on $$folder/whole.lef, but not for the blocked keep-out"; exit 1; }; \
+	echo "the read-back fails on whole.lef: $$(grep -m1 '^FAIL' $$folder/whole.log)"; \
 	rm -r $$folder
 
 # Checks of the routed design
