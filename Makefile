@@ -25,7 +25,7 @@ signoff: final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 3 --record --out build/signoff || status=1; \
 	$(MAKE) -k route-check supply-check timing-check trunk-report vt-mix check-floorplan check-routed-floorplan \
-	    scan-check reset-check equiv handoff || status=1; \
+	    scan-check reset-check equiv handoff timing-model-check || status=1; \
 	exit $$status
 
 clean:

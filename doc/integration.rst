@@ -4,7 +4,8 @@ Integration
 Vaportrail-EVT is handed to chip integration as one hardened block,
 ``vaportrail``, of 386.10 x 193.05 um in ASAP7. The modem has one instance.
 Its signal pins stand on M4 on the west and east edges, its supply pins are
-straps on M9, and it uses every metal layer from M1 to M9 over its whole area.
+straps on M9, and it uses every metal layer from M1 to M9 over its whole area
+but the keep-out, which it leaves free below M8.
 The ports, registers and reset behaviour are specified in *Interface*, and the
 sizes and floorplan are derived in *Specification*. This document gives what
 the chip team needs to place, power, constrain, time and test the block.
@@ -322,15 +323,15 @@ The timing models (``vaportrail_SS.lib``, ``vaportrail_TT.lib`` and
 written in a session of its own, from the same SPEF and from the functional
 constraints without their driving cells, so that no arc counts the clock
 port's driver. Compared with the block's own timing of the same paths, the
-setup arcs of the inputs agree within 0.1 ps at every corner and carry the
-derates. The clock-to-output arcs and the clock tree arcs do not. The model
-writer leaves the derates out of them, whether they are given for the design,
-for instances, for library cells or for nets, so the late arcs are short by
-the late derate of their path (about 8% at SS) and the early ones long by the
-early derate. The hold arcs are off by up to 22 ps either way, for a reason we
-have not found. Until the top is timed flat, add these margins to the models
-(SS from the model written with the current SPEF, TT and FF from the earlier
-extraction, whose SS margins differ from the current ones by up to 2 ps):
+setup and hold arcs of the inputs agree within 0.1 ps at every corner and
+carry the derates. The clock-to-output arcs and the clock tree arcs do not.
+The model writer leaves the derates out of them, whether they are given for
+the design, for instances, for library cells or for nets, so the late arcs
+are short by the late derate of their path (about 8% at SS) and the early
+ones long by the early derate. OpenROAD's own model writer is no better, as
+it leaves the derates out of every arc. Until the top is timed flat, add
+these margins to the clock-to-output arcs of the models (ps, from the
+hand-off SPEF):
 
 .. list-table::
    :header-rows: 1
@@ -341,17 +342,22 @@ extraction, whose SS margins differ from the current ones by up to 2 ps):
      - TT
      - FF
    * - clock to output, late (model early by)
-     - 47 ps
-     - 23 ps
-     - 21 ps
+     - 47
+     - 23
+     - 20
    * - clock to output, early (model late by)
-     - 22 ps
-     - 16 ps
-     - 13 ps
-   * - hold of the inputs (model short by)
-     - 22 ps
-     - 14 ps
-     - none (model long by 9 ps or more)
+     - 23
+     - 17
+     - 13
+   * - setup and hold of the inputs
+     - none
+     - none
+     - none
+
+The hand-off's model check allows a model arc to be at most 5 ps optimistic
+against the block. ``make handoff`` keeps each corner's comparison in the
+views, and ``make timing-model-check`` fails on the clock-to-output arcs at
+every corner until the models carry the derates.
 
 The arcs of ``rpt_ready``, which ends at a report buffer macro, and every
 macro figure inside the models rest on the typical-only SRAM views and are
@@ -443,11 +449,24 @@ above and below, are removed) and routes nothing on M1 to M7, and it is kept
 empty for the two instances that the top places there. The block's M8 and M9
 mesh passes over the keep-out.
 
-The abstract blocks M1 to M9 over the whole outline, the keep-out included,
-so the top routes no signal over the block, and its placer and router cannot
-reach the keep-out through the abstract as it stands. The keep-out's opening
-in the abstract and the route from the monitor and sensor to the safety
-manager are open (see below).
+The floorplan snaps the keep-out outwards to the placement sites and rows,
+so its placement blockage, which the abstract takes as the keep-out, runs
+from x = 202.662 to 260.658 um and y = 62.640 to 111.240 um (2,818.6 um2).
+On M1 to M7 and on the cells' threshold-voltage implants the abstract blocks
+the outline less this rectangle, as four rectangles around it. M8 and M9 are
+blocked whole, because the mesh passes over. The top can therefore place the
+monitor and sensor in the keep-out and wire them inside it, and it routes no
+signal over the rest of the block.
+
+The hand-off opens the keep-out only when the routed DEF leaves it empty. The
+abstract's view fails if any cell, or any wire or via of a signal or supply
+net below M8, lies in it. On the signed layout none does, and 30 shapes of
+the M8 and M9 mesh pass over it. The read-back of the abstract then checks
+the opening against the DEF's keep-out.
+
+Every route out of the keep-out still crosses the block's obstructions,
+because the block uses M1 to M7 all around it, so the route from the monitor
+and sensor to the safety manager is open (see below).
 
 Hand-off views
 --------------
@@ -467,7 +486,8 @@ of each file. None of them is committed.
        abstract macros, whose cells are empty in the GDS, so the chip's merge
        must supply their layouts.
    * - ``vaportrail.lef``
-     - the abstract: outline, pins, and M1 to M9 blocked over the whole block
+     - the abstract: outline, pins, M8 and M9 blocked over the whole block,
+       and M1 to M7 blocked around the open keep-out
    * - ``vaportrail.v``
      - the routed netlist with the scan chains stitched, without taps, fill
        and decap cells
@@ -477,17 +497,19 @@ of each file. None of them is committed.
      - constraints of ``func`` and ``shift`` at SS, TT and FF, each with its
        corner's derates
    * - ``vaportrail_CORNER.lib``
-     - timing models at SS, TT and FF
+     - timing models at SS, TT and FF, whose clock-to-output arcs leave the
+       derates out (section Timing)
    * - ``trunk_report.txt``
      - the share of ``clk`` tree wire above the leaf buffers on M6 and M7
    * - ``macro_power.txt``
      - the macro power estimates by the layout's macro counts, with the static
        IR drop that sign-off computed from them
    * - ``lef_readback.txt``
-     - the abstract read back by the router's LEF reader: outline, supply
-       pins, pin sides and layers, each against the DEF
+     - the abstract read back by the router's LEF reader: outline, keep-out
+       opening, supply pins, pin sides and layers, each against the DEF
    * - ``model_check_CORNER.txt``
-     - each model's port arcs beside the block's own timing
+     - each model's port arcs beside the block's own timing, failing where a
+       model arc is more than 5 ps optimistic
 
 Macro power estimates
 ---------------------
@@ -554,14 +576,16 @@ Open items
      - 202,295 placed logic cells against about 78,000 planned (155,464
        synthesized).
    * - keep-out access
-     - the abstract blocks the keep-out on M1 to M7 like the rest of the
-       block, and every layer around it is used by the block, so the route out
-       of the keep-out to the safety manager must be agreed with the block
-       owner before the grid is frozen.
+     - the abstract leaves the keep-out open on M1 to M7, but the block uses
+       those layers all around it and M8 and M9 above it, so the route out of
+       the keep-out to the safety manager must be agreed with the block owner
+       before the grid is frozen. No top-level placement in the opening has
+       been tried.
    * - timing models
      - their clock-to-output arcs miss the derates, which the model writer
-       leaves out, and their hold arcs are off for a reason not yet found
-       (table above).
+       leaves out (table above), and OpenROAD's writer leaves them out of
+       every arc. The hand-off's model check fails on these arcs at every
+       corner.
    * - hold at FF
      - 4.6 ps to spare inside the block.
    * - mutant survivors

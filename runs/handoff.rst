@@ -15,8 +15,8 @@ abstract and the timing models had not been read back, and the macro power
 estimates were a table in the notes alone. We now write one constraint file
 for each mode and corner, read the abstract back with the router's LEF
 reader, compare each model's port arcs with the block's own timing of the
-same paths, and generate the power table from the layout. A read-back or a
-model check that fails stops the hand-off.
+same paths, and generate the power table from the layout. A read-back that
+fails stops the hand-off.
 
 ======================  ==========  ================================================
 file                    size        contents
@@ -102,9 +102,9 @@ Its first version also rewrote the pin's ``DIRECTION`` line, which holds the
 letters RECT. The reader then refused the file (ODB-0292), and the target
 failed, as it should, because the read-back had failed for another reason.
 
-The abstract blocks every metal layer over the whole outline, the keep-out
-included. That leaves the top no way to place or route in the keep-out
-through the abstract, which stands as an open item in *Integration*.
+This abstract blocked every metal layer over the whole outline, the keep-out
+included, which left the top no way to place or route in the keep-out. The
+section Keep-out opening below records the abstract that replaced it.
 
 Timing models against the block
 -------------------------------
@@ -155,9 +155,11 @@ after the SPEF, by hand): then the late and early outputs of ``cov_ready``,
 model's setup arcs carry the derates and its clock-to-output arcs do not.
 ``ahb_hrdata`` stayed 8 to 13 ps off without derates, and the hold arcs fit
 neither reading (``cov_data`` at SS: 207.1 ps without derates, 237.5 ps with
-them, 223.3 ps in the model), so we give their margins as measured and have
-no explanation for them. *Integration* tells the chip team to time the block
-flat for sign-off and to add these margins while it works on the models.
+them, 223.3 ps in the model), so we gave their margins as measured and had
+no explanation for them. The check's hold figures were wrong, and the models'
+hold arcs agree with the block (section Model writers). *Integration* tells
+the chip team to time the block flat for sign-off and to add these margins
+while it works on the models.
 
 The old record gave 415.1 ps as the SS clock-to-output of ``rpt_valid``. That
 figure came from the model's early group (the one with an ``sdf_cond``) of
@@ -167,8 +169,9 @@ The model check fails where a port has no arc or no path, or where the model
 is of another corner. Given the FF model at SS it stopped with ``FAIL model
 check: ... holds library vaportrail_FF, not one of the corner SS``, and given
 the SS model without the ``rpt_valid`` pin it failed with ``FAIL model check:
-rpt_valid late has no arc in the model``. It sets no bound on the
-differences, which it only reports.
+rpt_valid late has no arc in the model``. It set no bound on the differences
+then, and its hold figures of the block were wrong (section Model writers
+below).
 
 Macro power estimates and IR drop
 ---------------------------------
@@ -200,11 +203,157 @@ adds each estimate to the macro's own power from the workload (for a
 macros draw 224.5 mW of the 301.1 mW that the drop analysis spreads, with
 each rail fed at its 22 M9 straps as ideal supplies.
 
+Model writers
+-------------
+
+The views of this section were built from the signed DEF at commit 30cecd0,
+with the changes named here uncommitted in the work tree, by the recipes of
+``vaportrail.spef``, ``vaportrail_%.lib`` and ``model_check_%.txt`` in
+``tools/handoff.mk``, run by hand at 3 threads with ``OUT`` in a folder of
+their own. The SPEF took 5 minutes 14 seconds (407.0 MB, the same size as
+before). Each corner's Liberty view was written once by the recipe's own tool
+and once with ``openroad`` in its place, and ``scripts/model_check.tcl`` read
+each model with the constraints written beside it.
+
+The hold difference came from the check, not from the models. We took
+``cov_data[28]`` at SS apart in the router's timer. Its worst hold path ends
+at ``u_ingest.skid_data[28]$_DFF_P_/D``, and the terms are (ps)::
+
+    capture clock at the register's CLK, late derates      326.180
+    data from the port to D, early derates                  99.109
+    library hold time (full report)                         -8.052
+    "margin" of the same path in the JSON report             8.052
+    clock reconvergence pessimism                            0.000
+
+The port has no clock path of its own, so the early clock derate and CRPR
+play no part, and the port's slew is zero on both sides without a driver. The
+hold quantity is 326.180 - 99.109 - 8.052 = 219.0 ps, which is what the model
+holds at zero slew (219.0 ps). The check added the JSON margin, which the
+report gives as the negated library hold time on a hold path, and so read
+235.1 ps. Its error is twice the hold time of the capture register, which is
+why it changed sign from port to port and from corner to corner. The check
+now subtracts it on hold paths. The setup margin has the register's own sign
+and was right.
+
+We then tried OpenROAD's ``write_timing_model`` in place of the router's.
+It took 7 minutes and 3.4 GB a corner, against 36 to 50 seconds and
+1.7 GB for the router's.
+It leaves the derates out of every arc, the input checks too, and writes one
+clock-to-output arc per output, which the top then uses for the early arc as
+well. The router's writer therefore stays. The check now also reads a table
+that gives its own indices (as OpenROAD's model does) and takes a single
+clock-to-output arc for both the late and the early arc.
+
+The most that each kind of arc is optimistic for the top, over every port,
+in ps (positive: the model is better for the top than the block). "Before"
+is the router's model with the old check, "after" the same model with the
+mended check, and "OpenROAD" that writer's model with the mended check:
+
+======  ======================  ======  =====  ========
+corner  arc                     before  after  OpenROAD
+======  ======================  ======  =====  ========
+SS      input setup             0.1     0.1    41.2
+        input hold              22.2    0.1    32.2
+        clock to output, late   46.7    46.7   47.2
+        clock to output, early  22.1    22.1   182.9
+TT      input setup             0.1     0.1    22.1
+        input hold              13.1    0.1    16.4
+        clock to output, late   22.3    22.3   21.9
+        clock to output, early  16.2    16.2   133.6
+FF      input setup             0.1     0.1    18.1
+        input hold              -8.1    0.1    17.8
+        clock to output, late   19.9    19.9   19.5
+        clock to output, early  13.0    13.0   102.7
+======  ======================  ======  =====  ========
+
+The router's late clock-to-output arcs are worst on ``ahb_hrdata`` (bit 13
+at SS, bit 25 at TT and FF), its early ones at ``cov_ready`` at SS and TT and
+``rpt_data[13]`` at FF. The router's input arcs agree with the block within 0.1 ps
+at every corner now, hold included. Its TT and FF models were written from
+the current SPEF here for the first time.
+
+``scripts/model_check.tcl`` now fails where any arc is more than 5 ps
+optimistic. On the router's SS model it ends with ten failures, all of them
+clock-to-output arcs, for example::
+
+    FAIL model check: cov_ready late: the model is 44.5 ps optimistic at cov_ready, over the bound of 5.0 ps
+    FAIL model check: ahb_hrdata[*] late: the model is 46.7 ps optimistic at ahb_hrdata[13], over the bound of 5.0 ps
+    FAIL model check: ahb_hrdata[*] early: the model is 11.1 ps optimistic at ahb_hrdata[14], over the bound of 5.0 ps
+
+It fails likewise at TT and FF, and on every OpenROAD model with 18 failures.
+No writer at hand passes it. So that the views are still handed over with
+their comparison, ``make handoff`` now keeps each corner's report with the
+check's exit at its end, and ``make timing-model-check``, which ``make
+signoff`` runs after the views, fails until the models carry the derates.
+*Integration* gives the margins to add.
+
+Keep-out opening
+----------------
+
+The specification closes the keep-out to placement and M1 to M7 of the block,
+and the top places the aging monitor and thermal sensor there. The lef view
+of ``scripts/handoff.tcl`` now takes the keep-out from the DEF's hard
+placement blockage, which the floorplan snapped outwards to the sites and
+rows, and first checks that the routed design leaves it empty below M8. It
+reads every cell, every wire and via of the signal nets and every wire and
+via of the supply nets, and fails on any cell, any wire on M1 to M7 and any
+via whose lower metal is M7 or below. On the signed DEF (``VIEW=lef``, commit
+30cecd0 with these changes, 6.5 seconds)::
+
+    keep-out: x 202.662-260.658 um, y 62.640-111.240 um; 383797 cells, 4252958 signal and 385603 supply shapes read
+    keep-out: no cell, wire or via below M8 in it, 30 supply shapes of M8 and above over it
+    abstract: open over the keep-out on LVTN, LVTP, SLVTN, SLVTP, M1, M2, M3, M4, M5, M6, M7
+
+On a copy of the DEF with a decap cell moved into the keep-out, an M2 wire
+and a ``VIA34`` added to net ``_0001_``, and an M5 stripe and a
+``via5_6_120_288_1_2_58_322`` added to ``VDD``, the view wrote no abstract
+and exited 1 with::
+
+    FAIL keep-out: cell FILLER_0_1003 at (230.000, 90.000) lies in it
+    FAIL keep-out: signal wire _0001_ at (229.991, 84.991) lies in it
+    FAIL keep-out: signal via _0001_ at (229.980, 85.983) lies in it
+    FAIL keep-out: supply wire VDD at (229.940, 70.000) lies in it
+    FAIL keep-out: supply via VDD at (229.940, 79.856) lies in it
+
+The view then writes the abstract as before and replaces each obstruction
+that covers the whole outline on M1 to M7 and on the threshold implants with
+four rectangles around the keep-out. The implants are opened as well,
+because the cells' views carry them and the block has no cell there. M8 and
+M9 stay whole. The writer puts no obstruction on the cut layers, and a via
+there needs metal that the obstructions already keep out.
+
+The read-back takes the keep-out from the DEF's ``BLOCKAGES`` and checks that
+M1 to M7 are blocked over the outline less the keep-out, that no obstructed
+layer below M8 covers any of it, and that M8 and M9 are blocked whole. On the
+new abstract::
+
+    keep-out: x 202.662-260.658 um, y 62.640-111.240 um, 2818.6 um2
+    obstructions: LVTN around it, LVTP around it, SLVTN around it, SLVTP around it, M1 around it, M2 around it, M3 around it, M4 around it, M5 around it, M6 around it, M7 around it, M8 whole, M9 whole
+    abstract read-back: passed
+
+On the old abstract it failed with 11 failures, one for each implant and
+metal layer below M8::
+
+    FAIL keep-out: M1 is blocked over 2818.6 um2 of it
+    abstract read-back: 11 failures
+
+On a copy with the west rectangle of M3 taken out and M8 cut to its southern
+band it failed with ``FAIL keep-out: M3 leaves 9849.4 um2 open outside it``
+and ``FAIL keep-out: M8 is not blocked whole``. A generated bad abstract for
+``make check-bad-inputs`` is ready (the new abstract with M1 to M7 blocked
+whole again, made by ``awk``), but it is not in the target yet.
+
+The route from the keep-out to the safety manager is still open, because the
+block uses M1 to M7 all around it and M8 and M9 over it.
+
 Not checked
 -----------
 
 - No top-level grid or timing run has used the views. That the supply pins
   can be reached is judged from the abstract alone.
+- No top level has placed or routed cells in the keep-out opening. A placer
+  that takes a block's whole outline as taken may need the monitor and
+  sensor placed by hand.
 - The SRAMs' cells are empty in the GDS (read with KLayout), so the chip's
   merge must bring the memory layouts. The GDS's SHA-256 differs from the one
   in the sign-off report, while the DEF's matches. The GDS that sign-off read

@@ -73,10 +73,121 @@ switch -- $view {
         file rename -force $out/vaportrail.spef.partial $out/vaportrail.spef
     }
     lef {
+        # Keep-out
+        # The floorplan's hard placement blockage is the keep-out. The abstract opens it below M8, so
+        # the view fails if any cell, wire or via of the block lies in it there.
+        set keepouts [lmap blockage [$block getBlockages] { if {[$blockage isSoft]} continue; $blockage getBBox }]
+        if {[llength $keepouts] != 1} { error "handoff: [llength $keepouts] hard placement blockages in the DEF, not one keep-out" }
+        set keepout [lindex $keepouts 0]
+        set dbu [$block getDefUnits]
+        proc microns {value} { format %.3f [expr {$value / double($::dbu)}] }
+        proc in_keepout {shape} {
+            expr {[$shape xMin] < [$::keepout xMax] && [$shape xMax] > [$::keepout xMin] &&
+                  [$shape yMin] < [$::keepout yMax] && [$shape yMax] > [$::keepout yMin]}
+        }
+        # A via counts when its lower metal is M7 or below, and a wire on M1 to M7.
+        proc below_m8 {shape via} {
+            if {$via ne ""} { return [expr {[[$via getBottomLayer] getRoutingLevel] <= 7}] }
+            set level [[$shape getTechLayer] getRoutingLevel]
+            expr {$level >= 1 && $level <= 7}
+        }
+        set inside {}
+        proc note_inside {kind name shape} {
+            dict lappend ::inside $kind "$name at ([microns [$shape xMin]], [microns [$shape yMin]])"
+        }
+
+        foreach inst [$block getInsts] {
+            if {[in_keepout [$inst getBBox]]} { note_inside cell [$inst getName] [$inst getBBox] }
+        }
+        set paths [odb::dbWirePathItr]
+        set path [odb::dbWirePath]
+        set path_shape [odb::dbWirePathShape]
+        set signal_shapes 0
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [set wire [$net getWire]] eq "NULL"} continue
+            $paths begin $wire
+            while {[$paths getNextPath $path]} {
+                while {[$paths getNextShape $path_shape]} {
+                    set shape [$path_shape cget -shape]
+                    incr signal_shapes
+                    set via [expr {![$shape isVia] ? "" : [$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+                    if {[in_keepout $shape] && [below_m8 $shape $via]} {
+                        note_inside "signal [expr {$via eq "" ? "wire" : "via"}]" [$net getName] $shape
+                    }
+                }
+            }
+        }
+        set supply_shapes 0
+        set mesh_shapes 0
+        foreach net [$block getNets] {
+            if {![$net isSpecial]} continue
+            foreach swire [$net getSWires] {
+                foreach shape [$swire getWires] {
+                    incr supply_shapes
+                    set via [expr {![$shape isVia] ? "" : [$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getBlockVia]}]
+                    if {![in_keepout $shape]} continue
+                    if {[below_m8 $shape $via]} {
+                        note_inside "supply [expr {$via eq "" ? "wire" : "via"}]" [$net getName] $shape
+                    } else {
+                        incr mesh_shapes
+                    }
+                }
+            }
+        }
+        puts "keep-out: x [microns [$keepout xMin]]-[microns [$keepout xMax]] um, y [microns [$keepout yMin]]-[microns [$keepout yMax]] um;\
+            [llength [$block getInsts]] cells, $signal_shapes signal and $supply_shapes supply shapes read"
+        dict for {kind shapes} $inside {
+            set more [expr {[llength $shapes] > 1 ? ", and [expr {[llength $shapes] - 1}] more" : ""}]
+            puts "FAIL keep-out: $kind [lindex $shapes 0] lies in it$more"
+        }
+        if {[dict size $inside]} { exit 1 }
+        puts "keep-out: no cell, wire or via below M8 in it, $mesh_shapes supply shapes of M8 and above over it"
+
         # Abstract
-        # Every occupied layer is blocked whole, M8 and M9 too since the grid fills them, so the integrator
-        # reaches the block through its pins alone.
-        write_abstract_lef -bloat_occupied_layers $out/vaportrail.lef
+        # The writer blocks every occupied layer over the whole outline. M8 and M9 stay so, since the
+        # mesh fills them. Below M8, and on the threshold implants of the cells, each of those
+        # rectangles becomes four around the keep-out, so that the top can place the aging monitor and
+        # thermal sensor there and route to them.
+        write_abstract_lef -bloat_occupied_layers $out/vaportrail.lef.whole
+        set opened_layers {}
+        foreach layer [[ord::get_db_tech] getLayers] {
+            set level [$layer getRoutingLevel]
+            if {($level >= 1 && $level <= 7) || [$layer getType] eq "IMPLANT"} { lappend opened_layers [$layer getName] }
+        }
+        set die [$block getDieArea]
+        lassign [lmap value [list [$keepout xMin] [$keepout yMin] [$keepout xMax] [$keepout yMax] [$die xMax] [$die yMax]] {
+            microns $value
+        }] west south east north width height
+        set around [list "0 0 $width $south" "0 $north $width $height" "0 $south $west $north" "$east $south $width $north"]
+
+        set channel [open $out/vaportrail.lef.whole]
+        set lines {}
+        set section ""
+        set layer ""
+        set opened {}
+        foreach line [split [read $channel] \n] {
+            regexp {^  (OBS|END)\M} $line -> section
+            if {$section eq "OBS"} {
+                regexp {^\s+LAYER (\S+) ;} $line -> layer
+                if {$layer in $opened_layers && [regexp {^(\s+)RECT\s+0 0 (\S+) (\S+) ;} $line -> indent x y]
+                    && $x == $width && $y == $height} {
+                    foreach box $around { lappend lines "${indent}RECT  $box ;" }
+                    lappend opened $layer
+                    continue
+                }
+            }
+            lappend lines $line
+        }
+        close $channel
+        foreach level {1 2 3 4 5 6 7} {
+            if {"M$level" ni $opened} { error "handoff: the abstract has no whole obstruction on M$level to open" }
+        }
+        set channel [open $out/vaportrail.lef.partial w]
+        puts -nonewline $channel [join $lines \n]
+        close $channel
+        file rename -force $out/vaportrail.lef.partial $out/vaportrail.lef
+        file delete $out/vaportrail.lef.whole
+        puts "abstract: open over the keep-out on [join $opened {, }]"
     }
     netlist {
         # Netlist without taps, fill and decap cells

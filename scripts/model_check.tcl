@@ -71,9 +71,10 @@ proc interpolate {axis value} {
     list $index [expr {$index + 1}] [expr {($value - $low) / ($high - $low)}]
 }
 
-proc table_value {template values point} {
+proc table_value {template values point {own_indices {}}} {
     if {$template eq "scalar"} { return [lindex $values 0 0] }
     lassign [dict get $::templates $template] variables indices
+    set indices [dict merge $indices $own_indices]
     set coordinates {}
     foreach number {1 2} {
         if {![dict exists $variables $number]} {
@@ -107,13 +108,23 @@ proc model_arcs {port} {
         set kind [dict get {setup_rising setup hold_rising hold rising_edge late} $type]
         if {$kind eq "late" && [string match "*sdf_cond*" $group]} { set kind early }
         set values {}
-        foreach {-> table template text} [regexp -all -inline {(cell_rise|cell_fall|rise_constraint|fall_constraint)\((\w+)\)\s*\{\s*values\(([^\)]*)\)} $group] {
+        # A table may give its own indices ahead of its values.
+        foreach {-> table template body} [regexp -all -inline {(cell_rise|cell_fall|rise_constraint|fall_constraint)\((\w+)\)\s*\{([^\}]*)\}} $group] {
+            set own_indices {}
+            foreach {-> number axis} [regexp -all -inline {index_(\d)\s*\(\s*"([^"]*)"} $body] {
+                dict set own_indices $number [split [string map {" " ""} $axis] ,]
+            }
+            if {![regexp {values\(([^\)]*)\)} $body -> text]} continue
             set rows [lmap row [split [string map {\\ "" \n "" " " ""} $text] "\""] { if {$row in {"" ","}} continue; split $row , }]
-            lappend values [table_value $template $rows $point]
+            lappend values [table_value $template $rows $point $own_indices]
         }
         if {![llength $values]} continue
         dict set arcs $kind [tcl::mathfunc::[expr {$kind eq "early" ? "min" : "max"}] {*}$values]
+        if {$kind eq "late"} { set single [tcl::mathfunc::min {*}$values] }
     }
+
+    # An output with a single clock-to-output arc takes it for the early one too.
+    if {[dict exists $arcs late] && ![dict exists $arcs early]} { dict set arcs early $single }
     return $arcs
 }
 
@@ -164,8 +175,10 @@ proc block_arc {port kind} {
         if {![llength [dict get $path target_clock_path]]} { return {} }
         set data [expr {[dict get $path data_arrival_time] - [lindex [dict get $path source_path] 0 2]}]
         set latency [lindex [dict get $path target_clock_path] end 2]
+        # The report's margin is the register's setup time on a setup path, but the library hold time
+        # negated on a hold path (the full report prints it as the hold time with the other sign).
         set margin [dict get $path margin]
-        set value [expr {$kind eq "setup" ? $data - $latency + $margin : $latency - $data + $margin}]
+        set value [expr {$kind eq "setup" ? $data - $latency + $margin : $latency - $data - $margin}]
         set far [lindex [dict get $path source_path] end]
     } else {
         set path [worst_path -to [get_ports $port] -path_delay [expr {$kind eq "late" ? "max" : "min"}]]
@@ -180,7 +193,8 @@ proc block_arc {port kind} {
 # Ports
 # Each group is reported at its worst bit by the block's own timing. The margin is the most that the
 # model is optimistic over all the group's bits, which a top level timed on the model must add: a
-# setup, hold or late arc shorter than the block's, or an early arc longer.
+# setup, hold or late arc shorter than the block's, or an early arc longer. A group fails beyond the
+# bound.
 set groups {
     {cov_data[*] setup} {cov_data[*] hold} {cov_valid setup} {cov_valid hold} {cov_last setup} {cov_last hold}
     {rpt_ready setup} {rpt_ready hold}
@@ -189,11 +203,14 @@ set groups {
 }
 puts "model check $corner: model library $model_corner"
 puts [format "%-15s %-6s %-15s %9s %9s %9s %9s  %s" port arc "worst bit" model block difference margin "path end"]
+set bound 5.0
 set failures 0
+set over {}
 foreach group $groups {
     lassign $group pattern kind
     set worst {}
     set margin {}
+    set optimistic {}
     set estimate 0
     foreach port [lsort -dictionary [lmap port [get_ports $pattern] { get_full_name $port }]] {
         set block [block_arc $port $kind]
@@ -206,7 +223,10 @@ foreach group $groups {
         lassign $block value far macro
         set difference [expr {[dict get $model $kind] - $value}]
         set optimism [expr {$kind eq "early" ? $difference : -$difference}]
-        set margin [expr {[llength $margin] ? max($margin, $optimism) : $optimism}]
+        if {![llength $margin] || $optimism > $margin} {
+            set margin $optimism
+            set optimistic $port
+        }
         set estimate [expr {$estimate || $macro}]
         if {![llength $worst] || ($kind eq "early" ? $value < [lindex $worst 1] : $value > [lindex $worst 1])} {
             set worst [list $port $value [dict get $model $kind] $difference $far]
@@ -216,5 +236,8 @@ foreach group $groups {
     lassign $worst port value model difference far
     puts [format "%-15s %-6s %-15s %9.1f %9.1f %9.1f %9.1f  %s%s" $pattern $kind $port $model $value $difference $margin \
         $far [expr {$estimate ? " (macro path, estimate)" : ""}]]
+    if {$margin > $bound} { lappend over [format "%s %s: the model is %.1f ps optimistic at %s" $pattern $kind $margin $optimistic] }
 }
-if {$failures} { exit 1 }
+foreach line $over { puts "FAIL model check: $line, over the bound of $bound ps" }
+if {$failures || [llength $over]} { exit 1 }
+puts "model check $corner: every arc within $bound ps of the block on the optimistic side"
