@@ -31,26 +31,67 @@ $(MUTANTS_BUILD)/%/ref/mutant.v: tools/mutants/%.patch rtl/files.f $(EQUIV_RTL)
 # The synthesized netlist of the real RTL stands in for it
 # eqcheck reads word-level cells only in the golden design, so the mutant's reference is the
 # golden and the netlist of the real RTL is the candidate. mutants-proof-real proves that netlist
-# equal to the real RTL, which closes the chain.
+# equal to the real RTL, which closes the chain of a proof of the whole design.
 mutants-proof-real: $(EQUIV_BUILD)/synth/synth.v $(EQUIV_BUILD)/ref/rtl.v
 	$(call equiv_check,$(MUTANTS_BUILD)/real,$(EQUIV_BUILD)/ref/rtl.v,$(EQUIV_BUILD)/synth/synth.v)
 
-# One proof a mutant: both designs from a reset of both domains, registers free, and registers
-# that no reset sets may power up to any value. A mutant passes with exit 0 alone, the control
+# Units that each proof keeps as black boxes
+# A unit that the mutant cannot reach is compared at its pins in both designs, which assumes that
+# its two copies start alike and answer alike to alike inputs. Its own registers without a reset
+# are then taken to power up alike.
+MUTANTS_BOXES_report_gate_falling := vt_registers vt_ingest vt_sequencer vt_hub vt_scalar vt_lane \
+    vt_aligner vt_compressor
+MUTANTS_BOXES_hub_value_reset := vt_registers vt_ingest vt_scalar vt_lane vt_aligner vt_compressor \
+    vt_report
+MUTANTS_BOXES_lane6_row_column := vt_registers vt_ingest vt_scalar vt_aligner vt_compressor vt_report
+MUTANTS_BOXES_stamp_last_subband := vt_registers vt_scalar vt_lane vt_hub vt_aligner
+MUTANTS_BOXES_id_value_bit := vt_ingest vt_sequencer vt_hub vt_scalar vt_lane vt_aligner \
+    vt_compressor vt_report
+
+mutants_box_flags = --boxes-by-parameters $(addprefix --blackbox ,$(MUTANTS_BOXES_$(1)))
+
+# Real RTL with the boxes, at the lowest effort
+$(MUTANTS_BUILD)/%/boxed/net.v: tools/mutants/boxed_synth.tcl rtl/files.f $(EQUIV_RTL)
+	rm -rf $(@D)
+	mkdir -p $(@D)/stages
+	PLATFORM_DIR=$(EQUIV_PLATFORM) $(GATESYN) tools/mutants/boxed_synth.tcl rtl/files.f $@ $(@D)/stages \
+	    $(MUTANTS_THREADS) $(MUTANTS_BOXES_$*) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	$(EQUIV_REFERENCE) $(call mutants_box_flags,$*) -o $(@D)/real.v --findings $(@D)/real_findings.txt \
+	    > $(@D)/real.log 2>&1 || (cat $(@D)/real.log; exit 1)
+
+# Mutant with the same boxes
+$(MUTANTS_BUILD)/%/boxed/mutant.v: $(MUTANTS_BUILD)/%/ref/mutant.v $(MUTANTS_BUILD)/%/boxed/net.v
+	cd $(MUTANTS_BUILD)/$* && $(EQUIV_REFERENCE) $(call mutants_box_flags,$*) -o boxed/mutant.v \
+	    --findings boxed/mutant_findings.txt > boxed/mutant.log 2>&1 || (cat boxed/mutant.log; exit 1)
+
+# One check: folder, golden, netlist, hints file or nothing, and the test on the exit
+# Hints name the netlist's flops by register, and resolve_hints.tcl puts in their output nets.
+define mutant_check
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	cp $(2) $(1)/in/mutant.v
+	cp $(2).boxes $(1)/in/mutant.v.boxes
+	cp $(3) $(1)/in/net.v
+	cp -r $(dir $(3))stages $(1)/in/stages
+	$(if $(4),tclsh tools/mutants/resolve_hints.tcl $(4) $(3) $(1)/in/hints.lec)
+	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY_LIST)|" -e "s|@BUDGET@|$(MUTANTS_BUDGET_S)|" \
+	    -e "s|@THREADS@|$(MUTANTS_THREADS)|" -e "s|@HINTS@|'in/stages'$(if $(4),$(EQUIV_COMMA) 'in/hints.lec')|" \
+	    tools/mutants/job.yaml > $(1)/job.yaml
+	start=$$$$(date +%s); \
+	(cd "$$$$(readlink -f $(1))" && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1); status=$$$$?; \
+	    grep -v 'at work, ' $(1)/eqcheck.out | grep 'Verdict' | cut -c 1-400; \
+	    echo "$(1): exit $$$$status after $$$$(( $$$$(date +%s) - start )) s"; test $$$$status $(5) 0
+endef
+
+# One proof a mutant, with its boxes and hints, from a reset of both domains, registers free, and
+# registers that no reset sets may power up to any value. The boxed netlist is first proved equal
+# to the boxed real RTL, which closes the chain. A mutant passes with exit 0 alone, the control
 # with any other exit.
 define mutant_proof
-mutant-proof-$(1): $(MUTANTS_BUILD)/$(1)/ref/mutant.v $(EQUIV_BUILD)/synth/synth.v tools/mutants/job.yaml
-	rm -rf $(MUTANTS_BUILD)/$(1)/check
-	mkdir -p $(MUTANTS_BUILD)/$(1)/check/in
-	cp $(MUTANTS_BUILD)/$(1)/ref/mutant.v $(MUTANTS_BUILD)/$(1)/ref/mutant.v.boxes $(MUTANTS_BUILD)/$(1)/check/in/
-	cp $(EQUIV_BUILD)/synth/synth.v $(MUTANTS_BUILD)/$(1)/check/in/net.v
-	cp -r $(EQUIV_BUILD)/synth/stages $(MUTANTS_BUILD)/$(1)/check/in/stages
-	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY_LIST)|" -e "s|@BUDGET@|$(MUTANTS_BUDGET_S)|" \
-	    -e "s|@THREADS@|$(MUTANTS_THREADS)|" tools/mutants/job.yaml > $(MUTANTS_BUILD)/$(1)/check/job.yaml
-	start=$$$$(date +%s); \
-	(cd "$$$$(readlink -f $(MUTANTS_BUILD)/$(1)/check)" && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1); status=$$$$?; \
-	    grep -v 'at work, ' $(MUTANTS_BUILD)/$(1)/check/eqcheck.out | grep 'Verdict' | cut -c 1-400; \
-	    echo "mutant $(1): exit $$$$status after $$$$(( $$$$(date +%s) - start )) s"; test $$$$status $(2) 0
+mutant-proof-$(1): $(MUTANTS_BUILD)/$(1)/boxed/mutant.v $(MUTANTS_BUILD)/$(1)/boxed/net.v \
+    tools/mutants/job.yaml tools/mutants/$(1).lec tools/mutants/resolve_hints.tcl
+	$(call mutant_check,$(MUTANTS_BUILD)/$(1)/chain,$(MUTANTS_BUILD)/$(1)/boxed/real.v,$(MUTANTS_BUILD)/$(1)/boxed/net.v,,-eq)
+	$(call mutant_check,$(MUTANTS_BUILD)/$(1)/check,$(MUTANTS_BUILD)/$(1)/boxed/mutant.v,$(MUTANTS_BUILD)/$(1)/boxed/net.v,tools/mutants/$(1).lec,$(2))
 endef
 
 $(foreach mutant,$(MUTANTS),$(eval $(call mutant_proof,$(mutant),-eq)))
@@ -59,7 +100,7 @@ $(eval $(call mutant_proof,$(MUTANTS_CONTROL),-ne))
 mutants-proof-control: mutant-proof-$(MUTANTS_CONTROL)
 
 # Every proof runs, and the target fails if any of them did not pass
-mutants-proof: mutants-proof-real mutants-proof-control
+mutants-proof: mutants-proof-control
 	@failed=""; \
 	for mutant in $(MUTANTS); do \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) mutant-proof-$$mutant || failed="$$failed $$mutant"; \
