@@ -60,25 +60,15 @@ level both resets come from ``rst_n``, so this case never arises there.
 Proofs
 ------
 
-``tools/mutants.mk`` builds a patched copy of ``rtl/`` and its reference, and proves the synthesized
-netlist of the real RTL against it, from a reset of both domains (``rst_n`` and ``hresetn`` low for
-six cycles), with registers free and ``scan_en`` held low. Registers that no reset sets may power
-up to any value. The equivalence checker takes word-level cells only in the golden design, so the
-mutant is the golden, and ``mutants-proof-real`` proves the same netlist equal to the real RTL to
-close the chain. A control patch, ``id_value_bit.patch``, flips bit 0 of the ID register, which the
-first read after reset shows, and its proof must not pass.
-
-.. code-block:: text
-
-    make -f tools/mutants.mk EQUIV_BUILD=/var/cache/vaportrail/h-mut/equiv \
-        MUTANTS_BUILD=/var/cache/vaportrail/h-mut/mutants MUTANTS_THREADS=2 MUTANTS_BUDGET_S=600 \
-        mutant-proof-report_gate_falling
-
-    Verdict: INCONCLUSIVE (exit 2): budget-exhausted the wall budget ran out
-    mutant report_gate_falling: exit 2 after 601 s
+The first proofs compared the whole design. ``tools/mutants.mk`` built a patched copy of ``rtl/``
+and its reference and proved the synthesized netlist of the real RTL against it, from a reset of
+both domains (``rst_n`` and ``hresetn`` low for six cycles), with registers free and ``scan_en``
+held low. Registers that no reset sets may power up to any value. The equivalence checker takes
+word-level cells only in the golden design, so the mutant is the golden. Every proof ended with
+exit 2:
 
 ========================  =======  ==========  ========  =========================================
-proof                     threads  budget s    exit      end
+proof of the whole        threads  budget s    exit      end
 ========================  =======  ==========  ========  =========================================
 report_gate_falling       2        600         2         wall budget ran out
 hub_value_reset           2        600         2         wall budget ran out
@@ -87,26 +77,106 @@ stamp_last_subband        1        1500        2         wall budget ran out, af
 id_value_bit (control)    2        400         2         wall budget ran out, so it does not pass
 ========================  =======  ==========  ========  =========================================
 
-The synthesis of the real RTL with its inner stages took 4 min 35 s (``tools/synth.tcl``, 4
-threads). ``mutants-proof-real`` was not run, since no mutant proof passed that it would complete.
+The checker found no relation between registers that names alone do not give, and its open goals
+for 20 named the missing step ("storage cells of A with no partner, in no map or inv line:
+u_report.u_port_stage2, u_report.u_port_stage1"). So each proof now gets that relation as hints,
+in ``tools/mutants/NAME.lec``, and runs on a smaller design.
 
-We also tried smaller proofs for 20 and 30, with every unit that the reasoning does not need as a
-black box, compared at its pins: the report unit and the reset synchronizers for 20, the
-sequencer and the hub for 30. Synthesis of the real RTL with the same boxes (effort 0) was proved
-equal to its reference in 5 s and 16 s. The mutant proofs then ended with exit 2 after 512 s and
-574 s (1 thread, 600 s budget): "the search for a relation used up its share", "no relation
-between the registers was found". The checker's list of open goals for 20 names the missing step:
+How a proof runs now
+~~~~~~~~~~~~~~~~~~~~
+
+For each mutant, ``mutant-proof-NAME`` keeps the units that the mutant cannot reach as black boxes
+(``MUTANTS_BOXES_NAME``), in the mutant's reference and in a synthesis of the real RTL with the
+same boxes (``tools/mutants/boxed_synth.tcl``, effort 0, with the register settings of
+``tools/synth.tcl``). It first proves that boxed netlist equal to the boxed real RTL (the chain
+check), and then the boxed mutant against the boxed netlist with the hints. Both checks use the
+job above. A box is compared at its pins in every cycle, so the boxing assumes that the two copies
+of a unit start alike and answer alike to alike inputs. Registers without a reset inside a box are
+then taken to power up alike in both designs. This is sound here because the boxed modules are
+the same source in both designs.
+
+A hint file holds ``word``, ``map`` and ``inv`` lines. A word names registers of the mutant (A) or
+flops of the netlist (B), a map gives a flop of B as a function of registers of A, and an inv line
+is a relation that must hold in every state. The netlist's flops are named by register in the
+file, and ``tools/mutants/resolve_hints.tcl`` puts in their output nets, which synthesis numbers.
+The checker proves every line as part of the run (its help: "files or folders that guide the
+search; nothing in them is believed"). We use none of the keys that rest on the job's word
+(``lean_proved``, ``lean_judge``), so a pass with hints would be a proof. Only exit 0 passes.
+
+=====================  ==========================================  ===================================================
+mutant                 kept (the rest are boxes)                    hint in words
+=====================  ==========================================  ===================================================
+20                     top, report unit, reset synchronizers        The real gate equals the core synchronizer. The
+                                                                    mutant's gate opens no later than the core
+                                                                    synchronizer and no earlier than its first stage,
+                                                                    and the two differ only while ``output_valid`` is 0.
+30                     sequencer, hub                               Each stage of ``h_value`` equals the real one
+                                                                    unless its ``h_select`` is not SELECT_SEQUENCER,
+                                                                    and bits 35 to 22 are a sign or zero extension.
+97                     sequencer, hub, lanes                        Row 25's sum and held entry in lane 6 equal the
+                                                                    real ones except in S_FACTOR and S_FORWARD_INIT.
+104                    sequencer, ingest, compressor, report unit   A stamp entry differs only while its report is
+                                                                    open, the entry is the write one and not the read
+                                                                    one.
+id_value_bit           register unit                                False on purpose: the read data register equals
+                                                                    the real one whenever the bus is ready.
+=====================  ==========================================  ===================================================
+
+The runs below used 2 threads (pinned to two cores) and a budget of 300 s a check, 600 s for 97,
+on commit cb14eed with this work tree:
 
 .. code-block:: text
 
-    storage cells of A with no partner, in no map or inv line: u_report.u_port_stage2, u_report.u_port_stage1
-    5797 of 5919 goals proved
-    not proved: unmatched-registers: rpt_valid differs under a relation that names alone do not give
+    taskset -c 13,14 make -f tools/mutants.mk EQUIV_BUILD=/var/cache/vaportrail/h-mut2/equiv \
+        MUTANTS_BUILD=/var/cache/vaportrail/h-mut2/mutants MUTANTS_THREADS=2 MUTANTS_BUDGET_S=300 \
+        mutant-proof-report_gate_falling
 
-A second form of patch 20, which keeps the instance names of the gate, ended the same way (exit 2
-after 500 s, 2 threads). The relation that would close it (the gates of the two designs differ
-only while the output flip-flop is clear) has to be given to the checker as a hint, which we have
-not written.
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode reset, ...
+    .../report_gate_falling/chain: exit 0 after 2 s
+    Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 264 s; no-proof no relation between the registers was found
+    .../report_gate_falling/check: exit 2 after 264 s
+
+========================  ============  =============  ==========  =========  =====================================
+proof                     chain exit    chain time s   proof exit  proof s    end
+========================  ============  =============  ==========  =========  =====================================
+report_gate_falling       0             2              2           264        hint relation false at one step
+hub_value_reset           0             6              2           275        budget, 8480 of 12162 goals proved
+lane6_row_column          0             103            2           601        budget, 54666 of 93464 goals proved
+stamp_last_subband        0             12             2           295        budget, 16441 of 20484 goals proved
+id_value_bit (control)    0             2              1           12         difference found, so it does not pass
+========================  ============  =============  ==========  =========  =====================================
+
+For 20 the checker takes the hints and proves all goals but one group: "false under this
+relation: next A:u_rst_clk.u_stage2". The state that ``eqcheck open`` prints for the failing step,
+on the same job, has the mutant's gate open while its first stage is back in reset, with the core
+synchronizer open. That breaks our own line that the gate opens only after its first stage, so we
+read it as the state after the step. Reaching it would take a reset that clears the falling-edge
+first stage and none of the rising-edge flops. The checker models the falling edge as a clock of its
+own (its log lists ``clk`` twice, rising and falling), and we found no line that rules that step
+out, so the proof stays undecided.
+
+For 30, 97 and 104 the hints cover the mutated registers, but with hints the checker wants every
+register without a partner in some line, and the netlist merges registers that the hints do not
+name: bits 47 to 40 of ``u_hub.sum_imaginary`` for 30, ``u_compressor.peak`` with four registers
+of the bin selection for 104, and many registers of the lanes and the hub for 97 (the report
+cuts the list short). The budget
+ran out with the goals above still open. The lines of 104 also rest on the read entry never being
+the write one while a report is open, which follows from the report flow through ingest and the
+report unit and is not stated in them. The held-entry line of 97 allows a difference only until
+the forward solve, while the reasoning has the back solve rewrite that entry, so it is likely too
+strong. The proof of 97 peaked at 4.9 GB.
+
+The control proof with the same style of hint ended with exit 1 after 12 s, with the checker's
+diagnosis at the read data register: "suspect: u_registers.read_data_q[0]$_SDFF_PP0_
+(DFFHQNx1_ASAP7_75t_L) net at its data, may have to be the complement of the golden's _239_[0]".
+A false hint did not make that proof pass.
+
+A first try of the boxed synthesis by command-line flags (without ``set_keep_registers`` and the
+kept hierarchy) left the chain checks open: exit 2 after 395 s for 30, and exit 1 after 144 s for
+104 with a one-cycle difference at the hub box pin ``u_hub.gather_lane[3]`` and 288 registers
+without a partner ("witness_complete": false). We did not look further into that difference,
+because the netlist of ``boxed_synth.tcl`` then passed both chain checks in 6 s and 12 s.
+``mutants-proof-real`` was not run, since no mutant proof passed.
 
 Results
 -------
@@ -123,8 +193,9 @@ all modules                28 of 30 caught (93.3%)         not run, no sign-off 
 control logic              18 of 20 caught (90%)           not run
 survivors                  20, 30, 97, 104                 not run
 mutants check time         1,341 s                         not run
-survivors with a proof     none                            none
+survivors with a proof     none                            none (hints given, all exit 2)
 survivors caught anywhere  none                            20 (unit testbench only)
+control proof              exit 2, does not pass           exit 1 with hints, does not pass
 =========================  ==============================  ==============================
 
 The run before is ``signoff run signoff/vaportrail.toml --only mutants -j 4 --out
@@ -143,7 +214,6 @@ Open
 
 - The closing sign-off run of lock, design, bench, coverage and mutants was not run.
 - No survivor has a proof. Each stays a listed miss with its reasoning in ``tb/README.rst``.
-- The control proof did not find the ID difference within 400 s either. It shows that the target
-  does not pass a visible change, not that the checker would find one.
+- The control proof finds the ID difference in 12 s with its boxes and a false hint (exit 1).
 - Mutants 30, 97 and 104 have no unit testbench. The sequencer and a lane can only be brought to
   the mutated states by a command stream of a real subband, which the unit benches do not have.
