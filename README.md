@@ -16,101 +16,82 @@ rows. `runs/vaportrail_placed.png` shows the placement.
 
 ## Status
 
+**Release 1.0.** The release run is `make signoff FLOW_THREADS=8` in a clean checkout of commit
+cb14eed with an empty build folder. The flow rebuilt the routed DEF byte for byte (MD5
+3d4bec4de4cc25b9b2385a3aa2536ccf), and the whole sign-off run of its GDS in both modes, at SS, TT
+and FF (`signoff run signoff/vaportrail.toml -j 3 --record`, sign-off 1.6d) ended **SIGNOFF PASS**:
+28 checks passed, none failed, and frozen, antenna, rebuilt, levels, faults and record had nothing
+to judge (`runs/release.rst`, record in `runs/signoff.csv`). The release commit, tagged `v1.0`,
+differs from cb14eed only in the hand-off scripts, the model check, the mutant proofs, documents
+and run records, none of which the flow or sign-off reads. Its hand-off views were built from the
+same DEF at commit 363bee4. Every figure in the table comes from the release run unless its row
+names another.
+
+**Release 1.0 is not signed off at three of the project's own targets**, each listed in
+`signoff/pending` with its figure: the clock trunk share on M6-M7 (91.0% against at least 95%),
+the placed size (202,295 logic cells against about 78,000 planned) and the hand-off timing models,
+whose clock-to-output arcs are up to 46.7 ps optimistic at SS. Four mutants survive the testbench,
+within the specification's bars.
+
 **RTL freeze: commit 27a87c4.** From then on every RTL change needs a reason from a report, a
 review or a failing test. **Outline, fixed with the freeze:** die 386.10 x 193.05 um
 (74,536.6 um2), core 383.94 x 190.89 um (73,290.3 um2), 61.9% utilization of the frozen netlist
-(`flow/config.mk`).
-
-**State at landing (commit of this README).** A `make signoff` from a clean checkout at commit
-7d9a280 rebuilt the same routed DEF byte for byte (MD5 3d4bec4de4cc25b9b2385a3aa2536ccf) and its
-whole sign-off run passed lock, design, size, placement, structure, equiv, crossings, lvs, grid,
-bench, rtl, coverage, electrical, parasitics, slack (setup +29.8 ps at SS, hold +4.6 ps at FF),
-corners, macros, gatesim and routing before the landing; its remaining checks had not ended. Its
-power check's workload simulation of the final netlist gave no verdict within sign-off's
-40-minute limit, in the whole run and again alone (`--only power,ir`, SIGNOFF FAIL on power and
-ir, 3,610 s), so that run is not a sign-off, and release 1.0 is not tagged. The last complete
-whole run of this DEF (commit 66f366f) ended SIGNOFF PASS and its figures stand below. Also open:
-the four mutant survivors (a unit bench catches the report gate's falling-edge mutant, and the
-equivalence proofs of all four ended undecided, `runs/mutant_survivors.rst`); CI took 3,310 s on a
-loaded machine, not yet near 30 minutes (`runs/ci_time.rst`); the timing check's lower setup
-figure came from the hand-off extraction, which lacked the platform's via resistances; with them
-its SPEF equals sign-off's and the check reads setup +29.8 ps and hold +4.6 ps as sign-off does
-(`runs/timing_correlation.rst`), while the timing models still leave the derates out of their
-clock-to-output arcs (`doc/integration.rst`);
-hold buffers by class are in `runs/hold_buffers.rst`.
-
-The design is routed to a GDS, and the whole sign-off run of the routed GDS in both modes ends
-**SIGNOFF PASS**: every check of the sign-off command passes, among them slack (setup +29.8 ps at
-SS, hold +4.6 ps at FF), electrical, clocks (worst register clock-pin slew 53.9 ps at TT against
-60 ps), gatesim, drc, lvs, equiv, sdc, constrained, exceptions and mutants. Two of the project's own
-targets still miss and stand in `signoff/pending`: the clock trunk share on M6-M7 (91.0% against
-95%) and the placed size (202,295 cells against about 78,000). Layout figures come from
-`make final FLOW_THREADS=8` with the flow of commit 5a3d21f (the current main's flow gives the same
-DEF byte for byte), and the sign-off figures from `signoff run signoff/vaportrail.toml -j 3
---record` at commit 66f366f on that layout (`runs/slew_signoff.rst`, record in `runs/signoff.csv`).
-The layout before the slew-limited clock tree and its whole run are in `runs/closed_signoff.rst`,
-the first routed design's in `runs/whole_signoff.rst`. The level is flat, so sign-off timing is
-flat timing.
+(`flow/config.mk`). The level is flat, so sign-off timing is flat timing.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| mutants | 26 of 30, and 14 of 20 in control | both bars met (28 of 30, 18 of 20), 4 survivors (listed below) | sign-off mutants (whole run) and `make test` |
-| function | bench against the bit-exact model | 10 of 10 runs pass (sign-off bench 14 of 14) | sign-off bench |
+| function | bench against the bit-exact model | 10 of 10 runs pass (sign-off bench 14 of 14 items) | sign-off bench |
 | subband time | at most 16,000 cycles | 15,685 | sign-off bench figures |
-| report time | at most 309,657 cycles | about 302,250 | sign-off bench figures |
-| coverage | 90% of lines and branches | sign-off coverage passes | sign-off coverage |
-| equivalence | routed netlist equal to the RTL | sign-off equiv and rtl pass; `make equiv` EQUIVALENT | `runs/slew_signoff.rst` |
-| core clock | 1105.92 MHz at SS, aged | setup +29.8 ps at SS; hold +4.6 ps at FF | sign-off slack |
-| max transition | 120 ps data, 80 ps clock at SS | no pin over, every corner; at SS worst data pin 116.6 ps (sign-off electrical, run at 7d9a280), worst clock-net pin 75.8 ps (`make clock-slew`, router's extraction) | sign-off electrical |
-| clock-pin slew | 60 ps at TT | none of 25,758 register clock pins over, worst 53.9 ps | sign-off clocks |
-| IR drop | static, at the M9 pins | 11.6 mV worst (1.66%, VSS); estimate (SRAM views typical only); check passes | sign-off ir |
-| power | from the workload | 301.1 mW, check passes (estimate: SRAM views typical only) | sign-off power |
-| routing | no DRC, no unrouted net | 0 router violations, 213,420 nets routed; the DRC deck passes | sign-off drc and routing, `make route-check` |
+| report time | at most 309,657 cycles | 302,247 | sign-off bench figures |
+| coverage | 90% of lines and branches | 99.3% of lines, 98.9% of branches | sign-off coverage |
+| mutants | 26 of 30, and 14 of 20 in control | 28 of 30 and 18 of 20; survivors 20, 30, 97 and 104, their proofs undecided | sign-off mutants, `runs/mutant_survivors.rst` |
+| equivalence | routed netlist equal to the RTL | sign-off equiv and rtl pass; `make equiv` exit 0 in the release run | sign-off equiv and rtl |
+| core clock | 1105.92 MHz at SS, aged | setup +29.8 ps at SS, hold +4.6 ps at FF; the project's timing check reads the same | sign-off slack, `make timing-check` |
+| max transition | 120 ps data, 80 ps clock at SS | no pin over at any corner; worst data pin 116.6 ps at SS; worst clock-net pin 75.8 ps at SS (router's extraction, earlier run on the same DEF) | sign-off electrical, `make clock-slew` (`runs/clock_slew.rst`) |
+| clock-pin slew | 60 ps at TT | worst 53.9 ps, 0 of 25,758 register clock pins over | sign-off clocks |
+| IR drop | static, at most 2% | VDD 8.79 mV (1.26%), VSS 11.6 mV (1.66%), estimate (SRAM views typical only) | sign-off ir |
+| power | from the workload | 301.1 mW at TT, 224.5 mW of it in the macros, estimate (SRAM views typical only) | sign-off power |
+| routing | no DRC, no unrouted net | 0 router violations, 0 of 213,656 signal nets open; the DRC deck passes | sign-off drc and routing, `make route-check` |
 | LVS | traced layout | passes (no device deck for asap7: metal traced to cell pins) | sign-off lvs |
-| size | about 78,000 placed instances | 155,464 synthesized, 202,295 placed logic cells (miss, pending) | `runs/cell_count.rst` |
-| CI | routes the design and proves equivalence | passed at bc7fbe6 in 2,493 s (42 minutes); step times last kept at b0c65ae | `runs/README.rst` |
-| hold buffers | recorded | 10,826 in the final netlist | `runs/slew_signoff.rst` |
-| clock trunks | at least 95% of trunk wire on M6-M7 | 91.0% under the specification's level rule (miss, pending; three designed-trunk attempts reached 97.4% but broke timing or slew, `runs/clock_trunks.rst`) | `make trunk-report` |
+| size | about 78,000 placed instances | 155,430 synthesized, 202,295 placed logic cells (miss, pending) | sign-off size, `runs/cell_count.rst` |
+| clock trunks | at least 95% of trunk wire on M6-M7 | 91.0% (miss, pending; three designed-trunk attempts reached 97.4% but broke timing or slew) | `make trunk-report`, `runs/clock_trunks.rst` |
 | Vt mix | SLVT at most 32% | 24.1% of 202,295 instances | `make vt-mix` |
+| hold buffers | recorded | 10,826, by class in `runs/hold_buffers.rst` | `make hold-classes` |
+| timing models | consistent with the block | input setup and hold within 0.1 ps; clock-to-output up to 46.7 ps optimistic at SS (miss, pending) | `make timing-model-check`, `runs/handoff.rst` |
+| abstract | pins on their edges, M9 supply, keep-out open | read back: 278 pins west, 172 east, 22 straps a rail on M9, keep-out open below M8 | `make handoff` |
 | scan | 16 domain-pure chains | 15 in clk, 1 in hclk; shift through the final netlist, 0 mismatches | `make scan-check` |
 | reset | no control output unknown after reset | passes from an all-X start | `make reset-check` |
+| CI | routes the design and proves equivalence, near 30 minutes | passed at 9da0ed1 in 1,975 s (33 minutes) | `runs/ci_time.rst` |
 
 ### Closed
 - The specification, interface, numerics, compression, microarchitecture, integration notes and
   the review table in `doc/`; the bit-exact model and cycle model; the RTL at full size (8 lanes,
   34 macros), frozen.
 - The testbench with its workload, gap, reset, buffer, malformed, register, crossing and
-  report-stall runs, all ten now run by sign-off.
+  report-stall runs, all ten run by sign-off.
 - Constraints by mode, floorplan, power grid, scan chains, clock tree (macro clock pins one stage
   above the leaves), global and detailed routing, the repair on the routed design, fill, final DEF,
-  netlist and merged GDS, and the hand-off views (`runs/handoff.rst`).
-- Setup and slew on the routed design: the router's routed-timing repair took setup at SS from
-  -9.3 ps to +19.1 ps and the pins over 120 ps from 204 to none (`runs/routed_closure.rst`).
-- The own checks, each seen to fail on a broken copy of the routed DEF (`make check-bad-inputs`,
-  run in CI): Vt mix, route check, supply check and the floorplan check, which now reads the routed
-  DEF's wires too. The project's timing check times the shift mode through the clock gates.
-- The clock tree keeps every register clock pin under the kit's 60 ps at TT: the tree builder's
-  slew limit at the registers splits the wide leaf clusters of the hub, and leaf buffers that stood
-  far from their registers are placed amid them (`runs/clock_slew.rst`).
-- The whole sign-off run of the routed GDS in both modes, SS, TT and FF, with extracted
-  parasitics, power from the workload and static IR drop at the M9 pins, passes every check and
-  wrote the record (`runs/slew_signoff.rst`, `runs/signoff.csv`).
+  netlist and merged GDS.
+- The whole sign-off run of the release, SIGNOFF PASS (`runs/release.rst`).
+- Timing correlation: the hand-off SPEF equals sign-off's, and the project's timing check reads
+  setup +29.8 ps and hold +4.6 ps as sign-off does (`runs/timing_correlation.rst`).
+- The hand-off views from the signed layout (`make handoff`): GDS, abstract with the keep-out open
+  below M8, netlist, SPEF, timing models and constraints of each mode at SS, TT and FF, trunk
+  report and macro power estimates, each read back (`runs/handoff.rst`, `doc/integration.rst`).
+- The own checks, each seen to fail on a broken input (`make check-bad-inputs`, run in CI).
 
 ### Open
-The misses stand in `signoff/pending`; the rest is work still to do.
-- The clock trunk share on M6-M7 is 92.4% against 95%. The trunk nets that also feed clock gates
-  take the signal layers; holding them to M6-M7 reaches 97-98%, but each such trial left pins over
-  slew or load limits after the routed repair (`runs/clock_slew.rst`).
-- Size: 202,295 placed logic cells against about 78,000 planned (the lanes' look-ahead state).
-- The project's timing check, which reads the hand-off SPEF with OpenROAD's timer, reads less
-  slack than sign-off (setup at SS +12.1 ps where sign-off reads +29.8 ps); it passes on this layout,
-  but missed by 1.1 ps on the closed one, so a margin near zero may show up as a miss there first.
-- Mutant survivors: the report port's reset synchronizer with its first stage on the falling edge,
-  the sequencer's hub value pipeline without its reset hold, lane 6's column write into row 25
-  without the row test, and the report stamp written all through a report's last subband.
-  `tb/README.rst` argues for each that it cannot change a port (not proved; simulated beside the
-  real RTL, no port differed), so the bench has no check for them.
-- Hold at FF has 4.6 ps to spare.
+- Clock trunks, 91.0% against 95% (pending). The trunk nets that also feed clock gates take the
+  signal layers, and holding them to M6-M7 crowds the tracks along the keep-out's edges.
+- Size, 202,295 placed logic cells against about 78,000 planned (pending).
+- Timing models (pending): the model writer leaves the derates out of the clock-to-output arcs.
+  The integration notes give the margins to add until the top is timed flat.
+- Mutant survivors 20, 30, 97 and 104: a unit testbench catches 20, and the equivalence proofs of
+  all four, with units boxed and hints given, ended undecided (`runs/mutant_survivors.rst`).
+- Hold at FF has 4.6 ps to spare, and the SRAM clock pins are not clocked a stage early as
+  planned (`runs/hold_buffers.rst`).
+- The route from the keep-out to the safety manager, since the block uses M1 to M7 around it.
+- CI at 33 minutes against the aim of 30 (`runs/ci_time.rst`).
 
 ## Using the repository
 
