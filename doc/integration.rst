@@ -590,4 +590,5 @@ Open items
      - 4.6 ps to spare inside the block.
    * - mutant survivors
      - four mutants survive the testbench. Each is argued in the testbench's
-       notes not to change a port, which is simulated but not proved.
+       notes not to change a port. A unit testbench catches one of them, and
+       the equivalence proofs of all four ended undecided.

@@ -104,7 +104,7 @@ carries it through the clock tree, routing, the repair on the routed wires and f
 DEF, netlist and GDS. `make route-check`, `make supply-check`, `make timing-check`,
 `make trunk-report`, `make vt-mix`, `make check-routed-floorplan`, `make scan-check` and
 `make equiv` check the routed design, `make clock-slew` reads its register clock-pin slew at TT, `make check-bad-inputs` shows that the layout checks fail on
-broken copies of it, and `make handoff` writes the hand-off views. `make signoff` rebuilds the level
+broken copies of it, `make handoff` writes the hand-off views, and `make timing-model-check` holds the timing models to the block's own timing. `make signoff` rebuilds the level
 to GDS and runs the whole sign-off and these checks. `.ci/run` runs the test command beside the
 flow through detailed routing and the checks, and ends with a count of passed, open and failed
 steps; a check of our own whose miss is listed in `signoff/pending` counts as open.
