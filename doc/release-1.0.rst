@@ -31,8 +31,9 @@ register clock-pin slew 53.9 ps at TT, power 301.1 mW and the static IR drop 1.6
 estimates, since the SRAM views are typical only). The log and figures are in ``runs/release.rst``
 and the record in ``runs/signoff.csv``.
 
-The release commit, tagged ``v1.0``, differs from cb14eed only in the hand-off scripts, the model
-check, the mutant proofs, documents and run records, none of which the flow or sign-off reads. Its
+The release commit, tagged ``v1.0``, differs from cb14eed only in the sign-off target's list of own
+checks, the hand-off and model-check scripts, the mutant proofs, a row of ``signoff/pending``,
+documents and run records, none of which the flow reads or a sign-off check judges. Its
 hand-off views were built from the same DEF with ``make handoff``.
 
 Known misses

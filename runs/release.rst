@@ -84,8 +84,9 @@ touch a macro.
 Hand-off views
 --------------
 
-The release commit differs from cb14eed in the hand-off scripts, the model check, the mutant
-proofs, documents and run records. None of them is read by the flow or by sign-off, so the layout
+The release commit differs from cb14eed in the sign-off target's list of own checks, the hand-off
+and model-check scripts, the mutant proofs, a row of ``signoff/pending``, documents and run
+records. None of them is read by the flow or judged by a sign-off check, so the layout
 and every sign-off figure above stand for it. The views were built at commit 363bee4 from the
 same DEF by ``make handoff`` with the report of this run (``SIGNOFF_REPORT``). The manifest
 begins::

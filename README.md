@@ -22,8 +22,9 @@ cb14eed with an empty build folder. The flow rebuilt the routed DEF byte for byt
 and FF (`signoff run signoff/vaportrail.toml -j 3 --record`, sign-off 1.6d) ended **SIGNOFF PASS**:
 28 checks passed, none failed, and frozen, antenna, rebuilt, levels, faults and record had nothing
 to judge (`runs/release.rst`, record in `runs/signoff.csv`). The release commit, tagged `v1.0`,
-differs from cb14eed only in the hand-off scripts, the model check, the mutant proofs, documents
-and run records, none of which the flow or sign-off reads. Its hand-off views were built from the
+differs from cb14eed only in the sign-off target's list of own checks, the hand-off and model-check
+scripts, the mutant proofs, a row of `signoff/pending`, documents and run records, none of which
+the flow reads or a sign-off check judges. Its hand-off views were built from the
 same DEF at commit 363bee4. Every figure in the table comes from the release run unless its row
 names another.
 
