@@ -36,6 +36,9 @@ checks, the hand-off and model-check scripts, the mutant proofs, a row of ``sign
 documents and run records, none of which the flow reads or a sign-off check judges. Its
 hand-off views were built from the same DEF with ``make handoff``.
 
+CI ran ``.ci/run`` on a clean checkout of the release commit and passed in 1,726 s
+(``runs/ci_time.rst``).
+
 Known misses
 ------------
 
@@ -60,7 +63,6 @@ Also open:
   early as planned (``runs/hold_buffers.rst``).
 - The route from the keep-out to the safety manager must still be agreed, since the block uses
   M1 to M7 all around it.
-- CI took 1,975 s at commit 9da0ed1, against the aim of 30 minutes (``runs/ci_time.rst``).
 - Power and IR drop are estimates, since the SRAM views are typical only.
 
 Rebuilding

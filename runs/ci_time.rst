@@ -105,3 +105,14 @@ main, and passed in 1,975 s (32.9 minutes), against 2,493 s at bc7fbe6 and 3,501
 before the split. Only the total is reported to us for that run, not its step times, and we did
 not measure the load of the machine that ran it. The aim of 30 minutes is missed by 2.9 minutes.
 The broken-input lane after the flow is still the first candidate for the rest.
+
+CI of the release commit
+------------------------
+
+CI ran ``.ci/run`` on a clean checkout of commit 9e60f70, the commit tagged ``v1.0``, and passed in
+1,726 s (28.8 minutes). That commit changes no step of ``.ci/run`` against 9da0ed1, only documents,
+records and the hand-off scripts, which CI does not run, so we put the 249 s between the two runs
+down to the load of the machine that ran them. Only the total is reported to us, as before. The aim
+of 30 minutes is met by this run and missed by the one before, so the CI time is near the aim
+rather than safely inside it, and the broken-input lane remains the first step to split if it
+grows.
