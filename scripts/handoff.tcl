@@ -55,6 +55,85 @@ proc read_constraints {file} {
     set_propagated_clock [all_clocks]
 }
 
+# Worst arrival at each output from each clock, late and early, at the port's driver and at the
+# port: {port clock kind} -> {driver port} in ps
+proc output_arrivals {} {
+    set arrivals {}
+    foreach port [get_ports -filter "direction == output"] {
+        foreach clock [all_clocks] {
+            foreach {kind delay} {late max early min} {
+                set ends [find_timing_paths -from $clock -to $port -path_delay $delay -group_path_count 1]
+                if {![llength $ends]} continue
+                set points [get_property [lindex $ends 0] points]
+                dict set arrivals [list [get_full_name $port] [get_name $clock] $kind] \
+                    [list [get_property [lindex $points end-1] arrival] [get_property [lindex $points end] arrival]]
+            }
+        }
+    }
+    return $arrivals
+}
+
+# The model's text with the cell_rise and cell_fall tables of each rising_edge group scaled and
+# offset by the {ratio wire} of its port, clock and kind. The writer puts the early group's sdf_cond
+# ahead of its tables.
+proc scale_output_arcs {text corrections} {
+    set lines {}
+    set pin ""
+    set clock ""
+    set type ""
+    set kind late
+    set scale ""
+    set tables 0
+    set group_tables 0
+    set in_values 0
+    set groups {}
+    foreach line [split $text \n] {
+        if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+            set type ""
+        } elseif {[regexp {^\s*timing\(\)} $line]} {
+            set clock ""
+            set type ""
+            set kind late
+            set group_tables 0
+        } elseif {[regexp {^\s*related_pin\s*:\s*"(\w+)"} $line -> clock]} {
+        } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
+        } elseif {[regexp {^\s*sdf_cond\s*:} $line]} {
+            if {$group_tables} { error "handoff: an sdf_cond after the tables of $pin from $clock" }
+            set kind early
+        } elseif {$type eq "rising_edge" && [regexp {^\s*cell_(rise|fall)\(} $line]} {
+            set key [list $pin $clock $kind]
+            if {![dict exists $corrections $key]} { error "handoff: the model has an arc $key that the block has no path for" }
+            lassign [dict get $corrections $key] scale wire
+            dict incr groups $key
+            incr group_tables
+            incr tables
+        }
+        # Only the values are scaled, not a table's own indices.
+        if {$scale ne "" && [regexp {^\s*values\(} $line]} { set in_values 1 }
+        if {$in_values} {
+            set parts [split $line \"]
+            for {set index 1} {$index < [llength $parts]} {incr index 2} {
+                lset parts $index [join [lmap value [split [lindex $parts $index] ,] {
+                    format %.2f [expr {$value * $scale + $wire}]
+                }] ,]
+            }
+            set line [join $parts \"]
+        }
+        if {$in_values && [string first ");" $line] >= 0} {
+            set in_values 0
+            set scale ""
+        }
+        if {[regexp {^library\s*\(} $line]} {
+            lappend lines $line "  /* Clock-to-output arcs with the corner's derates and the port wires of the block's own timing. */"
+            continue
+        }
+        lappend lines $line
+    }
+    if {$tables == 0} { error "handoff: no clock-to-output table in the model" }
+    puts "handoff: scaled $tables clock-to-output tables of [dict size $groups] arcs"
+    join $lines \n
+}
+
 switch -- $view {
     spef {
         # Parasitics
@@ -212,7 +291,33 @@ switch -- $view {
         constraints_without_drivers $folder
         read_constraints $folder/vaportrail_func.sdc
         read_spef $::env(SPEF)
-        write_timing_model -library_name vaportrail_$corner -cell_name vaportrail $out/vaportrail_$corner.lib
+        write_timing_model -library_name vaportrail_$corner -cell_name vaportrail $out/vaportrail_$corner.lib.written
+
+        # Derates and port wires of the clock-to-output arcs
+        # The model writer leaves the derates out of these arcs alone, where the setup and hold arcs
+        # carry them, and ends each arc at the port's driver, without the wire to the port
+        # (runs/handoff.rst). Each output's tables from a clock are scaled by the ratio of the block's
+        # worst arrival at the driver with and without the corner's derates, late and early apart,
+        # and the derated wire delay to the port is added, so the tables keep the writer's slew and
+        # load dependence.
+        set derated [output_arrivals]
+        unset_timing_derate
+        set plain [output_arrivals]
+        set corrections [dict map {key arrivals} $derated {
+            lassign $arrivals driver port
+            if {![dict exists $plain $key] || [lindex [dict get $plain $key] 0] <= 0.0} {
+                error "handoff: no arrival without derates for $key"
+            }
+            list [expr {$driver / [lindex [dict get $plain $key] 0]}] [expr {$port - $driver}]
+        }]
+        set channel [open $out/vaportrail_$corner.lib.written]
+        set written [read $channel]
+        close $channel
+        set channel [open $out/vaportrail_$corner.lib.partial w]
+        puts -nonewline $channel [scale_output_arcs $written $corrections]
+        close $channel
+        file rename -force $out/vaportrail_$corner.lib.partial $out/vaportrail_$corner.lib
+        file delete $out/vaportrail_$corner.lib.written
     }
     default {
         error "handoff: unknown view $view"
