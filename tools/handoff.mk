@@ -70,7 +70,8 @@ $(HANDOFF_DIR)/vaportrail_%.sdc: $(ROUTED_DEF) scripts/handoff.tcl $(SDC_FILES)
 	VIEW=sdc MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(HANDOFF_VIEW)
 
 # One corner a session. laypnr's writer stays: OpenROAD's left the derates out of every arc and wrote no
-# early clock-to-output arc, where laypnr's leaves them out of the clock-to-output arcs alone
+# early clock-to-output arc, where laypnr's leaves them out of the clock-to-output arcs alone and ends
+# those at the port's driver. scripts/handoff.tcl adds both from the block's own timing
 # (runs/handoff.rst).
 $(HANDOFF_DIR)/vaportrail_%.lib: $(ROUTED_DEF) $(HANDOFF_DIR)/vaportrail.spef scripts/handoff.tcl $(SDC_FILES)
 	VIEW=liberty CORNER=$* SPEF=$(HANDOFF_DIR)/vaportrail.spef $(HANDOFF_VIEW)
