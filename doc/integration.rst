@@ -322,42 +322,20 @@ The timing models (``vaportrail_SS.lib``, ``vaportrail_TT.lib`` and
 ``vaportrail_FF.lib``) are for placement and early timing at the top. Each was
 written in a session of its own, from the same SPEF and from the functional
 constraints without their driving cells, so that no arc counts the clock
-port's driver. Compared with the block's own timing of the same paths, the
-setup and hold arcs of the inputs agree within 0.1 ps at every corner and
-carry the derates. The clock-to-output arcs and the clock tree arcs do not.
-The model writer leaves the derates out of them, whether they are given for
-the design, for instances, for library cells or for nets, so the late arcs
-are short by the late derate of their path (about 8% at SS) and the early
-ones long by the early derate. OpenROAD's own model writer is no better, as
-it leaves the derates out of every arc. Until the top is timed flat, add
-these margins to the clock-to-output arcs of the models (ps, from the
-hand-off SPEF):
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - arcs (model against block)
-     - SS
-     - TT
-     - FF
-   * - clock to output, late (model early by)
-     - 47
-     - 23
-     - 20
-   * - clock to output, early (model late by)
-     - 23
-     - 17
-     - 13
-   * - setup and hold of the inputs
-     - none
-     - none
-     - none
+port's driver. The model writer leaves the derates out of the clock-to-output
+arcs and ends them at the port's driver, so the hand-off scales each of those
+tables by its path's derate and adds the wire to the port, both taken from the
+block's own timing at that corner. Compared with the block's own timing of the
+same paths, every arc of the models is then within 4 ps of the block on the
+optimistic side at every corner (3.9 ps at worst, an early arc of
+``ahb_hrdata`` at TT), and the input setup and hold arcs within 0.1 ps.
+A top timed on the models should allow 4 ps on the clock-to-output arcs,
+later for setup and earlier for hold. The
+clock tree arcs give the insertion delay without derates, for the top's tree
+builder.
 
 The hand-off's model check allows a model arc to be at most 5 ps optimistic
-against the block. ``make handoff`` keeps each corner's comparison in the
-views, and ``make timing-model-check`` fails on the clock-to-output arcs at
-every corner until the models carry the derates.
+against the block, and ``make timing-model-check`` fails beyond that.
 
 The arcs of ``rpt_ready``, which ends at a report buffer macro, and every
 macro figure inside the models rest on the typical-only SRAM views and are
@@ -497,8 +475,8 @@ of each file. None of them is committed.
      - constraints of ``func`` and ``shift`` at SS, TT and FF, each with its
        corner's derates
    * - ``vaportrail_CORNER.lib``
-     - timing models at SS, TT and FF, whose clock-to-output arcs leave the
-       derates out (section Timing)
+     - timing models at SS, TT and FF, with the clock-to-output arcs scaled by
+       the corner's derates (section Timing)
    * - ``trunk_report.txt``
      - the share of ``clk`` tree wire above the leaf buffers on M6 and M7
    * - ``macro_power.txt``
@@ -581,11 +559,6 @@ Open items
        the keep-out to the safety manager must be agreed with the block owner
        before the grid is frozen. No top-level placement in the opening has
        been tried.
-   * - timing models
-     - their clock-to-output arcs miss the derates, which the model writer
-       leaves out (table above), and OpenROAD's writer leaves them out of
-       every arc. The hand-off's model check fails on these arcs at every
-       corner.
    * - hold at FF
      - 4.6 ps to spare inside the block.
    * - mutant survivors

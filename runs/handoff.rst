@@ -285,7 +285,86 @@ No writer at hand passes it. So that the views are still handed over with
 their comparison, ``make handoff`` now keeps each corner's report with the
 check's exit at its end, and ``make timing-model-check``, which ``make
 signoff`` runs after the views, fails until the models carry the derates.
-*Integration* gives the margins to add.
+The next section records how they came to carry them.
+
+Derates and port wires in the models
+------------------------------------
+
+The hand-off was rebuilt on a new machine at commit 76d9e0f, from a flow run
+that gave the signed DEF again byte for byte (MD5 3d4bec4d...), and the SS
+model check failed as above. We then read the raw SS model against the block
+with every ``set_timing_derate`` line taken out of the constraints. The
+clock-to-output arcs then agreed within 1.4 ps, except those of
+``ahb_hrdata``:
+
+=============  =====  =====  ======  ===========  ================
+port           arc    model  block   difference   wire to the port
+=============  =====  =====  ======  ===========  ================
+cov_ready      late   509.0  509.8   -0.8         0.6
+rpt_valid      late   483.7  484.3   -0.6         0.4
+ahb_hreadyout  late   433.9  434.0   -0.1         0.5
+ahb_hrdata[13] late   454.9  461.6   -6.7         5.5
+ahb_hrdata[4]  early  211.1  220.0   -8.9         6.4
+ahb_hrdata[25] late   (10.0 ps optimistic)        11.6
+=============  =====  =====  ======  ===========  ================
+
+The last column is the delay of the wire from the port's driver to the port
+in the block's own path (ps, SS, no derates). The read-data outputs are
+driven from buffers some way inside the west edge, and the others from
+cells beside their pins. So the writer ends each clock-to-output arc at the
+port's driver and leaves out the derates on the way there. Its setup and
+hold arcs carry both.
+
+The liberty view of ``scripts/handoff.tcl`` now mends both after the writer.
+In the same session, it times the worst path from each clock to each output,
+late and early, once with the corner's derates and once after
+``unset_timing_derate``. Each ``cell_rise`` and ``cell_fall`` table of the
+output's clock-to-output group is multiplied by the ratio of the two arrivals
+at the driver, and the derated wire delay to the port is added. The tables
+keep the writer's dependence on clock slew and load, and the setup, hold and
+clock tree groups are left as written. The view fails where the model has an
+arc that the block has no path for, and it scaled 472 tables of 236 arcs at
+each corner. The model check compares the result with the derated block, so
+it still fails where the writer's own arc differs from the block's arrival at
+the driver.
+
+``make run-timing-model-check FLOW_THREADS=4`` at commit 242e7dc (7 minutes
+25 seconds for the SPEF, three models and three checks) passed at every
+corner. The most that each kind of arc is optimistic for the top, in ps:
+
+======  ======================  ======  =====
+corner  arc                     before  after
+======  ======================  ======  =====
+SS      input setup             0.1     0.1
+        input hold              0.1     0.1
+        clock to output, late   46.7    2.6
+        clock to output, early  22.1    3.8
+TT      input setup             0.1     0.0
+        input hold              0.1     0.1
+        clock to output, late   22.3    0.5
+        clock to output, early  16.2    3.9
+FF      input setup             0.1     0.0
+        input hold              0.1     0.1
+        clock to output, late   19.9    -0.2
+        clock to output, early  13.0    3.8
+======  ======================  ======  =====
+
+The remaining few picoseconds are on ``ahb_hrdata``, where the wire delay is
+added as a constant and the driver's delay in the block depends on the
+wire's resistance as well as its load. At SS::
+
+    ahb_hrdata[*]   late   ahb_hrdata[13]      500.3     501.6      -1.3       2.6  u_rst_hclk.u_stage2/QN
+    ahb_hrdata[*]   early  ahb_hrdata[4]       206.6     209.0      -2.4       3.8  u_registers.read_data_q[4]$_SDFF_PP0_/QN
+    model check SS: every arc within 5.0 ps of the block on the optimistic side
+
+The clock tree groups (``max_clock_tree_path`` and ``min_clock_tree_path``)
+still give the insertion delay without derates, which is what a top's tree
+builder balances against. The writer also warns that it leaves out path
+exceptions with ``-through`` or ``-to`` (LPN-0006). Those of the functional
+constraints are the bounds between ``clk`` and ``hclk``, so an arc of a path
+that crosses the two clocks may be tighter in the model than in the block,
+which errs on the safe side. The ports that the check compares agree with the
+block.
 
 Keep-out opening
 ----------------

@@ -34,6 +34,12 @@ the placed size (202,295 logic cells against about 78,000 planned) and the hand-
 whose clock-to-output arcs are up to 46.7 ps optimistic at SS. Four mutants survive the testbench,
 within the specification's bars.
 
+**After the release** the hand-off timing models were mended at commit 242e7dc, on the same DEF:
+they now carry the derates and the port wires that the model writer leaves out of the
+clock-to-output arcs, and every arc is within 3.9 ps of the block at SS, TT and FF
+(`runs/handoff.rst`). The main line therefore misses two of its own targets, the trunk share and
+the size.
+
 **RTL freeze: commit 27a87c4.** From then on every RTL change needs a reason from a report, a
 review or a failing test. **Outline, fixed with the freeze:** die 386.10 x 193.05 um
 (74,536.6 um2), core 383.94 x 190.89 um (73,290.3 um2), 61.9% utilization of the frozen netlist
@@ -58,7 +64,7 @@ review or a failing test. **Outline, fixed with the freeze:** die 386.10 x 193.0
 | clock trunks | at least 95% of trunk wire on M6-M7 | 91.0% (miss, pending; three designed-trunk attempts reached 97.4% but broke timing or slew) | `make trunk-report`, `runs/clock_trunks.rst` |
 | Vt mix | SLVT at most 32% | 24.1% of 202,295 instances | `make vt-mix` |
 | hold buffers | recorded | 10,826, by class in `runs/hold_buffers.rst` | `make hold-classes` |
-| timing models | consistent with the block | input setup and hold within 0.1 ps; clock-to-output up to 46.7 ps optimistic at SS (miss, pending) | `make timing-model-check`, `runs/handoff.rst` |
+| timing models | consistent with the block | every arc within 3.9 ps of the block at SS, TT and FF (model check at 242e7dc; 46.7 ps optimistic at the release) | `make timing-model-check`, `runs/handoff.rst` |
 | abstract | pins on their edges, M9 supply, keep-out open | read back: 278 pins west, 172 east, 22 straps a rail on M9, keep-out open below M8 | `make handoff` |
 | scan | 16 domain-pure chains | 15 in clk, 1 in hclk; shift through the final netlist, 0 mismatches | `make scan-check` |
 | reset | no control output unknown after reset | passes from an all-X start | `make reset-check` |
@@ -79,14 +85,14 @@ review or a failing test. **Outline, fixed with the freeze:** die 386.10 x 193.0
 - The hand-off views from the signed layout (`make handoff`): GDS, abstract with the keep-out open
   below M8, netlist, SPEF, timing models and constraints of each mode at SS, TT and FF, trunk
   report and macro power estimates, each read back (`runs/handoff.rst`, `doc/integration.rst`).
+- Timing models consistent with the block: the clock-to-output arcs carry the derates and port
+  wires, and `make timing-model-check` passes at SS, TT and FF (`runs/handoff.rst`).
 - The own checks, each seen to fail on a broken input (`make check-bad-inputs`, run in CI).
 
 ### Open
 - Clock trunks, 91.0% against 95% (pending). The trunk nets that also feed clock gates take the
   signal layers, and holding them to M6-M7 crowds the tracks along the keep-out's edges.
 - Size, 202,295 placed logic cells against about 78,000 planned (pending).
-- Timing models (pending): the model writer leaves the derates out of the clock-to-output arcs.
-  The integration notes give the margins to add until the top is timed flat.
 - Mutant survivors 20, 30, 97 and 104: a unit testbench catches 20, and the equivalence proofs of
   all four, with units boxed and hints given, ended undecided (`runs/mutant_survivors.rst`).
 - Hold at FF has 4.6 ps to spare, and the SRAM clock pins are not clocked a stage early as
