@@ -366,6 +366,18 @@ that crosses the two clocks may be tighter in the model than in the block,
 which errs on the safe side. The ports that the check compares agree with the
 block.
 
+The whole hand-off was then built again at commit 786f796 (``make handoff-views
+FLOW_THREADS=4 SIGNOFF_REPORT=build/signoff-ir/report.json``, 1 minute 16 seconds
+once the SPEF and models stood). Its MANIFEST notes uncommitted changes, which
+were hint files of the mutant proofs that no view reads. The abstract read
+back as before (450 signal pins, 278 west and 172 east on M4, 22 straps a rail
+on M9). The macro power table took its IR drop from a sign-off run of power
+and ir alone on the same DEF (``signoff run signoff/vaportrail.toml --only
+power,ir -j 2``, 45 minutes 39 seconds, both passed, SIGNOFF PARTIAL since the
+rest was not run): 301.1 mW in all, 224.5 mW in the macros, and drops of
+1.26% on VDD and 1.66% on VSS, the release run's figures. Both are estimates,
+because the SRAM views are typical only.
+
 Keep-out opening
 ----------------
 
