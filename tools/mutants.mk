@@ -64,7 +64,14 @@ $(MUTANTS_BUILD)/%/boxed/mutant.v: $(MUTANTS_BUILD)/%/ref/mutant.v $(MUTANTS_BUI
 	cd $(MUTANTS_BUILD)/$* && $(EQUIV_REFERENCE) $(call mutants_box_flags,$*) -o boxed/mutant.v \
 	    --findings boxed/mutant_findings.txt > boxed/mutant.log 2>&1 || (cat boxed/mutant.log; exit 1)
 
-# One check: folder, golden, netlist, hints file or nothing, and the test on the exit
+# Mutants whose hints pair every other register by a map line
+# With a hint file, eqcheck pairs registers only where a line says so, and every flop of these
+# netlists holds its register on QN. register_maps.py writes a word pair and a map for each kept
+# register of the boxed netlist that the hand-written file does not name, ahead of that file.
+MUTANTS_MAPPED := hub_value_reset lane6_row_column stamp_last_subband
+
+# One check: folder, golden, netlist, hints file or nothing, the test on the exit, and whether the
+# register maps go ahead of the hints
 # Hints name the netlist's flops by register, and resolve_hints.tcl puts in their output nets.
 define mutant_check
 	rm -rf $(1)
@@ -73,7 +80,9 @@ define mutant_check
 	cp $(2).boxes $(1)/in/mutant.v.boxes
 	cp $(3) $(1)/in/net.v
 	cp -r $(dir $(3))stages $(1)/in/stages
-	$(if $(4),tclsh tools/mutants/resolve_hints.tcl $(4) $(3) $(1)/in/hints.lec)
+	$(if $(6),python3 tools/mutants/register_maps.py $(dir $(3))stages/ladder.txt $(4) > $(1)/in/maps.lec)
+	$(if $(4),cat $(if $(6),$(1)/in/maps.lec) $(4) > $(1)/in/hints_source.lec)
+	$(if $(4),tclsh tools/mutants/resolve_hints.tcl $(1)/in/hints_source.lec $(3) $(1)/in/hints.lec)
 	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY_LIST)|" -e "s|@BUDGET@|$(MUTANTS_BUDGET_S)|" \
 	    -e "s|@THREADS@|$(MUTANTS_THREADS)|" -e "s|@HINTS@|'in/stages'$(if $(4),$(EQUIV_COMMA) 'in/hints.lec')|" \
 	    tools/mutants/job.yaml > $(1)/job.yaml
@@ -89,9 +98,9 @@ endef
 # with any other exit.
 define mutant_proof
 mutant-proof-$(1): $(MUTANTS_BUILD)/$(1)/boxed/mutant.v $(MUTANTS_BUILD)/$(1)/boxed/net.v \
-    tools/mutants/job.yaml tools/mutants/$(1).lec tools/mutants/resolve_hints.tcl
+    tools/mutants/job.yaml tools/mutants/$(1).lec tools/mutants/resolve_hints.tcl tools/mutants/register_maps.py
 	$(call mutant_check,$(MUTANTS_BUILD)/$(1)/chain,$(MUTANTS_BUILD)/$(1)/boxed/real.v,$(MUTANTS_BUILD)/$(1)/boxed/net.v,,-eq)
-	$(call mutant_check,$(MUTANTS_BUILD)/$(1)/check,$(MUTANTS_BUILD)/$(1)/boxed/mutant.v,$(MUTANTS_BUILD)/$(1)/boxed/net.v,tools/mutants/$(1).lec,$(2))
+	$(call mutant_check,$(MUTANTS_BUILD)/$(1)/check,$(MUTANTS_BUILD)/$(1)/boxed/mutant.v,$(MUTANTS_BUILD)/$(1)/boxed/net.v,tools/mutants/$(1).lec,$(2),$(filter $(1),$(MUTANTS_MAPPED)))
 endef
 
 $(foreach mutant,$(MUTANTS),$(eval $(call mutant_proof,$(mutant),-eq)))
