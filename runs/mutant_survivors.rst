@@ -178,6 +178,82 @@ without a partner ("witness_complete": false). We did not look further into that
 because the netlist of ``boxed_synth.tcl`` then passed both chain checks in 6 s and 12 s.
 ``mutants-proof-real`` was not run, since no mutant proof passed.
 
+A map for every register
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A second round read why the hinted proofs stall. Every flop of the boxed netlists holds its
+register on QN (the synthesis ladder marks all 2,289 of 30 and all 4,049 of 104 as inverted). Once
+a hint file is given, the checker pairs registers only where a line says so, so each register
+without a line came out "false under this relation" and the failures cascaded to the box pins.
+The registers left without a partner in the first round were not merged, as that record guessed,
+but dropped as unread (bits 47 to 40 of ``u_hub.sum_imaginary``, bit 0 of the compressor's peaks,
+and 89 bits of the lanes, hub, sequencer and ingest for 97). Three of the hand-written lines were
+false as well:
+
+- 20: "the core synchronizer's first stage passes no earlier than the gate's" fails when
+  ``rst_n`` rises while ``clk`` is low, since the core's rising-edge stage then passes first.
+- 104: "the read entry is never the write entry while a report is open" fails when no report is
+  outstanding, because the two pointers are then equal.
+- 97: the held entry may differ until the back solve's capture of element 24, not only until the
+  forward solve.
+
+``tools/mutants/register_maps.py`` now writes a word pair and a map for each kept register of the
+boxed netlist that the hand-written file does not name, from the ladder of the boxed synthesis,
+ahead of that file, for 30, 97 and 104 (``MUTANTS_MAPPED``). Its maps pair exactly the registers
+that the round's own hint files paired (182, 343 and 905 netlist words). The hand-written lines
+are:
+
+- 30: the value pipeline as a map, the real value being the mutant's or zero where the select is
+  SELECT_HOLD, the stamp pointers below 3, and the imaginary group sums and carries as sign
+  extensions, which bound the dropped top byte.
+- 104: a count of reports outstanding (the ``report_begin`` pulse, a busy compressor, the commit
+  pulse, the two buffers' full bits and the ``report_sent`` pulse) that steps the write pointer
+  ahead of the read pointer modulo 3, at most 3 and at most 2 while a report is open, with the
+  sequencer, compressor and report-unit facts that keep it, and a stamp entry that may differ only
+  while it is the write entry with at most two reports outstanding.
+- 97: the corrected row-sum and held-entry windows, lane 6's gather and multiplier registers,
+  the sequencer's position, and the hub never reading lane 6 from step 26 on.
+- 20: the corrected order of release.
+
+Confirmation runs of the committed files (3 threads each, side by side on their own cores, in a
+fresh build folder, ``make -f tools/mutants.mk MUTANTS_THREADS=3 MUTANTS_BUDGET_S=N
+mutant-proof-NAME``):
+
+========================  ======  ==========  ==========  =====================================  ========
+proof                     budget  chain exit  proof exit  end                                    peak
+========================  ======  ==========  ==========  =====================================  ========
+hub_value_reset (30)      900     0 (2 s)     2 (500 s)   every goal of the step proved (12,162  1.6 GB
+                                                          of 12,162), then no relation found
+stamp_last_subband (104)  900     0 (8 s)     2 (873 s)   17,746 of 20,536 goals proved, then    2.2 GB
+                                                          the relation search's share ran out
+lane6_row_column (97)     600     0 (72 s)    2 (590 s)   76,765 of 93,464 goals proved, wall    5.0 GB
+                                                          budget out (54,666 in the first round)
+report_gate_falling (20)  300     0 (2 s)     2 (237 s)   5,704 of 5,919 goals proved,           1.0 GB
+                                                          ``output_valid`` false at one step
+========================  ======  ==========  ==========  =====================================  ========
+
+Each ended with the same goal counts as the run of the same hints before the maps moved into the
+script. A longer run of 97 at 3,600 s gave 78,374 of 93,464 goals with one false, lane 6's
+``gather``, so its window is still too narrow (peak 12.6 GB). 104's open goals are compressor
+registers and the report buffers' box pins, and bit 0 of ``report_cycles`` is not shown from the
+lines. For 30, the checker's ``eqcheck open`` says that the step holds but that it is not shown
+that every power-up of the candidate leads into the relation. The same message came on a small
+design of our own whose full proof the checker did find unaided, so it does not name the cause,
+and we did not find it.
+
+For 20 no hint can close the proof. The checker models the falling edge of ``clk`` as a clock of
+its own, and after the first reset it leaves ``rst_n`` free. In its step a reset pulse that spans
+only a falling edge clears the falling-edge first stage of the mutant's gate and none of the
+rising-edge flops. Two flops on ``rst_n``, one feeding the other, showed the same: the line "the
+second stage passed implies the first passed" is proved when both are on one edge and fails when
+they are on opposite edges. In the design ``rst_n`` clears all four synchronizer flops at once,
+and the interface holds each reset low for at least four cycles with the clock running
+(*Interface*, section Resets), but the job can state neither, and hint lines name only storage.
+
+Each round's control, a hint line made false on purpose (the value map without its SELECT_HOLD
+term for 30, the row sum equal throughout for 97, the gate's first stage passed only while the core
+synchronizer is open, for 20), ended with exit 2, so a false hint did not make a proof pass.
+
 Results
 -------
 
@@ -213,7 +289,9 @@ Open
 ----
 
 - The closing sign-off run of lock, design, bench, coverage and mutants was not run.
-- No survivor has a proof. Each stays a listed miss with its reasoning in ``tb/README.rst``.
+- No survivor has a proof, after two rounds of hints. Each stays a listed miss with its reasoning
+  in ``tb/README.rst``. The proof of 20 needs a job that holds a reset low across both edges of
+  the clock, which the checker's job does not state.
 - The control proof finds the ID difference in 12 s with its boxes and a false hint (exit 1).
 - Mutants 30, 97 and 104 have no unit testbench. The sequencer and a lane can only be brought to
   the mutated states by a command stream of a real subband, which the unit benches do not have.
