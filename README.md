@@ -94,7 +94,9 @@ review or a failing test. **Outline, fixed with the freeze:** die 386.10 x 193.0
   signal layers, and holding them to M6-M7 crowds the tracks along the keep-out's edges.
 - Size, 202,295 placed logic cells against about 78,000 planned (pending).
 - Mutant survivors 20, 30, 97 and 104: a unit testbench catches 20, and the equivalence proofs of
-  all four, with units boxed and hints given, ended undecided (`runs/mutant_survivors.rst`).
+  all four ended undecided, also with units boxed, every register mapped and the hint lines
+  corrected. The proof of 20 cannot close while the checker lets a reset pulse clear the flops of
+  one clock edge alone (`runs/mutant_survivors.rst`).
 - Hold at FF has 4.6 ps to spare, and the SRAM clock pins are not clocked a stage early as
   planned (`runs/hold_buffers.rst`).
 - The route from the keep-out to the safety manager, since the block uses M1 to M7 around it.
