@@ -297,16 +297,16 @@ with every ``set_timing_derate`` line taken out of the constraints. The
 clock-to-output arcs then agreed within 1.4 ps, except those of
 ``ahb_hrdata``:
 
-=============  =====  =====  ======  ===========  ================
-port           arc    model  block   difference   wire to the port
-=============  =====  =====  ======  ===========  ================
-cov_ready      late   509.0  509.8   -0.8         0.6
-rpt_valid      late   483.7  484.3   -0.6         0.4
-ahb_hreadyout  late   433.9  434.0   -0.1         0.5
-ahb_hrdata[13] late   454.9  461.6   -6.7         5.5
-ahb_hrdata[4]  early  211.1  220.0   -8.9         6.4
-ahb_hrdata[25] late   (10.0 ps optimistic)        11.6
-=============  =====  =====  ======  ===========  ================
+==============  =====  =====  =====  ==========  ================
+port            arc    model  block  difference  wire to the port
+==============  =====  =====  =====  ==========  ================
+cov_ready       late   509.0  509.8  -0.8        0.6
+rpt_valid       late   483.7  484.3  -0.6        0.4
+ahb_hreadyout   late   433.9  434.0  -0.1        0.5
+ahb_hrdata[13]  late   454.9  461.6  -6.7        5.5
+ahb_hrdata[4]   early  211.1  220.0  -8.9        6.4
+ahb_hrdata[25]  late                 -10.0       11.6
+==============  =====  =====  =====  ==========  ================
 
 The last column is the delay of the wire from the port's driver to the port
 in the block's own path (ps, SS, no derates). The read-data outputs are

@@ -227,7 +227,7 @@ hub_value_reset (30)      900     0 (2 s)     2 (500 s)   every goal of the step
 stamp_last_subband (104)  900     0 (8 s)     2 (873 s)   17,746 of 20,536 goals proved, then    2.2 GB
                                                           the relation search's share ran out
 lane6_row_column (97)     600     0 (72 s)    2 (590 s)   76,765 of 93,464 goals proved, wall    5.0 GB
-                                                          budget out (54,666 in the first round)
+                                                          budget out (first round: 54,666)     
 report_gate_falling (20)  300     0 (2 s)     2 (237 s)   5,704 of 5,919 goals proved,           1.0 GB
                                                           ``output_valid`` false at one step
 ========================  ======  ==========  ==========  =====================================  ========
