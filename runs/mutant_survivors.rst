@@ -257,24 +257,24 @@ synchronizer is open, for 20), ended with exit 2, so a false hint did not make a
 Results
 -------
 
-The closing sign-off run of the function group (``signoff run signoff/vaportrail.toml --only
-lock,design,bench,coverage,mutants -j 4 --out /var/cache/vaportrail/h-mut/signoff-function``) was
-not run. This work changes no file that sign-off reads (the bench sources, ``design.json`` and the
-RTL are as at f93b705), so the figures below are those of the run before.
+The function group of sign-off was run again at commit 52472f3 on a new machine (``signoff run
+signoff/vaportrail.toml --only lock,design,bench,coverage,mutants -j 4 --out
+build/signoff-function``, 13 min 4 s, every check passed, SIGNOFF PARTIAL as the layout checks were
+left out). No file that sign-off reads changed since f93b705, and the mutant figures are the same.
 
 =========================  ==============================  ==============================
-figure                     before (``--only mutants``)     after
+figure                     first round, mutants only       function group at 52472f3
 =========================  ==============================  ==============================
-all modules                28 of 30 caught (93.3%)         not run, no sign-off input changed
-control logic              18 of 20 caught (90%)           not run
-survivors                  20, 30, 97, 104                 not run
-mutants check time         1,341 s                         not run
-survivors with a proof     none                            none (hints given, all exit 2)
+all modules                28 of 30 caught (93.3%)         28 of 30 caught (93.3%)
+control logic              18 of 20 caught (90%)           18 of 20 caught (90%)
+survivors                  20, 30, 97, 104                 20, 30, 97, 104
+mutants check time         1,341 s                         780 s
+survivors with a proof     none                            none (two rounds, all exit 2)
 survivors caught anywhere  none                            20 (unit testbench only)
-control proof              exit 2, does not pass           exit 1 with hints, does not pass
+control proof              exit 2, does not pass           exit 1 or 2, does not pass
 =========================  ==============================  ==============================
 
-The run before is ``signoff run signoff/vaportrail.toml --only mutants -j 4 --out
+The first round's run is ``signoff run signoff/vaportrail.toml --only mutants -j 4 --out
 /var/cache/vaportrail/h-mut/signoff-base`` on the same commit, 22 min 25 s of wall time with
 other runs on the machine. The unit testbench passes on the RTL and fails on the mutant
 (``make unit-report-gate`` and ``make unit-report-gate-mutant``, 17 s each):
@@ -288,7 +288,6 @@ other runs on the machine. The unit testbench passes on the RTL and fails on the
 Open
 ----
 
-- The closing sign-off run of lock, design, bench, coverage and mutants was not run.
 - No survivor has a proof, after two rounds of hints. Each stays a listed miss with its reasoning
   in ``tb/README.rst``. The proof of 20 needs a job that holds a reset low across both edges of
   the clock, which the checker's job does not state.
