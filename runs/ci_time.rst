@@ -116,3 +116,11 @@ down to the load of the machine that ran them. Only the total is reported to us,
 of 30 minutes is met by this run and missed by the one before, so the CI time is near the aim
 rather than safely inside it, and the broken-input lane remains the first step to split if it
 grows.
+
+A fresh clone of commit 52472f3 ran ``.ci/run`` here from an empty build folder, with an empty
+HOME, on a machine that had only a finished sign-off run behind it. It passed in 1,112 s (18.5
+minutes): 15 steps passed and the trunk report was open as listed. Its step times in seconds were
+place 155, final 554, early 664 (from the placed design, beside the flow), test 648 (from the
+start), floorplan 26, route check 92, supply check 190, timing check 399, equivalence 70, routed
+floorplan 57, trunks 14, Vt mix 15, broken inputs 358 and scan 333. So on an idle machine the
+whole run stays well inside the aim, and the CI service's 1,726 s to 1,975 s come from its load.
