@@ -123,4 +123,5 @@ minutes): 15 steps passed and the trunk report was open as listed. Its step time
 place 155, final 554, early 664 (from the placed design, beside the flow), test 648 (from the
 start), floorplan 26, route check 92, supply check 190, timing check 399, equivalence 70, routed
 floorplan 57, trunks 14, Vt mix 15, broken inputs 358 and scan 333. So on an idle machine the
-whole run stays well inside the aim, and the CI service's 1,726 s to 1,975 s come from its load.
+whole run stays well inside the aim. The CI service's 1,726 s and 1,975 s were likely longer for
+the load of its machine, which we did not measure.
