@@ -11,7 +11,7 @@ all: test
 # Sign-off's part is the longest, so it comes first, and under make -j 2 the rest runs beside it.
 SIGNOFF_JOBS ?= 4
 
-test: function model-check unit
+test: function model-check unit formal
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff-function
@@ -41,6 +41,7 @@ include tb/bench.mk
 include tools/tools.mk
 include tools/equiv.mk
 include tests/unit/report_gate.mk
+include tests/formal/formal.mk
 include tools/mutants.mk
 include tools/handoff.mk
 
