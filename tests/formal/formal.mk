@@ -1,27 +1,88 @@
-# Model-checker proofs of mutants whose difference lies in a reset between clock edges, which the
-# equivalence checker cannot state (runs/mutant_survivors.rst)
+# Model-checker proofs of the mutants that the equivalence checker could not decide
+# (runs/mutant_survivors.rst). Each proof must pass, and its control must fail with a trace.
 
 FORMAL_BUILD ?= build/formal
 FORMAL_DIR = $(abspath $(FORMAL_BUILD))
 
-.PHONY: formal formal-report-gate formal-report-gate-control
+FORMAL_PROOFS := report-gate hub-value-reset hub-select
 
-formal: formal-report-gate formal-report-gate-control
+.PHONY: formal $(foreach proof,$(FORMAL_PROOFS),formal-$(proof) formal-$(proof)-control)
 
-# The model checker finds the files of its list from the folder that it starts in.
-# Mutant 20: the report port gate must pass for every clock and reset waveform
-formal-report-gate:
-	mkdir -p $(FORMAL_DIR)
-	rm -rf $(FORMAL_DIR)/report_gate_proof
-	cd tests/formal && sby -f report_gate.sby -d $(FORMAL_DIR)/report_gate_proof proof \
-	    > $(FORMAL_DIR)/report_gate_proof.log 2>&1; \
-	    status=$$?; grep -E "summary|DONE" $(FORMAL_DIR)/report_gate_proof.log; test $$status -eq 0
+formal: $(foreach proof,$(FORMAL_PROOFS),formal-$(proof) formal-$(proof)-control)
 
-# A gate that opens at the first falling edge must fail the same proof with a trace
-formal-report-gate-control:
-	mkdir -p $(FORMAL_DIR)
-	rm -rf $(FORMAL_DIR)/report_gate_control
-	cd tests/formal && sby -f report_gate.sby -d $(FORMAL_DIR)/report_gate_control control \
-	    > $(FORMAL_DIR)/report_gate_control.log 2>&1; \
-	    status=$$?; grep -E "summary|DONE" $(FORMAL_DIR)/report_gate_control.log; \
-	    test $$status -eq 2 && grep -q "failed assertion" $(FORMAL_DIR)/report_gate_control.log
+# One run: folder, proof file, task and the exit that it must end with
+# The model checker finds its files from the folder that it starts in.
+define formal_run
+	rm -rf $(1)/$(3)
+	cd $(1) && sby -f $(CURDIR)/tests/formal/$(2).sby -d $(3) $(3) > $(1)/$(3).log 2>&1; status=$$?; \
+	    grep -E "summary|DONE" $(1)/$(3).log; test $$status -eq $(4)$(if $(filter 2,$(4)), && grep -q "failed assertion" $(1)/$(3).log)
+endef
+
+# Mutant 20: the report port gate with its first stage on the falling edge
+# The output flop keeps its synchronous clear and takes a free next value. The control is a gate
+# of one falling-edge stage.
+FORMAL_GATE := $(FORMAL_DIR)/report_gate
+FORMAL_GATE_SOURCES := tests/unit/cells/DFFASRHQNx1_ASAP7_75t_L.v rtl/vt_reset_sync.v tests/formal/report_gate.sv
+
+$(FORMAL_GATE)/in/report_gate.sv: $(FORMAL_GATE_SOURCES)
+	rm -rf $(FORMAL_GATE)
+	mkdir -p $(@D)
+	cp $(FORMAL_GATE_SOURCES) $(@D)/
+
+formal-report-gate: $(FORMAL_GATE)/in/report_gate.sv
+	$(call formal_run,$(FORMAL_GATE),report_gate,proof,0)
+
+formal-report-gate-control: $(FORMAL_GATE)/in/report_gate.sv
+	$(call formal_run,$(FORMAL_GATE),report_gate,control,2)
+
+# Mutant 30: the sequencer against its mutant, from one power-up
+# Ports and registers must be equal in every cycle, except the value pipeline where its select is
+# SELECT_HOLD and the value port where the broadcast select is not SELECT_SEQUENCER. The control
+# asks for equality everywhere and must fail.
+FORMAL_SEQUENCER := $(FORMAL_DIR)/hub_value_reset
+FORMAL_SEQUENCER_WHEN := $(foreach stage,0 1 2 3,--when "h_value[$(stage)]=u_first.h_select[$(stage)] != 3'd0") \
+    --when "sequencer_value=first_broadcast_select == 3'd6"
+
+$(FORMAL_SEQUENCER)/in/miter.sv: rtl/vt_sequencer.v tools/mutants/hub_value_reset.patch tests/formal/write_miter.py
+	rm -rf $(FORMAL_SEQUENCER)
+	mkdir -p $(@D) $(FORMAL_SEQUENCER)/copy/rtl
+	cp rtl/vt_sequencer.v $(@D)/real.v
+	cp rtl/vt_sequencer.v $(FORMAL_SEQUENCER)/copy/rtl/
+	patch -s -d $(FORMAL_SEQUENCER)/copy -p1 < tools/mutants/hub_value_reset.patch
+	sed 's/^module vt_sequencer /module vt_sequencer_mutant /' $(FORMAL_SEQUENCER)/copy/rtl/vt_sequencer.v > $(@D)/mutant.v
+	grep -q '^module vt_sequencer_mutant ' $(@D)/mutant.v
+	yosys -q -p "read_slang $(@D)/real.v --top vt_sequencer; proc; flatten; opt_clean; write_json $(@D)/real.json"
+	python3 tests/formal/write_miter.py $(@D)/real.json --unit vt_sequencer --second vt_sequencer_mutant \
+	    --top sequencer_miter --output $(@D)/control.sv
+	python3 tests/formal/write_miter.py $(@D)/real.json --unit vt_sequencer --second vt_sequencer_mutant \
+	    --top sequencer_miter --output $@ $(FORMAL_SEQUENCER_WHEN)
+
+formal-hub-value-reset: $(FORMAL_SEQUENCER)/in/miter.sv
+	$(call formal_run,$(FORMAL_SEQUENCER),hub_value_reset,proof,0)
+
+formal-hub-value-reset-control: $(FORMAL_SEQUENCER)/in/miter.sv
+	$(call formal_run,$(FORMAL_SEQUENCER),hub_value_reset,control,2)
+
+# The hub reads the sequencer's value only under SELECT_SEQUENCER
+# Two hubs from one power-up, the second with a value of its own wherever the broadcast select is
+# not SELECT_SEQUENCER, must agree in every register and port. The hub's own simulation checks
+# are left out, since its inputs are free here. The control gives the second hub its own value
+# under SELECT_SEQUENCER and must fail.
+FORMAL_HUB := $(FORMAL_DIR)/hub_select
+FORMAL_HUB_SOURCES := tests/unit/cells/ICGx1_ASAP7_75t_L.v rtl/vt_clock_gate.v rtl/vt_saturate.v rtl/vt_hub.v
+
+$(FORMAL_HUB)/in/miter.sv: $(FORMAL_HUB_SOURCES) tests/formal/write_miter.py
+	rm -rf $(FORMAL_HUB)
+	mkdir -p $(@D)
+	cp $(FORMAL_HUB_SOURCES) $(@D)/
+	yosys -q -p "read_slang $(FORMAL_HUB_SOURCES) --top vt_hub; proc; flatten; opt_clean; write_json $(@D)/hub.json"
+	python3 tests/formal/write_miter.py $(@D)/hub.json --unit vt_hub --top hub_miter --output $(@D)/control.sv \
+	    --free-unless "sequencer_value=broadcast_select != 3'd6"
+	python3 tests/formal/write_miter.py $(@D)/hub.json --unit vt_hub --top hub_miter --output $@ \
+	    --free-unless "sequencer_value=broadcast_select == 3'd6"
+
+formal-hub-select: $(FORMAL_HUB)/in/miter.sv
+	$(call formal_run,$(FORMAL_HUB),hub_select,proof,0)
+
+formal-hub-select-control: $(FORMAL_HUB)/in/miter.sv
+	$(call formal_run,$(FORMAL_HUB),hub_select,control,2)
