@@ -5,8 +5,10 @@ The sign-off mutant check of the frozen RTL (commit f93b705) draws 30 mutants ov
 20 in control logic, and four of them survive every run of the testbench. We looked for a port
 that could show each of them, wrote each as a patch, tried to prove each one equal to the RTL
 with the equivalence checker, and wrote a unit testbench for the one that a unit's ports can show.
-None of the four is caught by the sign-off bench, and no proof ended with an answer, so all four
-stay listed as misses. The mutant check itself passes (28 of 30 and 18 of 20).
+None of the four is caught by the sign-off bench. The equivalence checker ended without an answer
+on all four, in three rounds. The third round proved 20 and 30 invisible with a model checker
+instead (section *Model-checker proofs*), and 97 and 104 stay listed as misses. The mutant check
+itself passes (28 of 30 and 18 of 20).
 
 Survivors
 ---------
@@ -254,6 +256,71 @@ Each round's control, a hint line made false on purpose (the value map without i
 term for 30, the row sum equal throughout for 97, the gate's first stage passed only while the core
 synchronizer is open, for 20), ended with exit 2, so a false hint did not make a proof pass.
 
+Model-checker proofs
+~~~~~~~~~~~~~~~~~~~~
+
+A third round first tried the equivalence checker's remaining settings, on the same inputs as the
+confirmation runs:
+
+- ``unset_registers: coupled``, under which like registers power up alike, is refused beside
+  ``golden_x: dont_care`` (exit 4). With ``golden_x: free`` the proof of 30 ended with exit 2
+  after 331 s ("a difference rests on an open bit of the golden", the x of an out-of-range read
+  of the three-entry stamp array), and that of 104 with exit 2 after 704 s.
+- For 20, a design of seven cells (the core synchronizer, both gates and the output flop with a
+  free next value) gives the same exit 2 as the whole design, also with ``race: hold`` and with
+  ``clears: timed``. ``clears: at_edge`` ends with exit 1 there, as it should, since it samples a
+  clear only at the flop's own edge.
+- With the value pipeline's lines left out, the proof of 30 no longer holds its step; with the
+  sum lines left out, the step holds and the start is still not shown. We did not find which line
+  the start misses.
+
+The equivalence checker can therefore neither state the reset of 20 nor decide 30, so the model
+checker SymbiYosys stands in for these two (SBY v0.68 with Yosys 0.69, Yices 2.7.0 and ABC's
+PDR). ``make formal`` (``tests/formal/``) runs three proofs, each with a control that must fail:
+
+- ``tests/formal/write_miter.py`` writes a miter of two copies of a unit from its flattened
+  register list: the same inputs, one power-up state for both (assumed for every register, latch
+  and memory word in the first cycle), and every register and output equal in every cycle, except
+  where a ``--when`` condition narrows it. Both copies read an x of the RTL as zero. k-induction
+  at depth 2 then proves the whole set of equalities.
+- Mutant 30 (``hub_value_reset.sby``): the real sequencer against the patched one. Every one of
+  the 113 registers, 42 memory words and 35 outputs is equal, except a value pipeline stage whose
+  select is SELECT_HOLD and the value port while the broadcast select is not SELECT_SEQUENCER.
+- The hub (``hub_select.sby``): two real hubs, the second with a value input of its own wherever
+  the broadcast select is not SELECT_SEQUENCER, are equal in every register, latch and port. The
+  hub's own simulation check of the pivot loop is left out, because its inputs are free here.
+  Since the top wires the sequencer's value port to the hub alone, the two proofs together give
+  equal ports for the whole design from any power-up that both designs share, by induction over
+  the cycles.
+- Mutant 20 (``report_gate.sv``, ABC's PDR with clock and reset free in every step): the real
+  gate, the mutant's gate and the core synchronizer, with the report unit's output flop cleared
+  by the core reset and otherwise given a free next value, drive equal ``rpt_valid`` after a
+  power-up in reset. The port enable reaches nothing else in the report unit, so the unit's other
+  registers follow equal inputs. The synchronizer flop is our own model of the kit cell
+  (``tests/unit/cells``), whose clears act at once on their level. A reset released in the same
+  step as a clock edge is taken alike by every flop there. By the reasoning of ``tb/README.rst``,
+  a different outcome per flop still leaves ``rpt_valid`` equal, but the proof does not cover it.
+
+=========================  ==========================  ===========  ======  =================================
+proof                      control                     engine       time s  result
+=========================  ==========================  ===========  ======  =================================
+mutant 30, sequencer       equality everywhere         k-induction  10      proved; control fails at
+                                                                            ``h_value[0]`` in step 1
+hub reads the value only   second value under          k-induction  7       proved; control fails at
+under SELECT_SEQUENCER     SELECT_SEQUENCER                                 ``broadcast`` in step 1
+mutant 20, report gate     gate of one falling-edge    PDR          1       proved; control fails in step 2
+                           stage
+=========================  ==========================  ===========  ======  =================================
+
+Three changes to the harness of 20, made in scratch copies, each changed the verdict as expected: comparing the gates alone fails (the mutant's opens one edge earlier),
+taking the output flop's clear away fails, and a property that every flop on ``rst_n`` is cleared
+while it is low passes. Times are from ``make -j 6 formal`` at commit fa70977 (11.8 s in all).
+
+Mutants 97 and 104 are left. Each rests on a property of the whole report or factorization flow
+(at most two reports outstanding while one is open, and the command stream of a factorization),
+which a miter of one unit with free inputs does not hold, so their proofs need that flow as an
+assumption proved of its own. We did not write them.
+
 Results
 -------
 
@@ -269,7 +336,9 @@ all modules                28 of 30 caught (93.3%)         28 of 30 caught (93.3
 control logic              18 of 20 caught (90%)           18 of 20 caught (90%)
 survivors                  20, 30, 97, 104                 20, 30, 97, 104
 mutants check time         1,341 s                         780 s
-survivors with a proof     none                            none (two rounds, all exit 2)
+survivors with a proof     none                            20 and 30 by the model checker
+                                                           (third round); none by the
+                                                           equivalence checker
 survivors caught anywhere  none                            20 (unit testbench only)
 control proof              exit 2, does not pass           exit 1 or 2, does not pass
 =========================  ==============================  ==============================
@@ -288,9 +357,12 @@ other runs on the machine. The unit testbench passes on the RTL and fails on the
 Open
 ----
 
-- No survivor has a proof, after two rounds of hints. Each stays a listed miss with its reasoning
-  in ``tb/README.rst``. The proof of 20 needs a job that holds a reset low across both edges of
-  the clock, which the checker's job does not state.
+- Mutants 97 and 104 have no proof. The equivalence checker ended without an answer in every
+  round, and a model-checker proof needs the report and factorization flows as assumptions of
+  their own. Both stay listed misses with their reasoning in ``tb/README.rst``.
+- The proofs of 20 and 30 are the model checker's, not the equivalence checker's, which could not
+  state 20's reset and did not decide 30. They assume one power-up state for the real and the
+  mutated design and read an x of the RTL as zero in both.
 - The control proof finds the ID difference in 12 s with its boxes and a false hint (exit 1).
 - Mutants 30, 97 and 104 have no unit testbench. The sequencer and a lane can only be brought to
   the mutated states by a command stream of a real subband, which the unit benches do not have.
