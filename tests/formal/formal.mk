@@ -4,7 +4,7 @@
 FORMAL_BUILD ?= build/formal
 FORMAL_DIR = $(abspath $(FORMAL_BUILD))
 
-FORMAL_PROOFS := report-gate hub-value-reset hub-select
+FORMAL_PROOFS := report-gate hub-value-reset hub-select stamp-last-subband report-flow
 
 .PHONY: formal $(foreach proof,$(FORMAL_PROOFS),formal-$(proof) formal-$(proof)-control)
 
@@ -15,7 +15,7 @@ formal: $(foreach proof,$(FORMAL_PROOFS),formal-$(proof) formal-$(proof)-control
 define formal_run
 	rm -rf $(1)/$(3)
 	cd $(1) && sby -f $(CURDIR)/tests/formal/$(2).sby -d $(3) $(3) > $(1)/$(3).log 2>&1; status=$$?; \
-	    grep -E "summary|DONE" $(1)/$(3).log; test $$status -eq $(4)$(if $(filter 2,$(4)), && grep -q "failed assertion" $(1)/$(3).log)
+	    grep -E "summary|DONE" $(1)/$(3).log; test $$status -eq $(4)$(if $(filter-out 0,$(4)), && grep -q "failed assertion" $(1)/$(3).log)
 endef
 
 # Mutant 20: the report port gate with its first stage on the falling edge
@@ -24,7 +24,7 @@ endef
 FORMAL_GATE := $(FORMAL_DIR)/report_gate
 FORMAL_GATE_SOURCES := tests/unit/cells/DFFASRHQNx1_ASAP7_75t_L.v rtl/vt_reset_sync.v tests/formal/report_gate.sv
 
-$(FORMAL_GATE)/in/report_gate.sv: $(FORMAL_GATE_SOURCES)
+$(FORMAL_GATE)/in/report_gate.sv: $(FORMAL_GATE_SOURCES) tests/formal/formal.mk
 	rm -rf $(FORMAL_GATE)
 	mkdir -p $(@D)
 	cp $(FORMAL_GATE_SOURCES) $(@D)/
@@ -43,7 +43,7 @@ FORMAL_SEQUENCER := $(FORMAL_DIR)/hub_value_reset
 FORMAL_SEQUENCER_WHEN := $(foreach stage,0 1 2 3,--when "h_value[$(stage)]=u_first.h_select[$(stage)] != 3'd0") \
     --when "sequencer_value=first_broadcast_select == 3'd6"
 
-$(FORMAL_SEQUENCER)/in/miter.sv: rtl/vt_sequencer.v tools/mutants/hub_value_reset.patch tests/formal/write_miter.py
+$(FORMAL_SEQUENCER)/in/miter.sv: rtl/vt_sequencer.v tools/mutants/hub_value_reset.patch tests/formal/write_miter.py tests/formal/formal.mk
 	rm -rf $(FORMAL_SEQUENCER)
 	mkdir -p $(@D) $(FORMAL_SEQUENCER)/copy/rtl
 	cp rtl/vt_sequencer.v $(@D)/real.v
@@ -58,10 +58,10 @@ $(FORMAL_SEQUENCER)/in/miter.sv: rtl/vt_sequencer.v tools/mutants/hub_value_rese
 	    --top sequencer_miter --output $@ $(FORMAL_SEQUENCER_WHEN)
 
 formal-hub-value-reset: $(FORMAL_SEQUENCER)/in/miter.sv
-	$(call formal_run,$(FORMAL_SEQUENCER),hub_value_reset,proof,0)
+	$(call formal_run,$(FORMAL_SEQUENCER),sequencer_miter,proof,0)
 
 formal-hub-value-reset-control: $(FORMAL_SEQUENCER)/in/miter.sv
-	$(call formal_run,$(FORMAL_SEQUENCER),hub_value_reset,control,2)
+	$(call formal_run,$(FORMAL_SEQUENCER),sequencer_miter,control,2)
 
 # The hub reads the sequencer's value only under SELECT_SEQUENCER
 # Two hubs from one power-up, the second with a value of its own wherever the broadcast select is
@@ -71,7 +71,7 @@ formal-hub-value-reset-control: $(FORMAL_SEQUENCER)/in/miter.sv
 FORMAL_HUB := $(FORMAL_DIR)/hub_select
 FORMAL_HUB_SOURCES := tests/unit/cells/ICGx1_ASAP7_75t_L.v rtl/vt_clock_gate.v rtl/vt_saturate.v rtl/vt_hub.v
 
-$(FORMAL_HUB)/in/miter.sv: $(FORMAL_HUB_SOURCES) tests/formal/write_miter.py
+$(FORMAL_HUB)/in/miter.sv: $(FORMAL_HUB_SOURCES) tests/formal/write_miter.py tests/formal/formal.mk
 	rm -rf $(FORMAL_HUB)
 	mkdir -p $(@D)
 	cp $(FORMAL_HUB_SOURCES) $(@D)/
@@ -86,3 +86,56 @@ formal-hub-select: $(FORMAL_HUB)/in/miter.sv
 
 formal-hub-select-control: $(FORMAL_HUB)/in/miter.sv
 	$(call formal_run,$(FORMAL_HUB),hub_select,control,2)
+
+# Mutant 104: the sequencer against its mutant, given the report flow around it
+# A stamp entry must be equal while its report is outstanding, that is begun and not yet sent,
+# and the count of those reports comes from the stamp pointers (report_count.svh). The flow's
+# properties are assumed here and proved of the design by report-flow. The control asks for equal
+# entries throughout and must fail.
+FORMAL_STAMP := $(FORMAL_DIR)/stamp_last_subband
+FORMAL_STAMP_WHEN := $(foreach entry,0 1 2,--when "stamp_sending[$(entry)]=((3'd3 + 3'd$(entry) - u_first.sending_read) % 3'd3) < outstanding")
+
+$(FORMAL_STAMP)/in/miter.sv: rtl/vt_sequencer.v tools/mutants/stamp_last_subband.patch tests/formal/write_miter.py \
+    tests/formal/report_count.svh tests/formal/formal.mk
+	rm -rf $(FORMAL_STAMP)
+	mkdir -p $(@D) $(FORMAL_STAMP)/copy/rtl
+	cp rtl/vt_sequencer.v $(@D)/real.v
+	cp rtl/vt_sequencer.v $(FORMAL_STAMP)/copy/rtl/
+	patch -s -d $(FORMAL_STAMP)/copy -p1 < tools/mutants/stamp_last_subband.patch
+	sed 's/^module vt_sequencer /module vt_sequencer_mutant /' $(FORMAL_STAMP)/copy/rtl/vt_sequencer.v > $(@D)/mutant.v
+	grep -q '^module vt_sequencer_mutant ' $(@D)/mutant.v
+	yosys -q -p "read_slang $(@D)/real.v --top vt_sequencer; proc; flatten; opt_clean; write_json $(@D)/real.json"
+	python3 tests/formal/write_miter.py $(@D)/real.json --unit vt_sequencer --second vt_sequencer_mutant \
+	    --top sequencer_miter --output $(@D)/control.sv --include tests/formal/report_count.svh
+	python3 tests/formal/write_miter.py $(@D)/real.json --unit vt_sequencer --second vt_sequencer_mutant \
+	    --top sequencer_miter --output $@ --include tests/formal/report_count.svh $(FORMAL_STAMP_WHEN)
+
+formal-stamp-last-subband: $(FORMAL_STAMP)/in/miter.sv
+	$(call formal_run,$(FORMAL_STAMP),sequencer_miter,proof,0)
+
+formal-stamp-last-subband-control: $(FORMAL_STAMP)/in/miter.sv
+	$(call formal_run,$(FORMAL_STAMP),sequencer_miter,control,2)
+
+# The report flow of the real design
+# The units that the flow does not pass through are stubs with free outputs, scan is off and the
+# block starts in reset. The control claims at most two reports outstanding, which the induction
+# must not accept.
+FORMAL_FLOW := $(FORMAL_DIR)/report_flow
+FORMAL_FLOW_STUBBED := rtl/vt_registers.v rtl/vt_hub.v rtl/vt_scalar.v rtl/vt_lane.v rtl/vt_aligner.v \
+    rtl/vt_twiddle_table.v rtl/vt_coefficient_pipe.v rtl/vt_bin_select.v rtl/vt_code_packer.v \
+    tb/macros/fakeram7_256x32.v
+FORMAL_FLOW_SOURCES := tests/formal/cells/DFFASRHQNx1_ASAP7_75t_L.v tests/unit/cells/ICGx1_ASAP7_75t_L.v \
+    rtl/vt_reset_sync.v rtl/vt_clock_gate.v rtl/vt_ram_256x32.v rtl/vt_sequencer.v rtl/vt_ingest.v \
+    rtl/vt_report.v rtl/vt_compressor.v rtl/vaportrail.v tests/formal/report_flow.sv tests/formal/report_count.svh
+
+$(FORMAL_FLOW)/in/report_flow.sv: $(FORMAL_FLOW_SOURCES) $(FORMAL_FLOW_STUBBED) tests/formal/stub_units.py tests/formal/formal.mk
+	rm -rf $(FORMAL_FLOW)
+	mkdir -p $(@D)
+	cp $(FORMAL_FLOW_SOURCES) $(@D)/
+	python3 tests/formal/stub_units.py $(@D)/stubs.v $(FORMAL_FLOW_STUBBED)
+
+formal-report-flow: $(FORMAL_FLOW)/in/report_flow.sv
+	$(call formal_run,$(FORMAL_FLOW),report_flow,proof,0)
+
+formal-report-flow-control: $(FORMAL_FLOW)/in/report_flow.sv
+	$(call formal_run,$(FORMAL_FLOW),report_flow,control,4)

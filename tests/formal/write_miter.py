@@ -25,6 +25,9 @@ def main():
     parser.add_argument("--output", required=True)
     parser.add_argument("--when", action="append", default=[], metavar="NAME=CONDITION",
                         help="compare register, memory word or output NAME only where CONDITION holds")
+    parser.add_argument("--include", help="lines of the miter module to add, such as counts that the conditions use")
+    parser.add_argument("--assume", action="append", default=[], metavar="CONDITION",
+                        help="a condition on the inputs or the first copy, assumed in every cycle")
     parser.add_argument("--free-unless", action="append", default=[], metavar="INPUT=CONDITION",
                         help="the second copy takes a free INPUT of its own where CONDITION fails")
     arguments = parser.parse_args()
@@ -90,6 +93,10 @@ def main():
             check = f"(!({conditions[name]}) || {check})"
         return check
 
+    if arguments.include:
+        lines += [line.rstrip("\n") for line in open(arguments.include)]
+        lines.append("")
+
     # Same power-up state, then the same registers and outputs in every cycle
     lines.append("  reg power_up = 1'b1;")
     lines.append("")
@@ -102,6 +109,8 @@ def main():
     for name in registers + words:
         lines.append(f"      assume (u_first.{name} == u_second.{name});")
     lines.append("    end")
+    for condition in arguments.assume:
+        lines.append(f"    assume ({condition});")
     for name in registers + words:
         lines.append(f"    assert {compare('u_first.' + name, 'u_second.' + name, name)};")
     for name, port in ports.items():
