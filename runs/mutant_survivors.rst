@@ -6,8 +6,8 @@ The sign-off mutant check of the frozen RTL (commit f93b705) draws 30 mutants ov
 that could show each of them, wrote each as a patch, tried to prove each one equal to the RTL
 with the equivalence checker, and wrote a unit testbench for the one that a unit's ports can show.
 None of the four is caught by the sign-off bench. The equivalence checker ended without an answer
-on all four, in three rounds. The third round proved 20 and 30 invisible with a model checker
-instead (section *Model-checker proofs*), and 97 and 104 stay listed as misses. The mutant check
+on all four, in three rounds. The third round proved 20, 30 and 104 invisible with a model
+checker instead (section *Model-checker proofs*), and 97 stays a listed miss. The mutant check
 itself passes (28 of 30 and 18 of 20).
 
 Survivors
@@ -274,9 +274,9 @@ confirmation runs:
   sum lines left out, the step holds and the start is still not shown. We did not find which line
   the start misses.
 
-The equivalence checker can therefore neither state the reset of 20 nor decide 30, so the model
-checker SymbiYosys stands in for these two (SBY v0.68 with Yosys 0.69, Yices 2.7.0 and ABC's
-PDR). ``make formal`` (``tests/formal/``) runs three proofs, each with a control that must fail:
+The equivalence checker can therefore neither state the reset of 20 nor decide the others, so the
+model checker SymbiYosys stands in for it (SBY v0.68 with Yosys 0.69, Yices 2.7.0 and ABC's PDR).
+``make formal`` (``tests/formal/``) runs five proofs, each with a control that must not pass:
 
 - ``tests/formal/write_miter.py`` writes a miter of two copies of a unit from its flattened
   register list: the same inputs, one power-up state for both (assumed for every register, latch
@@ -300,6 +300,24 @@ PDR). ``make formal`` (``tests/formal/``) runs three proofs, each with a control
   (``tests/unit/cells``), whose clears act at once on their level. A reset released in the same
   step as a clock edge is taken alike by every flop there. By the reasoning of ``tb/README.rst``,
   a different outcome per flop still leaves ``rpt_valid`` equal, but the proof does not cover it.
+- Mutant 104 (``sequencer_miter.sby`` on the patched sequencer): a report is outstanding from its
+  begin to its ``report_sent``, and ``report_count.svh`` counts those reports from the stamp
+  pointers. Every register and port of the two sequencers is equal, except a stamp entry that
+  belongs to no outstanding report, after a reset and given three properties of the report flow
+  around the sequencer: at most three reports outstanding, at most two while one is open, and no
+  ``report_sent`` with none outstanding. The mutant writes the entry of the open report early, which
+  is then not outstanding, and ``report_cycles`` reads only the oldest outstanding entry.
+- The report flow (``report_flow.sby``): those three properties hold in the real design, after a
+  reset with scan off. The proof keeps the top, ingest, sequencer, compressor and report unit as
+  written, and the other units and the compressor's datapath (registers, hub, scalar unit, lanes,
+  aligner, twiddle table, coefficient pipe, bin selection and code packer) as stubs whose outputs
+  are free in every cycle, so it covers whatever those units do. 22 assertions carry the
+  induction: where a begun report is (the begin pulse, the compressor's work, its commit pulse, a
+  full buffer or the pulse of its end), the sequencer's states around the report and the report
+  unit's read engine. The synchronizer flop here is a second model of the kit cell
+  (``tests/formal/cells``), with its two clears as one, because the front end takes one
+  asynchronous control a flop. That is exact where the two are never low together, as in every
+  use in the design.
 
 =========================  ==========================  ===========  ======  =================================
 proof                      control                     engine       time s  result
@@ -310,16 +328,24 @@ hub reads the value only   second value under          k-induction  7       prov
 under SELECT_SEQUENCER     SELECT_SEQUENCER                                 ``broadcast`` in step 1
 mutant 20, report gate     gate of one falling-edge    PDR          1       proved; control fails in step 2
                            stage
+mutant 104, sequencer      equal stamp entries         k-induction  12      proved; control fails at
+                           throughout                                       ``stamp_sending[0]`` in step 3
+report flow of the design  at most two reports         k-induction  3       proved; control not accepted
+                           outstanding                                      (induction fails, exit 4)
 =========================  ==========================  ===========  ======  =================================
 
 Three changes to the harness of 20, made in scratch copies, each changed the verdict as expected: comparing the gates alone fails (the mutant's opens one edge earlier),
 taking the output flop's clear away fails, and a property that every flop on ``rst_n`` is cleared
-while it is low passes. Times are from ``make -j 6 formal`` at commit fa70977 (11.8 s in all).
+while it is low passes. Times are from ``make -j 10 formal`` at commit 9cb5267 (about 16 s in
+all). The control of the report flow cannot fail with a trace within the induction's depth, since
+three outstanding reports take thousands of cycles to reach, so it must end undecided with the
+control's assertion named.
 
-Mutants 97 and 104 are left. Each rests on a property of the whole report or factorization flow
-(at most two reports outstanding while one is open, and the command stream of a factorization),
-which a miter of one unit with free inputs does not hold, so their proofs need that flow as an
-assumption proved of its own. We did not write them.
+Mutant 97 is left. It rests on the command stream of a whole factorization (the look-ahead
+commands of steps 25 to 30 pass row 25 by, and the forward and back solves rewrite what they
+wrote), which a miter of the lane with free commands does not hold. A proof would need that
+stream as a property of the sequencer's factorization loops, proved of its own. We did not write
+it.
 
 Results
 -------
@@ -336,9 +362,9 @@ all modules                28 of 30 caught (93.3%)         28 of 30 caught (93.3
 control logic              18 of 20 caught (90%)           18 of 20 caught (90%)
 survivors                  20, 30, 97, 104                 20, 30, 97, 104
 mutants check time         1,341 s                         780 s
-survivors with a proof     none                            20 and 30 by the model checker
-                                                           (third round); none by the
-                                                           equivalence checker
+survivors with a proof     none                            20, 30 and 104 by the model
+                                                           checker (third round); none by
+                                                           the equivalence checker
 survivors caught anywhere  none                            20 (unit testbench only)
 control proof              exit 2, does not pass           exit 1 or 2, does not pass
 =========================  ==============================  ==============================
@@ -357,12 +383,15 @@ other runs on the machine. The unit testbench passes on the RTL and fails on the
 Open
 ----
 
-- Mutants 97 and 104 have no proof. The equivalence checker ended without an answer in every
-  round, and a model-checker proof needs the report and factorization flows as assumptions of
-  their own. Both stay listed misses with their reasoning in ``tb/README.rst``.
-- The proofs of 20 and 30 are the model checker's, not the equivalence checker's, which could not
-  state 20's reset and did not decide 30. They assume one power-up state for the real and the
-  mutated design and read an x of the RTL as zero in both.
+- Mutant 97 has no proof. The equivalence checker ended without an answer in every round, and a
+  model-checker proof needs the factorization's command stream as a property of its own. It stays
+  a listed miss with its reasoning in ``tb/README.rst``.
+- The proofs of 20, 30 and 104 are the model checker's, not the equivalence checker's. They
+  assume one power-up state for the real and the mutated design (20: a power-up in reset), read
+  an x of the RTL as zero in both. The report-flow proof holds ``scan_en`` low, as the function
+  modes do, and the hub's proof leaves it free. The proof of
+  104 rests on the report-flow proof, whose stubs cover every behaviour of the units they stand
+  for.
 - The control proof finds the ID difference in 12 s with its boxes and a false hint (exit 1).
 - Mutants 30, 97 and 104 have no unit testbench. The sequencer and a lane can only be brought to
   the mutated states by a command stream of a real subband, which the unit benches do not have.
