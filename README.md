@@ -88,6 +88,8 @@ review or a failing test. **Outline, fixed with the freeze:** die 386.10 x 193.0
 - Timing models consistent with the block: the clock-to-output arcs carry the derates and port
   wires, and `make timing-model-check` passes at SS, TT and FF (`runs/handoff.rst`).
 - The own checks, each seen to fail on a broken input (`make check-bad-inputs`, run in CI).
+- Mutants 20, 30 and 104 proved invisible at every port by the model checker, each proof with a
+  control that does not pass (`make formal`, part of `make test`, `runs/mutant_survivors.rst`).
 
 ### Open
 - Clock trunks, 91.0% against 95% (pending). The trunk nets that also feed clock gates take the
