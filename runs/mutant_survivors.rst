@@ -339,7 +339,9 @@ taking the output flop's clear away fails, and a property that every flop on ``r
 while it is low passes. Times are from ``make -j 10 formal`` at commit 9cb5267 (about 16 s in
 all). The control of the report flow cannot fail with a trace within the induction's depth, since
 three outstanding reports take thousands of cycles to reach, so it must end undecided with the
-control's assertion named.
+control's assertion named. A cover run of the same proof (``formal-report-flow-reach``) reaches
+the sequencer idle with the reset released in step 5, so its assumptions leave the block
+running.
 
 Mutant 97 is left. It rests on the command stream of a whole factorization (the look-ahead
 commands of steps 25 to 30 pass row 25 by, and the forward and back solves rewrite what they

@@ -6,9 +6,9 @@ FORMAL_DIR = $(abspath $(FORMAL_BUILD))
 
 FORMAL_PROOFS := report-gate hub-value-reset hub-select stamp-last-subband report-flow
 
-.PHONY: formal $(foreach proof,$(FORMAL_PROOFS),formal-$(proof) formal-$(proof)-control)
+.PHONY: formal $(foreach proof,$(FORMAL_PROOFS),formal-$(proof) formal-$(proof)-control) formal-report-flow-reach
 
-formal: $(foreach proof,$(FORMAL_PROOFS),formal-$(proof) formal-$(proof)-control)
+formal: $(foreach proof,$(FORMAL_PROOFS),formal-$(proof) formal-$(proof)-control) formal-report-flow-reach
 
 # One run: folder, proof file, task and the exit that it must end with
 # The model checker finds its files from the folder that it starts in.
@@ -139,3 +139,7 @@ formal-report-flow: $(FORMAL_FLOW)/in/report_flow.sv
 
 formal-report-flow-control: $(FORMAL_FLOW)/in/report_flow.sv
 	$(call formal_run,$(FORMAL_FLOW),report_flow,control,4)
+
+# The assumptions must leave a trace of the block running after its reset
+formal-report-flow-reach: $(FORMAL_FLOW)/in/report_flow.sv
+	$(call formal_run,$(FORMAL_FLOW),report_flow,reach,0)

@@ -154,6 +154,13 @@ module report_flow_proof (
     end
   end
 
+`ifdef REACH
+  // The assumptions leave the block running after its reset
+  always @* begin
+    cover (reset_done && u_top.rst_sync_n && (sequencer_state == 6'd0));
+  end
+`endif
+
 `ifdef CONTROL
   // Control: three reports can be outstanding, so this must not pass
   always @* begin
