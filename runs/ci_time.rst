@@ -125,3 +125,11 @@ start), floorplan 26, route check 92, supply check 190, timing check 399, equiva
 floorplan 57, trunks 14, Vt mix 15, broken inputs 358 and scan 333. So on an idle machine the
 whole run stays well inside the aim. The CI service's 1,726 s and 1,975 s were likely longer for
 the load of its machine, which we did not measure.
+
+The model-checker proofs of the surviving mutants (``make formal``) joined the test command at
+commit 0d162d5. Fresh clones ran ``.ci/run`` here, with an empty HOME: 850b2e8 (proofs of 20 and 30)
+passed in 1,123 s with the test step at 625 s, and 0078281 (proofs of 20, 30 and 104) passed in
+1,216 s with the test step at 688 s and final at 620 s, both with 15 steps passed and the trunk
+report open as listed. The proofs add about 16 s of the test step's time when run alone on ten
+jobs; the rest of the spread between the two runs is within what we saw before between runs of
+one commit.
