@@ -131,5 +131,5 @@ commit 0d162d5. Fresh clones ran ``.ci/run`` here, with an empty HOME: 850b2e8 (
 passed in 1,123 s with the test step at 625 s, and 0078281 (proofs of 20, 30 and 104) passed in
 1,216 s with the test step at 688 s and final at 620 s, both with 15 steps passed and the trunk
 report open as listed. The proofs add about 16 s of the test step's time when run alone on ten
-jobs; the rest of the spread between the two runs is within what we saw before between runs of
-one commit.
+jobs. We did not repeat either run, so the rest of the 93 s between them is not split into the
+change and the machine's load.
