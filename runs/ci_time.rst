@@ -130,6 +130,7 @@ The model-checker proofs of the surviving mutants (``make formal``) joined the t
 commit 0d162d5. Fresh clones ran ``.ci/run`` here, with an empty HOME: 850b2e8 (proofs of 20 and 30)
 passed in 1,123 s with the test step at 625 s, and 0078281 (proofs of 20, 30 and 104) passed in
 1,216 s with the test step at 688 s and final at 620 s, both with 15 steps passed and the trunk
-report open as listed. The proofs add about 16 s of the test step's time when run alone on ten
+report open as listed. Commit ef410b3, with the cover run of the report-flow proof added, passed
+in 1,239 s in the same way. The proofs add about 16 s of the test step's time when run alone on ten
 jobs. We did not repeat either run, so the rest of the 93 s between them is not split into the
 change and the machine's load.
