@@ -4,7 +4,8 @@
 FORMAL_BUILD ?= build/formal
 FORMAL_DIR = $(abspath $(FORMAL_BUILD))
 
-FORMAL_PROOFS := report-gate hub-value-reset hub-select stamp-last-subband report-flow
+FORMAL_PROOFS := report-gate hub-value-reset hub-select stamp-last-subband report-flow lane-miter lane-stream \
+    hub-gather lane-probe
 
 .PHONY: formal $(foreach proof,$(FORMAL_PROOFS),formal-$(proof) formal-$(proof)-control) formal-report-flow-reach
 
@@ -143,3 +144,119 @@ formal-report-flow-control: $(FORMAL_FLOW)/in/report_flow.sv
 # The assumptions must leave a trace of the block running after its reset
 formal-report-flow-reach: $(FORMAL_FLOW)/in/report_flow.sv
 	$(call formal_run,$(FORMAL_FLOW),report_flow,reach,0)
+
+# Mutant 97: lane 6's row 25 written by a column command that passes the lane by
+# Three proofs make it invisible at the ports (tests/formal/README.rst). The lane proof holds the
+# real lane 6 and its mutant equal outside the registers that lane_taint.sv marks as tainted,
+# given that no command uses a tainted value; the stream proof shows that the real block never
+# does, and never lets the hub take lane 6's gather register while it is tainted; the hub proof
+# shows that the hub reads that register for lane 6 alone. The lane proof's control compares the
+# row sum of slot 3 in every cycle and must fail.
+FORMAL_LANE := $(FORMAL_DIR)/lane_miter
+FORMAL_LANE_SOURCES := tests/unit/cells/ICGx1_ASAP7_75t_L.v tests/formal/macro_views.v rtl/vt_clock_gate.v \
+    tests/formal/function_views.v tests/formal/multiplier_view.v rtl/vt_ram_256x64.v rtl/vt_regfile_128x64.v \
+    tests/formal/lane_taint.sv
+FORMAL_LANE_OTHERS := --when "g_slot[3].u_row_gate.u_cell.enable_latched=1'b0" --when "g_slot[3].held_value=!u_taint.held" --when "gather=!u_taint.gather" \
+    $(foreach register,u_multiplier_0.a u_multiplier_1.a u_multiplier_2.a u_multiplier_3.a u_multiplier_2.b \
+        u_multiplier_3.b,--when "$(register)=!u_taint.mac_3") \
+    $(foreach multiplier,0 1 2 3,--when "u_multiplier_$(multiplier).partial_low=!u_taint.mac_4" \
+        --when "u_multiplier_$(multiplier).partial_high=!u_taint.mac_4" \
+        --when "u_multiplier_$(multiplier).product=!u_taint.mac_5") \
+    --when "start_real_5=!u_taint.start_5" --when "start_imaginary_5=!u_taint.start_5" \
+    --when "write_data_7=!u_taint.write_7" \
+    $(foreach slot,0 1 2 3,--when "g_slot[$(slot)].next_value=!u_taint.next[$(slot)]" \
+        --when "g_slot[$(slot)].multiplier_value=!u_taint.multiplier[$(slot)]")
+FORMAL_LANE_WHEN := --when "g_slot[3].row_value=!u_taint.row" $(FORMAL_LANE_OTHERS)
+
+$(FORMAL_LANE)/in/miter.sv: rtl/vt_lane.v tools/mutants/lane6_row_column.patch $(FORMAL_LANE_SOURCES) \
+    tests/formal/lane_miter.svh tests/formal/write_miter.py tests/formal/formal.mk
+	rm -rf $(FORMAL_LANE)
+	mkdir -p $(@D) $(FORMAL_LANE)/copy/rtl
+	cp $(FORMAL_LANE_SOURCES) $(@D)/
+	cp rtl/vt_lane.v $(@D)/real.v
+	cp rtl/vt_lane.v $(FORMAL_LANE)/copy/rtl/
+	patch -s -d $(FORMAL_LANE)/copy -p1 < tools/mutants/lane6_row_column.patch
+	sed 's/^module vt_lane /module vt_lane_mutant /' $(FORMAL_LANE)/copy/rtl/vt_lane.v > $(@D)/mutant.v
+	grep -q '^module vt_lane_mutant ' $(@D)/mutant.v
+	cd $(@D) && yosys -q -p "read_slang ICGx1_ASAP7_75t_L.v macro_views.v vt_clock_gate.v function_views.v \
+	    multiplier_view.v vt_ram_256x64.v vt_regfile_128x64.v real.v --top vt_lane -G LANE=6; proc; flatten; \
+	    opt_clean; write_json real.json"
+	python3 tests/formal/write_miter.py $(@D)/real.json --unit vt_lane --second vt_lane_mutant --parameters ".LANE(6)" \
+	    --top lane_miter --output $(@D)/control.sv --include tests/formal/lane_miter.svh --function-views \
+	    $(FORMAL_LANE_OTHERS)
+	python3 tests/formal/write_miter.py $(@D)/real.json --unit vt_lane --second vt_lane_mutant --parameters ".LANE(6)" \
+	    --top lane_miter --output $@ --include tests/formal/lane_miter.svh --function-views $(FORMAL_LANE_WHEN)
+
+formal-lane-miter: $(FORMAL_LANE)/in/miter.sv
+	$(call formal_run,$(FORMAL_LANE),lane_miter,proof,0)
+
+formal-lane-miter-control: $(FORMAL_LANE)/in/miter.sv
+	$(call formal_run,$(FORMAL_LANE),lane_miter,control,2)
+
+# The command stream of the real block, with every unit but the sequencer and the hub a stub; the
+# control makes the hub a stub too, so that the lanes' commands are free, and must fail.
+FORMAL_STREAM := $(FORMAL_DIR)/lane_stream
+FORMAL_STREAM_STUBBED := rtl/vt_registers.v rtl/vt_ingest.v rtl/vt_scalar.v rtl/vt_lane.v rtl/vt_aligner.v \
+    rtl/vt_compressor.v rtl/vt_report.v
+FORMAL_STREAM_SOURCES := tests/formal/cells/DFFASRHQNx1_ASAP7_75t_L.v tests/unit/cells/ICGx1_ASAP7_75t_L.v \
+    rtl/vt_reset_sync.v rtl/vt_clock_gate.v rtl/vt_saturate.v rtl/vt_sequencer.v rtl/vt_hub.v rtl/vaportrail.v \
+    tests/formal/lane_taint.sv tests/formal/lane_stream.sv
+
+$(FORMAL_STREAM)/in/lane_stream.sv: $(FORMAL_STREAM_SOURCES) $(FORMAL_STREAM_STUBBED) tests/formal/stub_units.py \
+    tests/formal/formal.mk
+	rm -rf $(FORMAL_STREAM)
+	mkdir -p $(@D)
+	cp $(FORMAL_STREAM_SOURCES) $(@D)/
+	python3 tests/formal/stub_units.py $(@D)/stubs.v $(FORMAL_STREAM_STUBBED)
+	python3 tests/formal/stub_units.py $(@D)/control_stubs.v $(FORMAL_STREAM_STUBBED) rtl/vt_hub.v
+
+formal-lane-stream: $(FORMAL_STREAM)/in/lane_stream.sv
+	$(call formal_run,$(FORMAL_STREAM),lane_stream,proof,0)
+
+formal-lane-stream-control: $(FORMAL_STREAM)/in/lane_stream.sv
+	$(call formal_run,$(FORMAL_STREAM),lane_stream,control,2)
+
+# The hub reads lane 6's gather register only when it selects lane 6
+# Two hubs from one power-up, the second with lane 6's gather of its own wherever the hub selects
+# another lane, must agree in every register and port. The control gives the second hub its own
+# lane 6 gather while lane 6 is selected and must fail.
+FORMAL_HUB_GATHER := $(FORMAL_DIR)/hub_gather
+LANE6_GATHER := lane_gather[251:216]
+
+$(FORMAL_HUB_GATHER)/in/miter.sv: $(FORMAL_HUB_SOURCES) tests/formal/write_miter.py tests/formal/formal.mk
+	rm -rf $(FORMAL_HUB_GATHER)
+	mkdir -p $(@D)
+	cp $(FORMAL_HUB_SOURCES) $(@D)/
+	yosys -q -p "read_slang $(FORMAL_HUB_SOURCES) --top vt_hub; proc; flatten; opt_clean; write_json $(@D)/hub.json"
+	python3 tests/formal/write_miter.py $(@D)/hub.json --unit vt_hub --top hub_miter --output $(@D)/control.sv \
+	    --free-unless "$(LANE6_GATHER)=gather_lane != 4'd6"
+	python3 tests/formal/write_miter.py $(@D)/hub.json --unit vt_hub --top hub_miter --output $@ \
+	    --free-unless "$(LANE6_GATHER)=gather_lane == 4'd6"
+
+formal-hub-gather: $(FORMAL_HUB_GATHER)/in/miter.sv
+	$(call formal_run,$(FORMAL_HUB_GATHER),hub_gather,proof,0)
+
+formal-hub-gather-control: $(FORMAL_HUB_GATHER)/in/miter.sv
+	$(call formal_run,$(FORMAL_HUB_GATHER),hub_gather,control,2)
+
+# The taint of the stream proof on the real block in simulation: the top-level bench's workload
+# run with lane_taint_probe.sv bound into the block must see every kind of taint and no use. The
+# control follows row 0, whose passed-by column entry the pivot loop does read, and must fail.
+FORMAL_PROBE := $(FORMAL_DIR)/lane_probe
+FORMAL_PROBE_SOURCES := $(BENCH_SOURCES) tests/formal/lane_taint.sv tests/formal/lane_taint_probe.sv
+
+# Build (folder, extra flags) and run the workload; the probe's verdict must be the one given
+define probe_run
+	mkdir -p $(1)
+	verilator --binary --timing --assert -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style $(2) \
+	    --top-module $(BENCH_TOP) -Mdir $(1) -o $(BENCH_TOP) $(FORMAL_PROBE_SOURCES) > $(1)/verilator.log 2>&1 \
+	    || (tail -20 $(1)/verilator.log; exit 1)
+	$(1)/$(BENCH_TOP) +test=workload +period_ns=$(BENCH_PERIOD_NS) > $(1)/workload.log 2>&1; \
+	    grep -E '^(BENCH|PROBE)' $(1)/workload.log; grep -q '^BENCH PASS' $(1)/workload.log && grep -q '^PROBE $(3)$$' $(1)/workload.log
+endef
+
+formal-lane-probe: $(FORMAL_PROBE_SOURCES) $(BENCH_INCLUDES)
+	$(call probe_run,$(FORMAL_PROBE)/real,,PASS)
+
+formal-lane-probe-control: $(FORMAL_PROBE_SOURCES) $(BENCH_INCLUDES)
+	$(call probe_run,$(FORMAL_PROBE)/control,-DPROBE_CONTROL,FAIL)
