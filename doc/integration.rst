@@ -562,6 +562,7 @@ Open items
    * - hold at FF
      - 4.6 ps to spare inside the block.
    * - mutant survivors
-     - four mutants survive the testbench. Each is argued in the testbench's
-       notes not to change a port. A unit testbench catches one of them, and
-       the equivalence proofs of all four ended undecided.
+     - four mutants survive the testbench. The model checker proves each of
+       them unable to change a port (``make formal``), a unit testbench also
+       catches one of them, and the equivalence checker's proofs of all four
+       ended undecided (``runs/mutant_survivors.rst``).

@@ -7,8 +7,8 @@ that could show each of them, wrote each as a patch, tried to prove each one equ
 with the equivalence checker, and wrote a unit testbench for the one that a unit's ports can show.
 None of the four is caught by the sign-off bench. The equivalence checker ended without an answer
 on all four, in three rounds. The third round proved 20, 30 and 104 invisible with a model
-checker instead (section *Model-checker proofs*), and 97 stays a listed miss. The mutant check
-itself passes (28 of 30 and 18 of 20).
+checker instead (section *Model-checker proofs*), and a fourth proved 97 (section *Mutant 97*),
+so all four have a proof. The mutant check itself passes (28 of 30 and 18 of 20).
 
 Survivors
 ---------
@@ -149,7 +149,7 @@ id_value_bit (control)    0             2              1           12         di
 ========================  ============  =============  ==========  =========  =====================================
 
 For 20 the checker takes the hints and proves all goals but one group: "false under this
-relation: next A:u_rst_clk.u_stage2". The state that ``eqcheck open`` prints for the failing step,
+relation: next A:u_rst_clk.u_stage2". The state that the checker prints for the failing step (its open command),
 on the same job, has the mutant's gate open while its first stage is back in reset, with the core
 synchronizer open. That breaks our own line that the gate opens only after its first stage, so we
 read it as the state after the step. Reaching it would take a reset that clears the falling-edge
@@ -238,7 +238,7 @@ Each ended with the same goal counts as the run of the same hints before the map
 script. A longer run of 97 at 3,600 s gave 78,374 of 93,464 goals with one false, lane 6's
 ``gather``, so its window is still too narrow (peak 12.6 GB). 104's open goals are compressor
 registers and the report buffers' box pins, and bit 0 of ``report_cycles`` is not shown from the
-lines. For 30, the checker's ``eqcheck open`` says that the step holds but that it is not shown
+lines. For 30, the checker's open command says that the step holds but that it is not shown
 that every power-up of the candidate leads into the relation. The same message came on a small
 design of our own whose full proof the checker did find unaided, so it does not name the cause,
 and we did not find it.
@@ -343,11 +343,103 @@ control's assertion named. A cover run of the same proof (``formal-report-flow-r
 the sequencer idle with the reset released in step 5, so its assumptions leave the block
 running.
 
-Mutant 97 is left. It rests on the command stream of a whole factorization (the look-ahead
-commands of steps 25 to 30 pass row 25 by, and the forward and back solves rewrite what they
-wrote), which a miter of the lane with free commands does not hold. A proof would need that
-stream as a property of the sequencer's factorization loops, proved of its own. We did not write
-it.
+Mutant 97
+~~~~~~~~~
+
+Mutant 97 rests on the command stream of a whole factorization: the look-ahead commands of steps
+25 to 30 pass row 25 by, and the forward and back solves rewrite what they wrote. A miter of the
+lane with free commands does not hold that, so the fourth round splits the proof in three, joined
+by a taint module (``tests/formal/lane_taint.sv``). It follows lane 6's command pipeline from the
+lane's inputs alone and keeps a bit for every register that the mutant's write can reach: the row
+sum, the held entry that each step command copies from it, the gather register, the multiplier
+operands, partial products and products, the accumulator's start, each slot's next multiplier and
+multiplier (which take the products in reset and under scan, where every gate is open) and the
+write-back word. A bit is set where its register may take a differing value and cleared where
+both lanes write it from equal sources. Three uses would carry a difference into the rest of the
+lane: tainted products in an active command's sum or scaled row, a tainted start in a sum, and a
+tainted write-back word in a memory write.
+
+- ``formal-lane-miter``: the real lane 6 against its mutant, with the taint module on their
+  common inputs, given that none of the three uses happens. Every register and port is equal in
+  every cycle, each tainted register wherever its bit is clear, the gather port wherever the
+  gather bit is clear, and the taint module's copy of the pipeline equals the lane's own. The
+  slot's row gate latch is left out of the comparison, since the mutant changes its enable; the
+  gated clock that it drives is covered through the row sum. The memory macros are views with
+  free read data, the same in both lanes, whose controls and addresses must be equal, and their
+  write data wherever they write. The multipliers and the rounding, operand, saturation and
+  magnitude functions are views whose outputs are free and equal in both lanes wherever both take
+  equal inputs, so the proof holds for any such functions, the real ones among them. k-induction
+  at depth 2.
+- ``formal-lane-stream``: the real top, sequencer and hub, with every other unit a stub whose
+  outputs are free in every cycle, after a reset with scan off and later resets free. No command
+  that reaches lane 6 makes one of the three uses, and the hub's gather select is never lane 6
+  while lane 6's gather register is tainted. ABC's PDR, three seeds racing.
+- ``formal-hub-gather``: two hubs, the second with lane 6's gather input free wherever the hub
+  does not select lane 6, equal in every register, latch and port. k-induction at depth 2.
+
+Lane 6's gather port goes to the hub alone. From one power-up state, by induction over the
+cycles, every unit but lane 6 then sees the same inputs in both designs, lane 6's other ports are
+equal, and the hub takes its gather port only where it is equal; so the block's ports are equal.
+
+The stream proof could be vacuous if the block never reached the states that it is about. The
+probe ``tests/formal/lane_taint_probe.sv`` binds the taint module into the block beside the
+bench's workload run (``formal-lane-probe``, not a proof): the taint is set and never used. Its
+control follows row 0 (lane 0, slot 0) instead, whose passed-by column entry the loop of pivot 1
+reads from the pair of rows 0 and 15, and fails:
+
+.. code-block:: text
+
+    PROBE lane 6 slot 3: 604344 cycles; taint set on the row 304 times, the held entry 304, the gather register 1520, the products 304; 45872 gathers of the lane; 0 uses
+    PROBE PASS
+    PROBE lane 0 slot 0: 604344 cycles; taint set on the row 304 times, the held entry 304, the gather register 3344, the products 40432; 292331 gathers of the lane; 41648 uses
+    PROBE FAIL
+
+The same probe, built by hand, saw no use in four more bench runs (gaps with seed 1, reset_core,
+buffers, report_stall). In reset_core the row was tainted 17 times and the products 15 times, as
+core resets cut factorizations short.
+
+=========================  ================================  ============  ======  ================================
+proof                      control                           engine        time s  result
+=========================  ================================  ============  ======  ================================
+mutant 97, lane            the row sum of slot 3 compared    k-induction;  181     proved; control fails at the
+                           in every cycle                    control BMC           row sum in step 3 (90 s)
+mutant 97, stream          the hub a stub too, so that the   PDR           19      proved; control fails in step 9
+                           lanes' commands are free                                (3 s)
+hub reads lane 6's gather  lane 6's gather free while the    k-induction   17      proved; control fails at
+only when it selects it    hub selects it                                          ``gathered`` in step 1 (4 s)
+=========================  ================================  ============  ======  ================================
+
+Times are from ``make formal-NAME`` and ``make formal-NAME-control`` with the committed files,
+with other runs on the machine; the hub's ran within ``make -j 4 formal``.
+
+How it got there, each run on this machine with others beside it:
+
+- With the real arithmetic in the lane miter, the solver had not closed the first step after 30
+  minutes; with the multiplier view alone, not after 10. With every function a view, the proof
+  took 224 s with Yices and 238 s with Z3. Its first induction runs failed three times, on what
+  the taint module had missed or compared: under scan the accumulator's gate is open and takes a
+  tainted start, in reset the next multipliers' gates are open and take tainted products, and the
+  slot's row gate latch differs by design.
+- The stream proof's first traces were of short resets. The command delay lines, whose fields are
+  not reset, carry power-up values to lane 6 after a reset ends, so the mutant can write row 25
+  in the first cycles after it. A second reset then showed a tainted start counted as used,
+  although the accumulator is cleared in reset (our error), and next the tainted products taken
+  into the next multipliers, which no reset clears. The next multipliers, the multipliers and the
+  write-back word got bits of their own, and with them the proof passed.
+- PDR's time depends on the model's order and its seed: with four separate claims one run took
+  237 s and the same claims from another file order had not ended after 17 minutes. With the four
+  uses as one claim it came down, but SymbiYosys's default anytime schedule gives each claim time
+  limits, so a run's course depends on the machine's load: one seed took 27 s alone and 259 s
+  beside other runs. With that schedule off, PDR repeats step for step (the same blocked cubes,
+  obligations and clauses in every run); on the committed model seeds 2, 3, 4 and 1 took 14, 24,
+  34 and 78 s, and the default seed, seed 5 and the flop-priority option had not ended after 90 s.
+  The committed proof races seeds 2, 3 and 4 with the schedule off.
+- ABC's ``pdr -t`` (abstraction) reported the stream claim proved in 0.6 s, and also an earlier
+  form of the claim for row 0 (the probe's control), which the probe shows false. We did not find
+  why, and no proof here uses it.
+- k-induction of the stream claim at depth 20 did not close: the taint bits last for thousands of
+  cycles, so it would need invariants of the sequencer's factorization loops, which PDR finds by
+  itself.
 
 Results
 -------
@@ -365,8 +457,9 @@ control logic              18 of 20 caught (90%)           18 of 20 caught (90%)
 survivors                  20, 30, 97, 104                 20, 30, 97, 104
 mutants check time         1,341 s                         780 s
 survivors with a proof     none                            20, 30 and 104 by the model
-                                                           checker (third round); none by
-                                                           the equivalence checker
+                                                           checker (third round), 97 by it
+                                                           in the fourth; none by the
+                                                           equivalence checker
 survivors caught anywhere  none                            20 (unit testbench only)
 control proof              exit 2, does not pass           exit 1 or 2, does not pass
 =========================  ==============================  ==============================
@@ -385,15 +478,18 @@ other runs on the machine. The unit testbench passes on the RTL and fails on the
 Open
 ----
 
-- Mutant 97 has no proof. The equivalence checker ended without an answer in every round, and a
-  model-checker proof needs the factorization's command stream as a property of its own. It stays
-  a listed miss with its reasoning in ``tb/README.rst``.
-- The proofs of 20, 30 and 104 are the model checker's, not the equivalence checker's. They
-  assume one power-up state for the real and the mutated design (20: a power-up in reset), read
-  an x of the RTL as zero in both. The report-flow proof holds ``scan_en`` low, as the function
-  modes do, and the hub's proof leaves it free. The proof of
-  104 rests on the report-flow proof, whose stubs cover every behaviour of the units they stand
-  for.
+- The proofs of all four are the model checker's, not the equivalence checker's, which ended
+  without an answer on each. They assume one power-up state for the real and the mutated design
+  (20: a power-up in reset) and read an x of the RTL as zero in both. The report-flow and stream
+  proofs hold ``scan_en`` low, as the function modes do; the hub and lane proofs leave it free.
+  The proof of 104 rests on the report-flow proof, and that of 97 on the stream proof, whose
+  stubs cover every behaviour of the units they stand for.
+- The lane proof of 97 holds for any arithmetic functions and memory contents, through views of
+  the multipliers, the rounding, operand, saturation and magnitude functions and the macros
+  (``tests/formal/README.rst``); it does not prove the real arithmetic itself, which it needs only
+  to be a function of its inputs.
+- The stream proof of 97 rests on PDR finding an invariant. Its time depends on the order of the
+  model, from under a minute to more than 17 minutes in the runs above, so four seeds race.
 - The control proof finds the ID difference in 12 s with its boxes and a false hint (exit 1).
 - Mutants 30, 97 and 104 have no unit testbench. The sequencer and a lane can only be brought to
   the mutated states by a command stream of a real subband, which the unit benches do not have.

@@ -2,8 +2,8 @@
 // can make differ (lane_taint.sv), and the hub takes lane 6's gather register only while it
 // holds no such value. The sequencer and the hub are the design's; every other unit is a stub
 // whose outputs are free in every cycle, so the proof covers whatever those units do. The lane
-// proof (lane_miter) shows that under these conditions lane 6 and its mutant differ only in
-// their gather register, and the hub proof (hub_gather) that the hub reads that register only
+// proof (lane_miter) shows that under these conditions lane 6 and its mutant differ at their ports
+// only in the gather register, and the hub proof (hub_gather) that the hub reads that register only
 // for lane 6.
 module lane_stream_proof (
   input          clk,

@@ -51,7 +51,7 @@ review or a failing test. **Outline, fixed with the freeze:** die 386.10 x 193.0
 | subband time | at most 16,000 cycles | 15,685 | sign-off bench figures |
 | report time | at most 309,657 cycles | 302,247 | sign-off bench figures |
 | coverage | 90% of lines and branches | 99.3% of lines, 98.9% of branches | sign-off coverage |
-| mutants | 26 of 30, and 14 of 20 in control | 28 of 30 and 18 of 20; survivors 20, 30, 97 and 104; 20, 30 and 104 proved invisible by the model checker, 97 undecided | sign-off mutants, `make formal`, `runs/mutant_survivors.rst` |
+| mutants | 26 of 30, and 14 of 20 in control | 28 of 30 and 18 of 20; survivors 20, 30, 97 and 104, all four proved invisible by the model checker | sign-off mutants, `make formal`, `runs/mutant_survivors.rst` |
 | equivalence | routed netlist equal to the RTL | sign-off equiv and rtl pass; `make equiv` exit 0 in the release run | sign-off equiv and rtl |
 | core clock | 1105.92 MHz at SS, aged | setup +29.8 ps at SS, hold +4.6 ps at FF; the project's timing check reads the same | sign-off slack, `make timing-check` |
 | max transition | 120 ps data, 80 ps clock at SS | no pin over at any corner; worst data pin 116.6 ps at SS; worst clock-net pin 75.8 ps at SS (router's extraction, earlier run on the same DEF) | sign-off electrical, `make clock-slew` (`runs/clock_slew.rst`) |
@@ -88,17 +88,18 @@ review or a failing test. **Outline, fixed with the freeze:** die 386.10 x 193.0
 - Timing models consistent with the block: the clock-to-output arcs carry the derates and port
   wires, and `make timing-model-check` passes at SS, TT and FF (`runs/handoff.rst`).
 - The own checks, each seen to fail on a broken input (`make check-bad-inputs`, run in CI).
-- Mutants 20, 30 and 104 proved invisible at every port by the model checker, each proof with a
-  control that does not pass (`make formal`, part of `make test`, `runs/mutant_survivors.rst`).
+- All four surviving mutants (20, 30, 97 and 104) proved invisible at every port by the model
+  checker, each proof with a control that does not pass (`make formal`, part of `make test`,
+  `runs/mutant_survivors.rst`). The proof of 97 joins a miter of lane 6, a proof of the block's
+  command stream and one of the hub through a taint module of lane 6's registers, and holds for
+  any arithmetic functions and memory contents; a probe in the bench's workload run shows the
+  taint set in every factorization and never used. The equivalence checker ended undecided on all
+  four, so the model checker stands in for it there.
 
 ### Open
 - Clock trunks, 91.0% against 95% (pending). The trunk nets that also feed clock gates take the
   signal layers, and holding them to M6-M7 crowds the tracks along the keep-out's edges.
 - Size, 202,295 placed logic cells against about 78,000 planned (pending).
-- Mutant survivor 97 has no proof: the equivalence checker ended undecided in three rounds, and a
-  model-checker proof would need the factorization's command stream as a property of its own.
-  Survivors 20, 30 and 104 are proved invisible by the model checker (`make formal`), which stands
-  in for the equivalence checker there (`runs/mutant_survivors.rst`).
 - Hold at FF has 4.6 ps to spare, and the SRAM clock pins are not clocked a stage early as
   planned (`runs/hold_buffers.rst`).
 - The route from the keep-out to the safety manager, since the block uses M1 to M7 around it.
@@ -106,7 +107,7 @@ review or a failing test. **Outline, fixed with the freeze:** die 386.10 x 193.0
 ## Using the repository
 
 `make test` is the test command: the model's accuracy check and the committed cases against the
-model, the unit benches, the model-checker proofs of three surviving mutants (`make formal`), and
+model, the unit benches, the model-checker proofs of the four surviving mutants (`make formal`), and
 the sign-off command's lock, design, bench, coverage and mutants checks (the top-level testbench
 on the RTL in all its runs). `make place` synthesizes and places
 the design at full size, `make check-floorplan` holds the placement to the floorplan and scan
