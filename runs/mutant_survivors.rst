@@ -373,7 +373,7 @@ tainted write-back word in a memory write.
 - ``formal-lane-stream``: the real top, sequencer and hub, with every other unit a stub whose
   outputs are free in every cycle, after a reset with scan off and later resets free. No command
   that reaches lane 6 makes one of the three uses, and the hub's gather select is never lane 6
-  while lane 6's gather register is tainted. ABC's PDR, three seeds racing.
+  while lane 6's gather register is tainted. ABC's PDR with seed 2.
 - ``formal-hub-gather``: two hubs, the second with lane 6's gather input free wherever the hub
   does not select lane 6, equal in every register, latch and port. k-induction at depth 2.
 
@@ -403,8 +403,8 @@ proof                      control                           engine        time 
 =========================  ================================  ============  ======  ================================
 mutant 97, lane            the row sum of slot 3 compared    k-induction;  181     proved; control fails at the
                            in every cycle                    control BMC           row sum in step 3 (90 s)
-mutant 97, stream          the hub a stub too, so that the   PDR           19      proved; control fails in step 9
-                           lanes' commands are free                                (3 s)
+mutant 97, stream          the hub a stub too, so that the   PDR           16      proved; control fails in step 9
+                           lanes' commands are free                                (2 s)
 hub reads lane 6's gather  lane 6's gather free while the    k-induction   17      proved; control fails at
 only when it selects it    hub selects it                                          ``gathered`` in step 1 (4 s)
 =========================  ================================  ============  ======  ================================
@@ -433,7 +433,10 @@ How it got there, each run on this machine with others beside it:
   beside other runs. With that schedule off, PDR repeats step for step (the same blocked cubes,
   obligations and clauses in every run); on the committed model seeds 2, 3, 4 and 1 took 14, 24,
   34 and 78 s, and the default seed, seed 5 and the flop-priority option had not ended after 90 s.
-  The committed proof races seeds 2, 3 and 4 with the schedule off.
+  The committed proof runs seed 2 with the schedule off. A first version raced seeds 2, 3 and 4
+  as three engines of one task; under make's job server in CI, SymbiYosys then printed its answer
+  and did not exit (the proof's and the control's runs both stayed for over ten minutes after
+  their answers), so that CI run was stopped and the race dropped.
 - ABC's ``pdr -t`` (abstraction) reported the stream claim proved in 0.6 s, and also an earlier
   form of the claim for row 0 (the probe's control), which the probe shows false. We did not find
   why, and no proof here uses it.
