@@ -139,8 +139,8 @@ The proofs of mutant 97 (the lane miter, the stream and hub proofs and the probe
 builds) joined ``make formal`` at commit 87fcb15. A fresh clone of 495f274 ran ``.ci/run`` here
 from an empty build folder, with an empty HOME, and passed in 1,176 s (19.6 minutes): 15 steps
 passed and the trunk report was open as listed. The test step took 1,064 s, place 154 s, final
-597 s and the early run 745 s; the test step now ends after the flow's checks, so it sets the
-total. ``make -j 4 formal`` alone took 5 min 32 s, of it the lane miter 281 s and the two bench
+597 s and the early run 745 s; the checks after the flow started at 751 s, and the last of them,
+the timing check, ended at 1,171 s, so the test step still ends before the total. ``make -j 4 formal`` alone took 5 min 32 s, of it the lane miter 281 s and the two bench
 builds with the probe. A first run of 24b0b49 was stopped by hand: with three racing engines the
 stream proof's runs printed their answers and did not exit under make's job server
 (``runs/mutant_survivors.rst``).
