@@ -123,6 +123,7 @@ module vaportrail #(
   wire [4:0]          subband_index;
   wire [4:0]          subband_count;
   wire [7:0]          subband_exponent;
+  wire [7:0]          block_exponent;
   wire                subband_first;
   wire                subband_last;
   wire [1:0]          subband_layers_m1;
@@ -167,6 +168,7 @@ module vaportrail #(
     .buffer_release_id (buffer_release_id),
     .report_abandon    (report_abandon),
     .report_first_beat (report_first_beat),
+    .report_open       (status_report_open),
     .malformed         (malformed),
     .malformed_count   (malformed_count)
   );
@@ -243,6 +245,7 @@ module vaportrail #(
     .subband_buffer       (subband_buffer),
     .subband_index        (subband_index),
     .subband_count        (subband_count),
+    .subband_exponent     (subband_exponent),
     .subband_first        (subband_first),
     .subband_last         (subband_last),
     .subband_layers_m1    (subband_layers_m1),
@@ -272,6 +275,7 @@ module vaportrail #(
     .operation_start      (operation_start),
     .operation_done       (operation_done),
     .layer_empty          (layer_empty),
+    .block_exponent       (block_exponent),
     .mu_operand           (mu_operand),
     .sigma_operand        (sigma_operand),
     .lambda_operand       (lambda_operand),
@@ -297,7 +301,6 @@ module vaportrail #(
     .twiddle_index        (twiddle_index),
     .coefficient_valid    (coefficient_valid),
     .report_sent          (report_sent),
-    .status_report_open   (status_report_open),
     .report_count         (report_count),
     .subband_cycles       (subband_cycles),
     .report_cycles        (report_cycles),
@@ -354,7 +357,7 @@ module vaportrail #(
     .done                (operation_done),
     .sum                 (sum_real),
     .maximum             (maximum),
-    .block_exponent      (subband_exponent),
+    .block_exponent      (block_exponent),
     .layer_empty         (layer_empty),
     .mu_operand          (mu_operand),
     .sigma_operand       (sigma_operand),

@@ -45,6 +45,7 @@ module vt_ingest #(
   input                     buffer_release_id,
   output reg                report_abandon,
   output reg                report_first_beat,
+  output                    report_open,
 
   output reg                malformed,
   output reg [31:0]         malformed_count
@@ -433,6 +434,23 @@ module vt_ingest #(
       end
     end
   end
+
+  // Open report for STATUS
+  // The report closes at the transfer of the final subband's last data beat, which comes ahead of
+  // its writes into the lanes by eight cycles or more.
+  reg report_closed;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      report_closed <= 1'b0;
+    end else if (header_good) begin
+      report_closed <= 1'b0;
+    end else if (transfer & !header_next & cov_last & filling & subband_last) begin
+      report_closed <= 1'b1;
+    end
+  end
+
+  assign report_open = report_active & !report_closed;
 
   always @(posedge clk) begin
     if (!reset_n) begin

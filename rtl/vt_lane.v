@@ -465,6 +465,14 @@ module vt_lane #(
         .write_data (write_data_7),
         .read_data  (store_data[bank])
       );
+
+      // A write that meets a read on a single-port macro lands at the read's address
+      always @(posedge clk) begin
+        if (reset_n) begin
+          assert (!(store_read & store_write)) else $error("lane %0d: vector store read and write in one cycle", LANE);
+          assert (!(own_read_0 & own_write_0) & !(own_read_1 & own_write_1)) else $error("lane %0d: covariance read and write in one cycle", LANE);
+        end
+      end
     end
     for (bank = BANKS; bank < 2; bank = bank + 1) begin : g_no_bank
       assign covariance_data[2*bank] = 64'd0;

@@ -135,6 +135,7 @@ module vt_registers (
   reg [2:0]  irq_status;
   reg [2:0]  irq_enable;
   reg        send_pending;
+  reg        write_pending;
   reg        irq_q;
 
   reg [2:0]  state;
@@ -170,9 +171,13 @@ module vt_registers (
                        | (address_write & !address_writable)
                        | (address_core & core_in_reset);
 
+  // A CONFIG write waits while the transfer of the previous write is waiting or outstanding. A
+  // resend after a reset that has not started yet takes the written value instead.
   wire config_write_active;
+  wire config_wait;
   wire write_completes;
-  assign config_write_active = ((state == STATE_CONFIG) | (state == STATE_WRITE)) & (data_index == INDEX_CONFIG);
+  assign config_write_active = (((state == STATE_CONFIG) & !write_pending) | (state == STATE_WRITE)) & (data_index == INDEX_CONFIG);
+  assign config_wait = config_request | write_pending;
   assign write_completes = (state == STATE_WRITE);
 
   wire status_answer;
@@ -223,7 +228,7 @@ module vt_registers (
           end
         end
         STATE_CONFIG: begin
-          if (core_in_reset | !config_request) begin
+          if (core_in_reset | !config_wait) begin
             state <= STATE_WRITE;
             ready_q <= 1'b1;
           end
@@ -264,6 +269,7 @@ module vt_registers (
       layers_m1 <= 2'd3;
       enable <= 1'b1;
       send_pending <= 1'b1;
+      write_pending <= 1'b0;
       config_request <= 1'b0;
     end else begin
       if (write_completes & (data_index == INDEX_CONFIG)) begin
@@ -271,10 +277,13 @@ module vt_registers (
         layers_m1 <= ahb_hwdata[5:4];
         enable <= ahb_hwdata[8];
         send_pending <= 1'b1;
+        write_pending <= !core_in_reset;
       end else if (core_in_reset) begin
         send_pending <= 1'b1;
+        write_pending <= 1'b0;
       end else if (send_pending & !config_request & !config_acknowledge & !config_write_active & !capture_valid) begin
         send_pending <= 1'b0;
+        write_pending <= 1'b0;
       end
 
       if (core_in_reset) begin

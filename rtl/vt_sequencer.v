@@ -19,6 +19,7 @@ module vt_sequencer #(
   input                          subband_buffer,
   input      [4:0]               subband_index,
   input      [4:0]               subband_count,
+  input      [7:0]               subband_exponent,
   input                          subband_first,
   input                          subband_last,
   input      [1:0]               subband_layers_m1,
@@ -52,6 +53,7 @@ module vt_sequencer #(
   output reg                     operation_start,
   input                          operation_done,
   input                          layer_empty,
+  output reg [7:0]               block_exponent,
   input      [21:0]              mu_operand,
   input      [21:0]              sigma_operand,
   input      [21:0]              lambda_operand,
@@ -84,8 +86,7 @@ module vt_sequencer #(
   // Report output
   input                          report_sent,
 
-  // Counters and status
-  output reg                     status_report_open,
+  // Counters
   output reg [31:0]              report_count,
   output reg [31:0]              subband_cycles,
   output reg [31:0]              report_cycles,
@@ -277,6 +278,7 @@ module vt_sequencer #(
   localparam S_ITERATION_END = 6'd41;
 
   reg [5:0] state;
+  reg       core_report_open;
   reg [5:0] wait_next;
   reg [4:0] wait_count;
   reg [3:0] pending_operation;
@@ -495,6 +497,24 @@ module vt_sequencer #(
 
   integer position;
 
+  // Vector store writes in flight
+  // A store write reaches the lane's single-port macro seven cycles after its command, where a
+  // read issued meanwhile would meet it, so a state that reads the store starts only once the
+  // last write has left the pipeline.
+  reg  [3:0] store_write_tail;
+  wire       store_write_now = (c_write == MEMORY_VECTOR);
+  wire       store_busy = store_write_now | (store_write_tail != 4'd0);
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      store_write_tail <= 4'd0;
+    end else if (store_write_now) begin
+      store_write_tail <= 4'd7;
+    end else if (store_write_tail != 4'd0) begin
+      store_write_tail <= store_write_tail - 4'd1;
+    end
+  end
+
   // Covariance hold: raised in every state whose commands touch the buffer ingest fills (the
   // factorization only in its first step), and kept for the eight cycles that such a command needs
   // to reach the macro.
@@ -585,7 +605,7 @@ module vt_sequencer #(
       weak_flags <= 4'd0;
       cold_flags <= 4'd0;
       strength_seen <= 4'd0;
-      status_report_open <= 1'b0;
+      core_report_open <= 1'b0;
       report_count <= 32'd0;
       subband_cycles <= 32'd0;
       report_cycles <= 32'd0;
@@ -620,7 +640,7 @@ module vt_sequencer #(
         report_done <= 1'b1;
       end
       if (report_abandon) begin
-        status_report_open <= 1'b0;
+        core_report_open <= 1'b0;
       end
 
       // The compressor may finish packing before the last gather round has been issued
@@ -652,6 +672,7 @@ module vt_sequencer #(
             buffer <= subband_buffer;
             index <= subband_index;
             count <= subband_count;
+            block_exponent <= subband_exponent;
             last <= subband_last;
             if (subband_first) begin
               layers_m1 <= subband_layers_m1;
@@ -661,7 +682,7 @@ module vt_sequencer #(
               cold_flags <= 4'd0;
               strength_seen <= 4'd0;
               stamp_report <= stamp_pending;
-              status_report_open <= 1'b1;
+              core_report_open <= 1'b1;
             end
             matrix_buffer <= subband_buffer;
             matrix_half <= 1'b0;
@@ -710,7 +731,7 @@ module vt_sequencer #(
         end
 
         // Deflation: the previous layer's stored vector, g = lambda v, then every row entry
-        S_DEFLATE_LOAD: begin
+        S_DEFLATE_LOAD: if (~store_busy) begin
           c_valid <= 1'b1;
           c_slot <= slot[2:0];
           c_read <= MEMORY_VECTOR;
@@ -833,7 +854,7 @@ module vt_sequencer #(
         end
 
         // Warm seed: the stored entry times two
-        S_SEED_LOAD: begin
+        S_SEED_LOAD: if (~store_busy) begin
           c_valid <= 1'b1;
           c_slot <= slot[2:0];
           c_read <= MEMORY_VECTOR;
@@ -1544,8 +1565,8 @@ module vt_sequencer #(
         S_SUBBAND_END: begin
           buffer_release <= 1'b1;
           buffer_release_id <= buffer;
-          if (last & status_report_open) begin
-            status_report_open <= 1'b0;
+          if (last & core_report_open) begin
+            core_report_open <= 1'b0;
             stamp_sending[sending_write] <= stamp_report;
             sending_write <= (sending_write == 2'd2) ? 2'd0 : sending_write + 2'd1;
             report_begin <= 1'b1;
@@ -1579,7 +1600,7 @@ module vt_sequencer #(
         end
 
         // DFT rounds: one (layer, bin) a round, the previous round's coefficients gathered meanwhile
-        S_DFT: begin
+        S_DFT: if (~store_busy) begin
           c_valid <= 1'b1;
           if ((dft_command >= 8'd8) & (dft_command < 8'd40)) begin
             c_other <= slot_of({1'b0, dft_port[4:0]});
@@ -1678,7 +1699,7 @@ module vt_sequencer #(
       endcase
 
       // A new report's first header waits until the core has finished the previous report
-      report_start_allowed <= ~status_report_open & (state != S_SUBBAND_END) & (state != S_DFT)
+      report_start_allowed <= ~core_report_open & (state != S_SUBBAND_END) & (state != S_DFT)
                             & (state != S_BINS_WAIT) & (state != S_WRITTEN_WAIT);
 
       if (hold_now) begin
