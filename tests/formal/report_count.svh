@@ -45,6 +45,6 @@
                                && (outstanding_before <= 3'd3)));
       `FLOW_CHECK (outstanding <= 3'd3);
       `FLOW_CHECK (!report_sent || (outstanding != 3'd0));
-      `FLOW_CHECK (!`SEQUENCER.status_report_open || (outstanding <= 3'd2));
+      `FLOW_CHECK (!`SEQUENCER.core_report_open || (outstanding <= 3'd2));
     end
   end

@@ -119,7 +119,7 @@ module report_flow_proof (
       assert (!begin_pulse || (sequencer_state == S_DFT));
       assert (!(begin_pulse | compressing | commit_pulse) || after_report);
       assert (!(after_report & u_top.u_sequencer.written_seen & !begin_pulse) || !(compressing | commit_pulse));
-      assert (!u_top.u_sequencer.status_report_open || !after_report);
+      assert (!u_top.u_sequencer.core_report_open || !after_report);
 
       // Compressor and report buffers
       assert (u_top.u_compressor.state <= COMPRESSOR_COMMIT);

@@ -35,6 +35,7 @@ module sequencer_index_ingest (
   wire [2:0]   subband_keep_m1;
   wire         report_abandon;
   wire         report_first_beat;
+  wire         report_open;
   wire         malformed;
   wire [31:0]  malformed_count;
 
