@@ -47,3 +47,22 @@ include tools/handoff.mk
 
 # Equivalence inputs that need only the RTL, which CI builds while the layout runs
 equiv-inputs: $(EQUIV_BUILD)/synth/synth.v $(EQUIV_BUILD)/ref/rtl_layout.v
+
+# Bus reset release: in both modes the capture flop that hresetn clears has its recovery and removal
+# timed, and the check must fail on constraints that bound hresetn as a whole.
+RESET_RELEASE = PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(FLOW_RESULTS)/synth.v $(OPENROAD) -exit -no_init scripts/reset_release_check.tcl
+
+.PHONY: reset-release-check
+reset-release-check:
+	@test -s $(FLOW_RESULTS)/synth.v || { echo "no synthesized netlist at $(FLOW_RESULTS)/synth.v: the flow must run first"; exit 1; }
+	mkdir -p $(CHECK_DIR)/bad
+	for mode in func shift; do \
+	    SDC=constraints/vaportrail_$$mode.sdc $(RESET_RELEASE) > $(CHECK_DIR)/reset_release_$$mode.log 2>&1; status=$$?; \
+	    grep '^FAIL\|^reset release\|timed against' $(CHECK_DIR)/reset_release_$$mode.log; \
+	    test $$status -eq 0 || exit 1; \
+	done
+	cp constraints/vaportrail_common.sdc $(CHECK_DIR)/bad/
+	sed 's/ -to \$$hresetn_synchronizers//' constraints/vaportrail_func.sdc > $(CHECK_DIR)/bad/vaportrail_func.sdc
+	SDC=$(CHECK_DIR)/bad/vaportrail_func.sdc $(RESET_RELEASE) > $(CHECK_DIR)/bad/reset_release.log 2>&1 && \
+	    { echo "reset release check passed constraints that bound all of hresetn"; exit 1; }; \
+	grep -m1 '^FAIL reset release' $(CHECK_DIR)/bad/reset_release.log || { echo "reset release check failed the bad constraints without a FAIL line"; exit 1; }

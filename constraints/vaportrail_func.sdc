@@ -63,16 +63,23 @@ set_input_delay {*}$hclk_outside -max [expr {0.25 * $hclk_period}] -add_delay [g
 set_input_delay {*}$hclk_outside -min 0 -add_delay [get_ports scan_en]
 
 # Resets
-# Both resets are asserted asynchronously and released through a synchronizer, so their pins get
-# no recovery or removal check against a clock edge. They are bounded instead: rst_n must reach
-# its synchronizers, the core-reset flag in hclk and the gated handshake outputs within one clk
-# period, and hresetn must reach its synchronizer and ahb_hreadyout within one hclk period.
+# rst_n is asserted and released without a relation to clk, and every pin it reaches directly
+# belongs to a synchronizer or a port gate. It gets no recovery or removal check and must reach its
+# synchronizers, the core-reset flag in hclk and the two gated outputs within one clk period.
 set_input_delay {*}$clk_outside 0 [get_ports rst_n]
-set_input_delay {*}$hclk_outside 0 [get_ports hresetn]
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] ;# asynchronous assertion, bounded
-set_false_path -hold -from [get_ports rst_n] ;# asynchronous assertion, no removal check
-set_max_delay $hclk_period -ignore_clock_latency -from [get_ports hresetn] ;# asynchronous assertion, bounded
-set_false_path -hold -from [get_ports hresetn] ;# asynchronous assertion, no removal check
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] ;# asynchronous release into synchronizers, bounded
+set_false_path -hold -from [get_ports rst_n] ;# asynchronous release into synchronizers, no removal check
+
+# hresetn is released synchronously to hclk, as AHB-Lite requires, with the bus inputs' budget. The
+# address-phase capture flop, which hresetn clears directly, must see the release at a known edge,
+# so its recovery and removal are timed. The two synchronizers are left out: the one in hclk takes
+# an asynchronous assertion and stays correct when its first stage resolves late, and the bus-reset
+# flag in clk has no relation to hclk at all.
+set_input_delay {*}$hclk_outside -max 1100 [get_ports hresetn]
+set_input_delay {*}$hclk_outside -min 0 [get_ports hresetn]
+set hresetn_synchronizers [get_cells {u_rst_hclk.u_stage1 u_rst_hclk.u_stage2 u_registers.u_bus_flag.u_stage1 u_registers.u_bus_flag.u_stage2}]
+set_max_delay $hclk_period -ignore_clock_latency -from [get_ports hresetn] -to $hresetn_synchronizers ;# synchronizer inputs, bounded
+set_false_path -hold -from [get_ports hresetn] -to $hresetn_synchronizers ;# synchronizer inputs, no removal check
 
 # Clock-domain crossings
 # clk and hclk are asynchronous. Configuration, status and the core-reset flag cross through

@@ -39,13 +39,18 @@ set_output_delay {*}$hclk_outside -max $port_budget $hclk_scan_out
 set_output_delay {*}$hclk_outside -min 0 $hclk_scan_out
 
 # Resets
-# Both resets stay asynchronous in shift and are bounded to one test period, port budget included.
+# rst_n stays asynchronous in shift and is bounded to one test period, port budget included.
+# hresetn is released synchronously to hclk as in the functional mode: the capture flop has its
+# recovery and removal timed, and only the two synchronizers it reaches are bounded instead.
 set_input_delay {*}$clk_outside -max $port_budget [get_ports rst_n]
 set_input_delay {*}$clk_outside -min 0 [get_ports rst_n]
 set_input_delay {*}$hclk_outside -max $port_budget [get_ports hresetn]
 set_input_delay {*}$hclk_outside -min 0 [get_ports hresetn]
-set_max_delay $test_period -ignore_clock_latency -from [get_ports {rst_n hresetn}] ;# asynchronous assertion, bounded
-set_false_path -hold -from [get_ports {rst_n hresetn}] ;# asynchronous assertion, no removal check
+set_max_delay $test_period -ignore_clock_latency -from [get_ports rst_n] ;# asynchronous release into synchronizers, bounded
+set_false_path -hold -from [get_ports rst_n] ;# asynchronous release into synchronizers, no removal check
+set hresetn_synchronizers [get_cells {u_rst_hclk.u_stage1 u_rst_hclk.u_stage2 u_registers.u_bus_flag.u_stage1 u_registers.u_bus_flag.u_stage2}]
+set_max_delay $test_period -ignore_clock_latency -from [get_ports hresetn] -to $hresetn_synchronizers ;# synchronizer inputs, bounded
+set_false_path -hold -from [get_ports hresetn] -to $hresetn_synchronizers ;# synchronizer inputs, no removal check
 
 # Clock-domain crossings
 # The two clock ports come from separate tester channels and their trees are not balanced against

@@ -151,11 +151,13 @@ Resets
 
 ``rst_n`` belongs to ``clk`` and ``hresetn`` to ``hclk``. Both are active low,
 can be asserted at any time, and are released through a two-stage
-synchronizer in their own domain, so the chip can drive them straight from
-its reset controller. Each must stay low for at least four cycles of its own
-clock, with that clock running, because the flip-flops below the synchronizer
-reset synchronously. The logic behind a port leaves reset on the second or
-third rising edge of its clock after the reset pin rises.
+synchronizer in their own domain. ``rst_n`` can come straight from the chip's
+reset controller. ``hresetn`` must be released synchronously to ``hclk``, as
+AHB-Lite requires, because it also clears the address-phase capture flip-flop
+directly. Each must stay low for at least four cycles of its own clock, with
+that clock running, because the flip-flops below the synchronizer reset
+synchronously. The logic behind a port leaves reset on the second or third
+rising edge of its clock after the reset pin rises.
 
 The two resets are independent. A reset of one domain alone does the
 following at the ports (*Interface*, section Resets, gives the whole
@@ -182,11 +184,16 @@ After ``rst_n`` rises, the covariance link takes no beat until the
 configuration has landed (within 32 ``hclk`` cycles). After ``hresetn``
 rises, a transfer offered at the first ``hclk`` edge is captured and served.
 
-Neither reset pin has a recovery or removal check. The constraints bound
-``rst_n`` to one ``clk`` period to its synchronizers, the core-reset flag and
-the two gated outputs, and ``hresetn`` to one ``hclk`` period to its
-synchronizer and ``ahb_hreadyout``, with no hold check. The chip's reset tree
-must therefore deliver both resets without a relation to either clock.
+``rst_n`` has no recovery or removal check. The constraints bound it to one
+``clk`` period to its synchronizers, the core-reset flag and the two gated
+outputs, with no hold check, so the chip's reset tree can deliver it without a
+relation to ``clk``. ``hresetn`` has the budget of the other AHB inputs (an
+input delay of 1,100 ps against ``hclk``), and the recovery and removal of the
+capture flip-flop are timed against it. Only its paths into the two
+synchronizers (the ``hclk`` reset and the bus-reset flag in ``clk``) are
+bounded to one ``hclk`` period without a hold check. The chip must therefore
+release ``hresetn`` from a flip-flop on ``hclk``, as an AHB-Lite reset
+controller does.
 
 Constraints
 -----------

@@ -712,7 +712,8 @@ Resets
 ``rst_n`` and ``hresetn`` are asserted asynchronously and released through a
 two-stage synchronizer in their own domain, so the logic behind a port leaves
 reset on the second (or third) rising edge of its clock after the reset port
-rises. Each reset must stay low for at least four cycles of its own clock with
+rises. ``hresetn`` must be released synchronously to ``hclk``, as AHB-Lite
+requires, and ``rst_n`` may be released at any time. Each reset must stay low for at least four cycles of its own clock with
 that clock running. The testbench changes a reset port between clock edges. At
 the first rising edge after a reset port falls, no port of that domain takes a
 transfer.

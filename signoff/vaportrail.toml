@@ -60,7 +60,7 @@ reason = "four-phase request and acknowledge levels and event toggles, each thro
 scheme = "other"
 from = ["hresetn"]
 to = ["u_registers.u_capture_valid"]
-reason = "the address-phase capture flop is cleared by the raw bus reset, because only hresetn itself tells the first cycle after it rises from the cycles while it is low; the flop only samples the AHB inputs while the synchronized reset is still asserted"
+reason = "the address-phase capture flop is cleared by the raw bus reset, because only hresetn itself tells the first cycle after it rises from the cycles while it is low; hresetn is released synchronously to hclk, as AHB-Lite requires, and the constraints time the flop's recovery and removal against it"
 
 [[crossing]]
 scheme = "reset"
