@@ -1,7 +1,7 @@
 # Reference model: accuracy against double precision, and the testbench's stream cases
 
 MODEL_PYTHON := OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 MKL_NUM_THREADS=1 python3
-CASE_NAMES := workload gaps restart short malformed crossing zero_ref review_silent review_rank extremes dominant_port amplitude_edge
+CASE_NAMES := workload gaps restart short malformed crossing zero_ref review_silent review_rank extremes dominant_port amplitude_edge empty_layer layer_strength
 
 .PHONY: model-check cases cases-check
 

@@ -213,6 +213,43 @@ def hub_carry():
     return [segment]
 
 
+def empty_layer():
+    """Empty layers in the last subband of a report, at the reset CONFIG.
+
+    The first report ends in an all-zero subband 9 of 10, so every layer of that subband is
+    empty. The second is a rank-3 channel without noise, in which layer 3 is empty in all 19
+    subbands.
+    """
+    channel = channels.Multipath(107)
+    zero = Segment(True, DEFAULT_CONFIG)
+    for n in range(9):
+        mre, mim, exponent = channels.quantize(channel.covariance(0, n))
+        zero.raw(channels.subband_beats(mre, mim, exponent, n, 10))
+
+    # The silent subband repeats the exponent before it, so that the report does not depend on
+    # which subband's exponent the strength figure of subband 8 takes.
+    silent = np.zeros((channels.PORTS, channels.PORTS), dtype=np.int64)
+    zero.raw(channels.subband_beats(silent, silent, exponent, 9, 10))
+
+    rank = Segment(True, DEFAULT_CONFIG)
+    rank.report(slow_report(channels.Multipath(108, paths=3, noise=0.0), 0, 19))
+    return [zero, rank]
+
+
+def layer_strength():
+    """The same matrix in every subband under different block exponents, one layer.
+
+    Only the exponent changes the strength figure, so the report shows which subband's exponent
+    each figure used. In the second report the clamp to 127 needs subband 0's own exponent.
+    """
+    mre, mim, _ = channels.quantize(channels.full_rank())
+    segment = Segment(True, config_word(1, 1))
+    for exponents in ((6, 0, 0), (127, -128)):
+        for n, exponent in enumerate(exponents):
+            segment.raw(channels.subband_beats(mre, mim, exponent, n, len(exponents)))
+    return [segment]
+
+
 CASES = {
     "workload": workload,
     "gaps": gaps,
@@ -227,6 +264,8 @@ CASES = {
     "dominant_port": dominant_port,
     "amplitude_edge": amplitude_edge,
     "hub_carry": hub_carry,
+    "empty_layer": empty_layer,
+    "layer_strength": layer_strength,
 }
 
 META_FIELDS = ("start (0 cold, 1 warm)", "CONFIG", "first input line", "input lines",
