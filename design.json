@@ -75,7 +75,9 @@
       "+test=malformed",
       "+test=registers",
       "+test=crossing",
-      "+test=report_stall"
+      "+test=report_stall",
+      "+test=empty_layer",
+      "+test=layer_strength"
     ]
   },
   "spec": "doc/specification.rst",
