@@ -75,7 +75,8 @@
       "+test=malformed",
       "+test=registers",
       "+test=crossing",
-      "+test=report_stall"
+      "+test=report_stall",
+      "+test=report_open"
     ]
   },
   "spec": "doc/specification.rst",

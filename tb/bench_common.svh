@@ -105,6 +105,7 @@ function automatic real run_limit_ns(input string name);
     "buffers":    return 200_000.0;
     "gaps":       return 150_000.0;
     "registers":  return 60_000.0;
+    "report_open": return 20_000.0;
     default:      return 160_000.0;
   endcase
 endfunction

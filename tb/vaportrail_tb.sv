@@ -82,6 +82,7 @@ module vaportrail_tb;
   `include "tb/bench_stream.svh"
   `include "tb/bench_ahb.svh"
   `include "tb/bench_runs.svh"
+  `include "tb/bench_bus_rules.svh"
 
   // Plusargs, seed and the hclk phase
   initial begin
@@ -113,7 +114,7 @@ module vaportrail_tb;
   initial begin
     #(0.002);
     if (!(test inside {"workload", "gaps", "reset_core", "reset_bus", "buffers", "malformed", "registers",
-                       "crossing", "report_stall"})) begin
+                       "crossing", "report_stall", "report_open"})) begin
       fail($sformatf("unknown run %s", test));
       finish_run();
     end
@@ -187,6 +188,14 @@ module vaportrail_tb;
     #(0.002);
     if (test == "report_stall") begin
       run_report_stall();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #(0.002);
+    if (test == "report_open") begin
+      run_report_open();
       finish_run();
     end
   end
