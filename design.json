@@ -76,7 +76,8 @@
       "+test=registers",
       "+test=crossing",
       "+test=report_stall",
-      "+test=report_open"
+      "+test=report_open",
+      "+test=config_queue"
     ]
   },
   "spec": "doc/specification.rst",

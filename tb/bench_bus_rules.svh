@@ -1,4 +1,4 @@
-// REPORT_OPEN against the link
+// REPORT_OPEN against the link, and CONFIG writes that meet
 
 // Open state of the covariance link as the bench sees it: set by the transfer of a subband 0
 // header, cleared by the transfer of the last data beat of the report's last subband. Each
@@ -145,4 +145,143 @@ task automatic run_report_open();
   if (status_reads_open < 10 || status_reads_closed < 10)
     fail("too few STATUS reads fell wholly inside the open report or after it");
   check_counters(0);
+endtask
+
+// CONFIG writes, each address phase taken after gaps[i] idle cycles on the bus (0 for back to
+// back, at the edge that completes the write before). Returns each write's wait states.
+localparam int QUEUE_WRITES = 4;
+int unsigned third_write_gaps = 3;
+
+task automatic config_writes(input int count, input logic [31:0] values [QUEUE_WRITES],
+                             input int gaps [QUEUE_WRITES], output int waits [QUEUE_WRITES]);
+  int active = -1;
+  int next = 0;
+  int idle_left = 0;
+  int held = 0;
+  bit offered = 1'b0;
+  for (int i = 0; i < QUEUE_WRITES; i++)
+    waits[i] = -1;
+  ahb_address(1'b1, REG_CONFIG, 3'd2);
+  offered = 1'b1;
+  forever begin
+    @(posedge hclk);
+    if (ahb_hready !== 1'b1) begin
+      held++;
+      if (held > AHB_WAIT_LIMIT) begin
+        fail($sformatf("CONFIG write %0d not answered", active));
+        ahb_idle();
+        return;
+      end
+      continue;
+    end
+
+    // The write in its data phase completes, and what was offered is taken
+    if (active >= 0) begin
+      waits[active] = held;
+      if (ahb_hresp !== 1'b0)
+        fail($sformatf("CONFIG write %0d of %h got ERROR", active, values[active]));
+      else
+        config_written = values[active] & CONFIG_MASK;
+    end
+    held = 0;
+    if (offered) begin
+      active = next;
+      next++;
+      idle_left = next < count ? gaps[next] : 0;
+    end else begin
+      active = -1;
+      if (idle_left > 0)
+        idle_left--;
+    end
+    if (active < 0 && next >= count)
+      break;
+
+    if (next < count && idle_left == 0) begin
+      ahb_address(1'b1, REG_CONFIG, 3'd2);
+      offered = 1'b1;
+    end else begin
+      ahb_idle();
+      offered = 1'b0;
+    end
+    if (active >= 0)
+      ahb_hwdata = values[active];
+  end
+  ahb_idle();
+endtask
+
+// A CONFIG write with no transfer outstanding takes one wait state, and every later one waits
+// for the acknowledge of the transfer that the write before it started. The last value must
+// have landed 32 hclk cycles after its write.
+task automatic check_config_queue(input string what, input int count, input logic [31:0] values [QUEUE_WRITES],
+                                  input int gaps [QUEUE_WRITES]);
+  int waits [QUEUE_WRITES];
+  logic [31:0] data;
+  config_writes(count, values, gaps, waits);
+  note($sformatf("%s: wait states %0d %0d %0d %0d", what, waits[0], waits[1], waits[2], waits[3]));
+  for (int i = 0; i < count; i++) begin
+    if (waits[i] < 0)
+      fail($sformatf("%s: write %0d never completed", what, i));
+    else if (i == 0 && waits[i] != 1)
+      fail($sformatf("%s: first CONFIG write with no transfer outstanding took %0d wait states, expected 1", what, waits[i]));
+    else if (i > 0 && (waits[i] <= 1 || waits[i] > CONFIG_WRITE_WAITS))
+      fail($sformatf("%s: CONFIG write %0d after %0d idle cycles took %0d wait states, expected the previous transfer's acknowledge",
+                     what, i, gaps[i], waits[i]));
+  end
+  repeat (32) @(posedge hclk);
+  reg_read(REG_STATUS, data);
+  if (data[1] !== 1'b1)
+    fail($sformatf("%s: STATUS %h 32 hclk cycles after the last CONFIG write, CONFIG_LANDED not set", what, data));
+  reg_expect(REG_CONFIG, values[count - 1] & CONFIG_MASK, {what, ", the last value written"});
+endtask
+
+task automatic run_config_queue();
+  logic [31:0] values [QUEUE_WRITES];
+  int gaps [QUEUE_WRITES];
+  int waits [QUEUE_WRITES];
+  power_up();
+  wait_config_landed();
+  repeat (200) @(posedge hclk);
+
+  // Back to back
+  values = '{32'h0000_0125, 32'h0000_0113, 32'h0000_0137, 32'h0000_0137};
+  gaps = '{0, 0, 0, 0};
+  check_config_queue("two CONFIG writes back to back", 2, values, gaps);
+
+  // One idle cycle, then two. Whether the third write meets the second one's transfer before
+  // or after its request rises depends on the phase of the clocks, so the gap before it is
+  // also swept over the cycles in which that transfer is still outstanding.
+  values = '{32'h0000_0102, 32'h0000_0136, 32'h0000_0121, 32'h0000_0137};
+  gaps = '{0, 1, 2, 0};
+  check_config_queue("CONFIG writes one and two idle cycles apart", 3, values, gaps);
+  for (int gap = 0; gap < third_write_gaps; gap++) begin
+    values = '{32'h0000_0123, 32'h0000_0105, 32'(32'h0000_0130 + gap), 32'h0000_0137};
+    gaps = '{0, 1, gap, 0};
+    check_config_queue($sformatf("CONFIG writes one and %0d idle cycles apart", gap), 3, values, gaps);
+  end
+
+  // Four in a row
+  values = '{32'h0000_0134, 32'h0000_0117, 32'h0000_0000, 32'h0000_0137};
+  gaps = '{0, 0, 0, 0};
+  check_config_queue("four CONFIG writes back to back", 4, values, gaps);
+
+  // While rst_n is low every CONFIG write takes one wait state, and the value written last is
+  // sent once the core runs
+  @(negedge clk);
+  rst_n = 1'b0;
+  repeat (6) @(posedge hclk);
+  values = '{32'h0000_0101, 32'h0000_0112, 32'h0000_0124, 32'h0000_0000};
+  gaps = '{0, 0, 2, 0};
+  config_writes(3, values, gaps, waits);
+  for (int i = 0; i < 3; i++)
+    if (waits[i] != 1)
+      fail($sformatf("CONFIG write %0d with the core in reset took %0d wait states, expected 1", i, waits[i]));
+  repeat (20) @(posedge clk);
+  #(0.1);
+  rst_n = 1'b1;
+  core_rise_hclk = hclk_cycle;
+  core_rise_clk = clk_cycle;
+  wait_core_ready();
+  wait_config_landed();
+  reg_expect(REG_CONFIG, 32'h0000_0124, "written last while the core was in reset");
+  set_config(CONFIG_DEFAULT);
 endtask

@@ -106,6 +106,7 @@ function automatic real run_limit_ns(input string name);
     "gaps":       return 150_000.0;
     "registers":  return 60_000.0;
     "report_open": return 20_000.0;
+    "config_queue": return 10_000.0;
     default:      return 160_000.0;
   endcase
 endfunction

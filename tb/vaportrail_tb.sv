@@ -114,7 +114,7 @@ module vaportrail_tb;
   initial begin
     #(0.002);
     if (!(test inside {"workload", "gaps", "reset_core", "reset_bus", "buffers", "malformed", "registers",
-                       "crossing", "report_stall", "report_open"})) begin
+                       "crossing", "report_stall", "report_open", "config_queue"})) begin
       fail($sformatf("unknown run %s", test));
       finish_run();
     end
@@ -196,6 +196,14 @@ module vaportrail_tb;
     #(0.002);
     if (test == "report_open") begin
       run_report_open();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #(0.002);
+    if (test == "config_queue") begin
+      run_config_queue();
       finish_run();
     end
   end
