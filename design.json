@@ -77,7 +77,9 @@
       "+test=crossing",
       "+test=report_stall",
       "+test=empty_layer",
-      "+test=layer_strength"
+      "+test=layer_strength",
+      "+test=report_open",
+      "+test=config_queue"
     ]
   },
   "spec": "doc/specification.rst",

@@ -83,6 +83,7 @@ module vaportrail_tb;
   `include "tb/bench_ahb.svh"
   `include "tb/bench_runs.svh"
   `include "tb/bench_numerics.svh"
+  `include "tb/bench_bus_rules.svh"
 
   // Plusargs, seed and the hclk phase
   initial begin
@@ -114,7 +115,8 @@ module vaportrail_tb;
   initial begin
     #(0.002);
     if (!(test inside {"workload", "gaps", "reset_core", "reset_bus", "buffers", "malformed", "registers",
-                       "crossing", "report_stall", "empty_layer", "layer_strength"})) begin
+                       "crossing", "report_stall", "empty_layer", "layer_strength", "report_open",
+                       "config_queue"})) begin
       fail($sformatf("unknown run %s", test));
       finish_run();
     end
@@ -204,6 +206,22 @@ module vaportrail_tb;
     #(0.002);
     if (test == "layer_strength") begin
       run_layer_strength();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #(0.002);
+    if (test == "report_open") begin
+      run_report_open();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #(0.002);
+    if (test == "config_queue") begin
+      run_config_queue();
       finish_run();
     end
   end
