@@ -174,10 +174,10 @@ module vt_registers (
   // A CONFIG write waits while the transfer of the previous write is waiting or outstanding. A
   // resend after a reset that has not started yet takes the written value instead.
   wire config_write_active;
-  wire config_wait;
+  wire config_busy;
   wire write_completes;
   assign config_write_active = (((state == STATE_CONFIG) & !write_pending) | (state == STATE_WRITE)) & (data_index == INDEX_CONFIG);
-  assign config_wait = config_request | write_pending;
+  assign config_busy = config_request | write_pending;
   assign write_completes = (state == STATE_WRITE);
 
   wire status_answer;
@@ -228,7 +228,7 @@ module vt_registers (
           end
         end
         STATE_CONFIG: begin
-          if (core_in_reset | !config_wait) begin
+          if (core_in_reset | !config_busy) begin
             state <= STATE_WRITE;
             ready_q <= 1'b1;
           end
