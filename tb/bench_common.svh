@@ -101,7 +101,7 @@ endfunction
 function automatic real run_limit_ns(input string name);
   case (name)
     "workload":   return 800_000.0;
-    "empty_layer": return 700_000.0;
+    "empty_layer": return 300_000.0;
     "crossing":   return 300_000.0;
     "buffers":    return 200_000.0;
     "gaps":       return 150_000.0;

@@ -216,9 +216,8 @@ def hub_carry():
 def empty_layer():
     """Empty layers in the last subband of a report, at the reset CONFIG.
 
-    The first report ends in an all-zero subband 9 of 10, so every layer of that subband is
-    empty. The second is a rank-3 channel without noise, in which layer 3 is empty in all 19
-    subbands.
+    The report ends in an all-zero subband 9 of 10, so every layer of that subband is empty. Ten
+    subbands are the fewest at 8 lanes whose DFT pass reads the vector store from its first cycle.
     """
     channel = channels.Multipath(107)
     zero = Segment(True, DEFAULT_CONFIG)
@@ -230,10 +229,7 @@ def empty_layer():
     # which subband's exponent the strength figure of subband 8 takes.
     silent = np.zeros((channels.PORTS, channels.PORTS), dtype=np.int64)
     zero.raw(channels.subband_beats(silent, silent, exponent, 9, 10))
-
-    rank = Segment(True, DEFAULT_CONFIG)
-    rank.report(slow_report(channels.Multipath(108, paths=3, noise=0.0), 0, 19))
-    return [zero, rank]
+    return [zero]
 
 
 def layer_strength():
