@@ -129,8 +129,10 @@ Schedule of a layer
 
 For every layer the sequencer issues the phases below. Between phases it waits only as long as the
 next phase's first read of a written register or memory needs: two to six cycles for slot
-registers, nine for a memory word written by deflation. A reduction takes ten cycles from its last
-command to the scalar unit.
+registers, nine for a memory word written by deflation. A phase that reads the vector store (the
+deflation load, the warm seed and the DFT) also waits until the last store write has reached the
+single-port macro, seven cycles after its command, so that no read meets a write there. A
+reduction takes ten cycles from its last command to the scalar unit.
 
 #. Deflation (layers 1 to 3): the previous layer's stored vector is loaded and scaled by lambda
    into the multipliers, then every row entry of the previous matrix is read, reduced by
@@ -218,7 +220,9 @@ delay lines that send a command's C2, C4, C5 and C6 parts two, four, five and si
 part, a three-deep delay line for the hub's broadcast choice, and four- and one-cycle delay lines for the
 scalar unit's pivot strobe, the aligner's request, the compressor's coefficient strobe and the twiddle
 request. It holds the seed-valid flags (subband-0 copy and running, per layer), the report's crossing,
-weak-reference and cold-seed flags, the layer strengths, and the counters of the register map.
+weak-reference and cold-seed flags, the layer strengths, and the counters of the register map. It
+takes a subband's index, count, last flag and block exponent from ingest when it starts on the
+subband, because ingest may accept the next header a few cycles later.
 
 .. list-table:: Counters kept by the sequencer
    :header-rows: 1
@@ -238,7 +242,8 @@ weak-reference and cold-seed flags, the layer strengths, and the counters of the
 
 Ingest takes a new report's first header only while the sequencer's ``report_start_allowed`` is
 high, that is while no report is open in the core or in its tail, so REPORT_CYCLES measures one
-report's own work.
+report's own work. STATUS.REPORT_OPEN is ingest's own view instead: it rises when a subband 0
+header is accepted and falls at the transfer of the final subband's last data beat.
 
 While the lanes use the covariance buffer that ingest fills, the sequencer holds ``cov_hold`` for
 that buffer, from the first such command to eight cycles after the last, and ingest waits.
