@@ -281,13 +281,14 @@ When the covariance link is stalled
 * The covariance buffer that the next subband needs is still in use.
 * Ingest holds a data beat whose writes into the lanes are still issuing.
 
-At any other time the pattern of ``cov_ready`` is not specified, and the
-sender must accept any pattern. Ingest never takes beats in two consecutive
-cycles, since a data beat keeps the lanes busy for eight cycles or more. A
-report is open from the transfer of its subband 0 header to the transfer of
-the last data beat of subband N3-1. At 8 lanes the sustained ingest rate is
-well above what the computation needs, and the throughput is measured by the
-workload run (see *Specification*, section Cycle budget).
+The second, third and fourth states hold only a header that arrives while no
+report is open. At any other time the pattern of ``cov_ready`` is not
+specified, and the sender must accept any pattern. Ingest never takes beats in
+two consecutive cycles, since a data beat keeps the lanes busy for eight
+cycles or more. A report is open from the transfer of its subband 0 header to
+the transfer of the last data beat of subband N3-1. At 8 lanes the sustained
+ingest rate is well above what the computation needs, and the throughput is
+measured by the workload run (see *Specification*, section Cycle budget).
 
 Configuration of a report
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -578,8 +579,11 @@ stays set. The events are:
        high, so the bit cannot be cleared while the core is in reset
 
 REPORT_DONE and MALFORMED are set within 16 ``hclk`` cycles of their event in
-the core. An event that happens while ``hresetn`` is low is lost. CORE_RESET is
-set within 3 ``hclk`` cycles of ``rst_n`` falling.
+the core. A fault in a data beat is detected when ingest handles that beat,
+after it has written the beats before it, at most 170 ``clk`` cycles after its
+transfer at 8 lanes and 306 at any lane count. An event that happens while
+``hresetn`` is low is lost. CORE_RESET is set within 3 ``hclk`` cycles of
+``rst_n`` falling.
 
 ``irq`` is the OR of IRQ_STATUS AND IRQ_ENABLE, taken from a flip-flop, so it
 follows a change of either register one ``hclk`` cycle later.
@@ -590,8 +594,7 @@ Core registers
 The core registers are 32 bits wide. The counters wrap at 2^32, and all of
 them are cleared by ``rst_n`` and by nothing else. A read sends a
 request to the core, which answers with the register's value at some cycle
-between the address phase and the response. The response comes within 16
-``hclk`` cycles of the address phase while the core is running.
+between the address phase and the response.
 
 .. list-table::
    :header-rows: 1
@@ -671,7 +674,8 @@ last cycle of the data phase.
      - 0
 
 Every output leaves from a flip-flop, so a read of a bus register takes one
-wait state. ERROR takes the two cycles that AHB-Lite prescribes, ``ahb_hresp``
+wait state and returns the register's value in the first cycle of the data
+phase. ERROR takes the two cycles that AHB-Lite prescribes, ``ahb_hresp``
 high with ``ahb_hreadyout`` low and then both high, and an error found from
 the address starts in the first cycle of the data phase. A transfer answered
 with ERROR has no effect. ``ahb_hrdata`` is zero except in the last cycle of a read that
@@ -838,6 +842,9 @@ either outcome.
        reset never sets either bit by itself
    * - REPORT_DONE or MALFORMED event in the core while ``hresetn`` is low
      - lost (REPORT_COUNT and MALFORMED_COUNT still count it)
+   * - REPORT_DONE or MALFORMED event less than three ``hclk`` cycles before
+       ``hresetn`` rises
+     - the order is free, and the bit may or may not be set
    * - ``rst_n`` and ``hresetn`` both low
      - each domain resets as it would alone, and after both rise the
        configuration is sent once
