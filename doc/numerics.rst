@@ -28,13 +28,15 @@ a 22-bit operand and an 18-bit operand and gives a 40-bit product, and the lane'
 accumulator adds one product per real part per cycle and saturates. Rounding and shifting happen
 only after the last product of a sum has been added. In normal operation no sum comes near the
 40-bit range, so the lanes, the hub's adder tree and the model may add in any order and get the
-same result. The model counts every sum whose magnitudes could reach 2^39, and the case generator
-refuses a case with such a sum. Such sums do occur when a layer's seed is far from every
-eigenvector of its matrix (for example when the channel changes completely between subbands),
-because the shifted matrix is then indefinite and ``L`` grows. In random tests of that kind every
-layer with an out-of-range sum also had positive pivots in both factorizations, so it is flagged
-as a crossing and restarts in the next subband. The model saturates the exact sum once, and the
-hardware may then give different bits.
+same result. A sum is out of range when the sum of the magnitudes of its terms (its products and
+any starting value) reaches 2^39. The model counts every such sum, and the case generator refuses a
+case with one. Such sums do occur when a layer's seed is far from every eigenvector of its matrix
+(for example when the channel changes completely between subbands), because the shifted matrix is
+then indefinite and ``L`` grows. In random tests of that kind every layer with an out-of-range sum
+also had positive pivots in both factorizations, so it is flagged as a crossing and restarts in the
+next subband. The model saturates the exact sum once. The report words after the header, the
+crossing, weak-reference and cold-seed counts, and all of these for every later report until
+``rst_n``, are then free.
 
 Number formats
 --------------
@@ -259,7 +261,8 @@ replacement is counted (COLD_SEED_COUNT) and sets the layer's cold-seed flag in 
 An empty layer stores the zero vector, so both of its flags are written as 0 and the layer starts
 from the replacement column the next time it is not empty. This also covers a layer whose
 subband-0 copy is zero: subband 0 of the next report tests ``copy_valid``, never the zero copy.
-An empty layer counts nothing and its aligner is not run.
+An empty layer counts nothing and its aligner is not run. An empty layer has ``lambda = 0``, so
+every later layer of the subband is empty too.
 
 A report abandoned after a malformed subband keeps the copies and flags of its subbands that
 were taken in full. A layer that a report does not compute (LAYERS_M1 below it) keeps its copy and
@@ -366,9 +369,11 @@ Accuracy
 
 ``model/accuracy.py`` runs the model on the project's own channels (``model/channels.py``, all
 seeded) and compares every stored vector ``v`` with the eigenvector ``x`` of the same quantized
-matrix from double-precision ``numpy.linalg.eigh``. The figure is ``1 - |v^H x| / ||v||``. The
-relative gap of a layer is the distance of its eigenvalue to the nearer neighbour, divided by the
-largest eigenvalue. The check exits non-zero when any of these bars is missed:
+matrix from double-precision ``numpy.linalg.eigh``. The figure is ``1 - |v^H x| / ||v||``. Each
+layer is compared with the eigenvector of its own rank, except in the crossing channel, where it is
+compared with the best match among the six strongest. The relative gap of a layer is the distance of
+its eigenvalue to the nearer neighbour, divided by the largest eigenvalue. The check exits non-zero
+when any of these bars is missed:
 
 =================================== ================ ==================
 seed                                relative gap     ``1 - |v^H x|``
@@ -377,6 +382,9 @@ warm (previous subband or report)   at least 1e-2    at most 1e-4
 warm                                at least 1e-3    at most 1e-3
 replacement column                  at least 1e-2    at most 1e-2
 =================================== ================ ==================
+
+The bars hold for the channels below. On other channels a warm layer with a relative gap near 1e-3
+can exceed 1e-3, as the estimate below gives.
 
 A layer whose second factorization had a positive pivot is not held to a bar, because the report
 flags it and the next subband restarts it. The check also fails when a slowly varying channel
