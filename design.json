@@ -76,10 +76,8 @@
       "+test=registers",
       "+test=crossing",
       "+test=report_stall",
-      "+test=empty_layer",
-      "+test=layer_strength",
-      "+test=report_open",
-      "+test=config_queue"
+      "+test=report_data",
+      "+test=bus_rules"
     ]
   },
   "spec": "doc/specification.rst",

@@ -7,8 +7,8 @@ BENCH_THREADS := 4
 
 # One entry a run, with commas for the spaces between plusargs
 BENCH_RUNS := +test=workload +test=gaps,+seed=1 +test=gaps,+seed=2 +test=reset_core +test=reset_bus \
-    +test=buffers +test=malformed +test=registers +test=crossing +test=report_stall +test=empty_layer \
-    +test=layer_strength +test=report_open +test=config_queue
+    +test=buffers +test=malformed +test=registers +test=crossing +test=report_stall +test=report_data \
+    +test=bus_rules
 
 BENCH_RTL = $(shell grep -v '^\s*\(//\|#\|+\|$$\)' rtl/files.f 2>/dev/null)
 BENCH_SOURCES = tb/$(BENCH_TOP).sv $(BENCH_RTL) $(wildcard tb/macros/*.v) $(wildcard tests/unit/cells/*.v)

@@ -128,6 +128,14 @@ task automatic run_report_open();
   repeat (20) @(posedge hclk);
   expect_segment(0);
   start_driver(segment_input_first(0), segment_input_count(0));
+
+  // The reads pause during the last subband and start again at the first hclk edge after its last
+  // data beat, so that a flag that falls with the last beat's writes, a few cycles late, is read
+  wait (link_final_subband === 1'b1);
+  status_watch = 1'b0;
+  wait (status_watch_busy === 1'b0);
+  wait (link_open === 1'b0);
+  status_watch = 1'b1;
   wait_driver();
   wait_reports();
   repeat (200) @(posedge clk);

@@ -101,13 +101,12 @@ endfunction
 function automatic real run_limit_ns(input string name);
   case (name)
     "workload":   return 800_000.0;
-    "empty_layer": return 300_000.0;
+    "report_data": return 300_000.0;
     "crossing":   return 300_000.0;
     "buffers":    return 200_000.0;
     "gaps":       return 150_000.0;
     "registers":  return 60_000.0;
-    "report_open": return 20_000.0;
-    "config_queue": return 10_000.0;
+    "bus_rules":  return 30_000.0;
     default:      return 160_000.0;
   endcase
 endfunction

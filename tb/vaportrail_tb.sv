@@ -115,8 +115,7 @@ module vaportrail_tb;
   initial begin
     #(0.002);
     if (!(test inside {"workload", "gaps", "reset_core", "reset_bus", "buffers", "malformed", "registers",
-                       "crossing", "report_stall", "empty_layer", "layer_strength", "report_open",
-                       "config_queue"})) begin
+                       "crossing", "report_stall", "report_data", "bus_rules"})) begin
       fail($sformatf("unknown run %s", test));
       finish_run();
     end
@@ -196,15 +195,8 @@ module vaportrail_tb;
 
   initial begin
     #(0.002);
-    if (test == "empty_layer") begin
+    if (test == "report_data") begin
       run_empty_layer();
-      finish_run();
-    end
-  end
-
-  initial begin
-    #(0.002);
-    if (test == "layer_strength") begin
       run_layer_strength();
       finish_run();
     end
@@ -212,15 +204,8 @@ module vaportrail_tb;
 
   initial begin
     #(0.002);
-    if (test == "report_open") begin
+    if (test == "bus_rules") begin
       run_report_open();
-      finish_run();
-    end
-  end
-
-  initial begin
-    #(0.002);
-    if (test == "config_queue") begin
       run_config_queue();
       finish_run();
     end
