@@ -66,26 +66,32 @@ removal check against a clock edge at every other pin it reaches, in both modes.
 Runs
 ----
 
-Each new run was run on the release RTL and on the mended RTL, in Verilator and in the four-state
-simulator, with every earlier run passing on both.
+The faults are shown by two bench runs, ``report_data`` (the empty last layer, then the layer
+strength) and ``bus_rules`` (REPORT_OPEN, then the CONFIG queue), since the specification allows
+at most 12 runs. Each was run on the release RTL (commit e4cdbac) and on the mended RTL in
+Verilator, with the ten earlier runs passing on both. The parts were also run in the four-state
+simulator as separate runs before they were joined.
 
 ================  ==========================================  ==================================
 run or check      release RTL                                 mended RTL
 ================  ==========================================  ==================================
-empty_layer       fails, 26 of 117 report beats differ         passes
-                  (layer 0's bins and coefficients)
-layer_strength    fails, strength 17 for 23 and -111 for the  passes
-                  clamped 127
-report_open       fails, 390 of 466 STATUS reads wrong         passes
-config_queue      fails, back-to-back writes take 1 wait      passes, 1 then 5 to 8 wait states
-                  state each
+report_data       fails: 26 report beats of the empty-layer   passes
+                  report differ (layer 0's bins and
+                  coefficients), and the strength reads 17
+                  for 23 and -111 for the clamped 127
+bus_rules         fails: REPORT_OPEN reads 0 throughout the   passes, back-to-back CONFIG writes
+                  open report, and back-to-back CONFIG        take 1 then 5 to 8 wait states
+                  writes take 1 wait state each
 reset release     fails: ``u_capture_valid/RESETN`` has no    passes in ``func`` and ``shift``
                   recovery check against a clock edge
 ================  ==========================================  ==================================
 
-The whole bench took 33.1 s in Verilator with the four new runs (``make -f tb/bench.mk bench``),
-within the 40 s that sign-off allows. The run ``report_open`` catches a flag that falls about 16
-cycles late at only a few clock phases, because only a read that starts in those cycles can see
-it. ``config_queue`` checks wait states, landing and the value read back, but no port can show
-that each queued value governed a report, since the header and a landing configuration may meet
-in either order.
+The twelve runs took 33 to 40 s in Verilator (``make -f tb/bench.mk bench``), depending on the
+load of the machine, against the 40 s that sign-off asks for. A first version of ``bus_rules`` read
+STATUS back to back throughout, so the first read wholly after the last data beat could start up
+to a read's length later, and a flag that fell with the last beat's writes, about 16 cycles late,
+passed (sign-off's mutant with the close condition stuck). The reads now pause in the last subband
+and start again at the first ``hclk`` edge after the last data beat, and that mutant fails at 8 of
+8 seeds. ``bus_rules`` checks wait states, landing and the value read back, but no port can show
+that each queued value governed a report, since a header and a landing configuration may meet in
+either order.
