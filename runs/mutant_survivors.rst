@@ -10,6 +10,36 @@ on all four, in three rounds. The third round proved 20, 30 and 104 invisible wi
 checker instead (section *Model-checker proofs*), and a fourth proved 97 (section *Mutant 97*),
 so all four have a proof. The mutant check itself passes (28 of 30 and 18 of 20).
 
+Draw of the current RTL
+-----------------------
+
+The RTL that mends the five faults of ``runs/interface_faults.rst`` changes the draw. A sign-off
+run of the function checks at commit 7da205e (``signoff run signoff/vaportrail.toml --only
+lock,design,bench,coverage,mutants -j 4``) passed the mutant check with five survivors:
+
+.. code-block:: text
+
+    survivor 20 (all): rtl/vt_reset_sync.v:12: g_lane[0].u_lane.g_bank[0].u_covariance_0.clk inverted at pin CLK of u_report.u_port_gate.u_stage1
+    survivor 26 (all): rtl/vt_ingest.v:453: '!report_closed' stuck at 1, in the logic of u_ingest.report_open
+    survivor 96 (control): rtl/vt_lane.v:1259: g_lane[6].u_lane.active_7 stuck at 1 in 'active_7 & (slot_7 == slot_index)', in the logic of g_lane[6].u_lane.g_slot[3].row_column
+    survivor 103 (control): rtl/vt_sequencer.v:1565: the case match for 'S_SUBBAND_END: begin' stuck at 1, in the logic of u_sequencer.stamp_sending
+    survivor 109 (control): rtl/vt_scalar.v:717: 'run_root & ~sum_zero' stuck at 1 in '(run_root & ~sum_zero) | (run_update & ~norm_zero)', in the logic of u_scalar.load_work
+
+20, 96 and 103 are the mutations that the sections below call 20, 97 and 104, and their patches
+and proofs stand (``make formal`` passes on the current RTL, with the patch of 104 moved to the
+renamed report flag). Mutant 30 is no longer drawn.
+
+Mutant 26 lets REPORT_OPEN fall with the last data beat's writes instead of at its transfer. The
+run ``bus_rules`` then read STATUS back to back only, so the first read wholly after the last
+beat could start too late to see it. Its reads now start again at the first ``hclk`` edge after
+the last data beat, and a copy of the RTL with the mutation fails that run at 8 of 8 seeds.
+
+Mutant 109 loads the scalar unit's working register in every cycle. The scalar unit bench
+(``tests/unit/scalar_tb.sv``) fails on a copy with the mutation, with 24,264 mismatches, the first
+in the norm mantissa of an OP_NORM (0 where 0x1FFFF is expected). No run of the top-level bench
+reaches such an operation, and no proof or port-level reason for it has been worked out yet, so
+it stays a listed miss of the bench.
+
 Survivors
 ---------
 
