@@ -86,6 +86,22 @@ foreach inst [$block getInsts] {
 global_connect
 puts "clock tree: $fed macros clocked one stage above the leaves, each within [expr {$farthest / $dbu}] um"
 
+# The buffer that now also drives macro buffers can be a small one chosen for its leaf buffers alone:
+# a BUFx2 left with four macro buffers 45 um away gave their inputs 150 ps of slew at SS. Every such
+# driver gets at least a BUFx12f.
+set feeders 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_macro_* [$inst getName]]} continue
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "" || $driver eq "NULL"} continue
+    set feeder [$driver getInst]
+    if {[regexp {^BUFx([0-9]+)} [[$feeder getMaster] getName] -> drive] && $drive < 12} {
+        $feeder swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+        incr feeders
+    }
+}
+puts "clock tree: $feeders buffers that feed macro buffers sized up to BUFx12f"
+
 # Leaf buffers amid their registers
 # Leaf buffers can stand at the edge of their registers: in the hub one stood 35 um from the centre
 # of its 57 registers, and the farthest of them got 70 ps of clock slew at TT against the kit's
