@@ -27,6 +27,8 @@ final  trunks A1     +9.95   not kept  +2.5 FF           not kept     0        n
 final  trunks A2     -4.46   not kept  +4.31 FF          not kept     0        not kept       ``clock_trunks.rst``
 final  trunks A3     -31.1   not kept  +3.70 FF          not kept     0        not kept       ``clock_trunks.rst``
 final  release       +29.8   0         +4.6 FF           none short   0        202,295        ``release.rst``
+mend   routed        +12.2   0         +6.5 FF           not read     0        202,346        ``mended_layout.rst``
+mend   routed, feed  +6.9    0         +4.5              not read     0        not judged     ``mended_layout.rst``
 =====  ============  ======  ========  ================  ===========  =======  =============  ===========================
 
 The rows ``final`` are the frozen RTL of commit 27a87c4, timed by whole sign-off runs: the first
@@ -34,7 +36,10 @@ routed design, the same placement and tree after the router's routed-timing repa
 the same placement with the slew-limited clock tree (``slew``), which signs off. The rows
 ``trunks`` are the designed-trunk attempts on that layout, timed by the flow's own extraction
 (its figures read 10 to 20 ps below sign-off's), none of which was kept. The row ``release`` is the
-clean-checkout rebuild of the signed layout and its whole sign-off run, SIGNOFF PASS.
+clean-checkout rebuild of the signed layout and its whole sign-off run, SIGNOFF PASS. The rows
+``mend`` are the RTL that mends the five faults of ``interface_faults.rst``, laid out with the
+release flow (timed by ``make timing-check``) and with the macro feeders sized up (timed by the
+flow's own extraction); neither was signed off, since clock nets exceed the clock transition limit.
 
 The flow time of CI, which the design review asks to be recorded, is kept here from the CI runs of each landing.
 The CI run of the landing at commit bc7fbe6 (the flow of commit 86fdc1b, with the routed-timing

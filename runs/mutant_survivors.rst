@@ -29,6 +29,9 @@ lock,design,bench,coverage,mutants -j 4``) passed the mutant check with five sur
 and proofs stand (``make formal`` passes on the current RTL, with the patch of 104 moved to the
 renamed report flag). Mutant 30 is no longer drawn.
 
+With the bench of commit 49c6d20 the same check (at commit 02a229d) passes with 29 of 30 and 17 of
+20 caught and four survivors, 20, 96, 103 and 109: mutant 26 is caught.
+
 Mutant 26 lets REPORT_OPEN fall with the last data beat's writes instead of at its transfer. The
 run ``bus_rules`` then read STATUS back to back only, so the first read wholly after the last
 beat could start too late to see it. Its reads now start again at the first ``hclk`` edge after

@@ -1,0 +1,66 @@
+Layout of the mended RTL
+========================
+
+The RTL and constraints that mend the five faults of ``runs/interface_faults.rst`` were
+synthesized and laid out again with the release flow (``make final FLOW_THREADS=8``). Timing
+closes as before, but the new clock tree leaves clock nets over the 80 ps clock transition limit
+at SS, so no whole sign-off run was started on it. Each run below took 11 to 16 minutes from
+synthesis or from the clock tree.
+
+First layout
+------------
+
+The release flow on the mended RTL (DEF MD5 24c5084c6322fb75bf8ccbcdec96c9a5) gave:
+
+- ``make timing-check`` (hand-off SPEF, which equals sign-off's extraction): setup +12.2 ps at SS
+  and hold +6.5 ps at FF in ``func``, the shift mode met, no constraint matching nothing and no
+  unconstrained end (the release read +12.1 ps and +4.6 ps here).
+- ``make route-check``, ``make supply-check``, ``make check-floorplan``, ``make scan-check``,
+  ``make reset-check``, ``make equiv`` (exit 0), ``make reset-release-check`` and
+  ``make check-bad-inputs``: passed.
+- ``make vt-mix``: 26.0% SLVT of 202,346 instances. ``make trunk-report``: 91.3% of the trunk wire
+  on M6-M7 (pending, as before). ``make hold-classes``: 12,757 hold buffers.
+- ``make clock-slew``: no register clock pin over 60 ps at TT, but one clock net at 150.2 ps at SS
+  (108.7 ps at TT).
+
+That net, ``clknet_6_12_0_clk``, is the input of a BUFx2 one stage above the leaves, onto which the
+macro clock step of ``flow/cts.tcl`` hung four macro clock buffers about 45 um away. The tree
+builder had sized that BUFx2's driver for the BUFx2 alone.
+
+Macro feeders sized up
+----------------------
+
+``flow/cts.tcl`` now sizes every buffer that drives a macro clock buffer to at least a BUFx12f (19
+buffers). With the hand-off SPEF the worst clock pins at SS then read:
+
+=====================================================  ========  ==================================
+pin                                                    slew ps   net
+=====================================================  ========  ==================================
+``clkbuf_2_2_0_clk/A``                                 89.6      a 108 um trunk from one BUFx16f
+``g_lane[2].u_lane.g_slot[1].row_value[28]`` CLK       81.0      a BUFx3 with 13 registers whose
+                                                                 net goes round the keep-out
+``clkbuf_leaf_0_u_compressor_u_bin_select__0475_/A``  74.9
+=====================================================  ========  ==================================
+
+Both misses lie in the new tree: the release's tree, built for the release netlist, read 75.8 ps
+worst. The DEF of this run (MD5 6428152464e6934d683bad1f7d495827) is what the committed flow
+builds.
+
+Trials that did not help
+------------------------
+
+================================================  ==================================================
+change                                            worst clock pin at SS (hand-off SPEF)
+================================================  ==================================================
+tree wires under 80 um and no inverters in the    181.6 ps: the builder balanced with HB1xp67 delay
+tree, plus BUFx6f for leaves of 12 registers      cells, and one of them drives a leaf buffer that
+                                                  the leaf step had moved 46 um away
+the same without the leaf rule                    182.0 ps, the same cause
+the same with HB cells kept from the tree         95.7 ps at four macro clock buffers fed from one
+                                                  net 70 um away
+the router's repair with its extra rounds         no change: it repairs no clock net
+================================================  ==================================================
+
+None of them was kept. The next step is an ECO on the routed design that sizes the drivers of
+the clock nets still over the limit, and a repeater or a wider rule for the 108 um trunk, followed
+by the whole sign-off run in both modes.

@@ -9,12 +9,27 @@ link. Software configures it over AHB-Lite. The block is one flat level, `vaport
 
 ![Routed layout](runs/vaportrail_routed.png)
 
-The picture shows the routed design with its signal wires (the power grid on M8-M9 left out): the
+The picture shows the routed layout that the flow of main builds (the mended RTL, not signed off) with its signal wires (the power grid on M8-M9 left out): the
 two macro rows along the north and south edges (lanes 0-3 and 4-7, report buffers at the east
 end), the keep-out for the aging monitor and thermal sensor, and the logic in the band between the
 rows. `runs/vaportrail_placed.png` shows the placement.
 
 ## Status
+
+**Main: five faults of release 1.0 mended, the mended design not yet signed off.** The release's
+RTL wrote subband 0's layer 0 over with zeros when the last subband of a report had an empty
+layer, formed a layer's strength with the next subband's block exponent, showed REPORT_OPEN late,
+let a CONFIG write overwrite the value of the write before it, and its constraints left the
+recovery and removal of the flop that `hresetn` clears directly untimed. The RTL, the
+constraints, the integration notes and *Interface* are mended, and the bench runs `report_data`
+and `bus_rules` and `make reset-release-check` fail on the release and pass now
+(`runs/interface_faults.rst`). The specification's gaps in *Interface* and *Numerics* are closed
+as well. Sign-off's function checks pass on the RTL and bench of commit 02a229d (`make function`, sign-off 1.6d): all 12 bench runs, 99.3% of lines and 98.9% of branches covered, mutants 29 of 30 and 17 of 20 in control (survivors 20, 96, 103 and 109), 15,685 cycles a subband and 302,247 a report, as before. The mended design was laid out again: timing closes (setup +12.2 ps at
+SS, hold +6.5 ps at FF by `make timing-check`) and the own layout checks pass, but its new clock
+tree leaves clock nets over the 80 ps clock transition limit at SS (89.6 ps on a 108 um trunk and
+81.0 ps on a leaf net beside the keep-out, with sign-off's extraction), so the whole sign-off run
+of the mended layout has not been made (`runs/mended_layout.rst`). The flow of main builds that
+layout (DEF MD5 6428152464e6934d683bad1f7d495827). The table below gives release 1.0's figures.
 
 **Release 1.0.** The release run is `make signoff FLOW_THREADS=8` in a clean checkout of commit
 cb14eed with an empty build folder. The flow rebuilt the routed DEF byte for byte (MD5
@@ -40,13 +55,11 @@ clock-to-output arcs, and every arc is within 3.9 ps of the block at SS, TT and 
 (`runs/handoff.rst`). The main line therefore misses two of its own targets, the trunk share and
 the size.
 
-**Release 1.1, in progress.** Release 1.1 removes the cells that do no work in 1.0 (hold buffers
-fixing scan shift and SRAM inputs, inverters behind the flip-flops, delay cells placed by the setup
-repairs) and gives the clock trunk its tracks along the keep-out. Its plan stands in the
-specification (sections Clock tree, Scan and Synthesis) with its review in `doc/design_review.rst`.
-So far only the plan, its budgets and the synthesis study (`runs/flop_inverters.rst`) have landed:
-the flow is still that of 1.0, and every figure in the table below is 1.0's. The testbench is now
-locked and passes unchanged.
+**A leaner tree, scan and flops** (hold buffers fixing scan shift and SRAM inputs, inverters
+behind the flip-flops, delay cells placed by the setup repairs, and clock trunk tracks along the
+keep-out) is planned in the specification (sections Clock tree, Scan and Synthesis) with its
+review in `doc/design_review.rst`. Only the plan, its budgets and the synthesis study
+(`runs/flop_inverters.rst`) exist: none of its flow changes is built.
 
 **RTL freeze: commit 27a87c4.** From then on every RTL change needs a reason from a report, a
 review or a failing test. **Outline, fixed with the freeze:** die 386.10 x 193.05 um
@@ -82,8 +95,12 @@ review or a failing test. **Outline, fixed with the freeze:** die 386.10 x 193.0
 - The specification, interface, numerics, compression, microarchitecture, integration notes and
   the review table in `doc/`; the bit-exact model and cycle model; the RTL at full size (8 lanes,
   34 macros), frozen.
-- The testbench with its workload, gap, reset, buffer, malformed, register, crossing and
-  report-stall runs, all ten run by sign-off.
+- The testbench with its workload, gap, reset, buffer, malformed, register, crossing,
+  report-stall, report-data and bus-rule runs, all twelve run by sign-off.
+- The five faults of release 1.0 in the RTL, constraints and integration notes: an empty last
+  layer, the layer strength's exponent, REPORT_OPEN, the CONFIG write wait and the release of
+  `hresetn`, each shown by a run or check that fails on the release (`runs/interface_faults.rst`).
+  Each lane asserts that a read and a write never meet on its single-port macros.
 - Constraints by mode, floorplan, power grid, scan chains, clock tree (macro clock pins one stage
   above the leaves), global and detailed routing, the repair on the routed design, fill, final DEF,
   netlist and merged GDS.
@@ -96,9 +113,10 @@ review or a failing test. **Outline, fixed with the freeze:** die 386.10 x 193.0
 - Timing models consistent with the block: the clock-to-output arcs carry the derates and port
   wires, and `make timing-model-check` passes at SS, TT and FF (`runs/handoff.rst`).
 - The own checks, each seen to fail on a broken input (`make check-bad-inputs`, run in CI).
-- Three of the four surviving mutants (20, 30 and 104) proved invisible at every port by the model
+- The surviving mutants of release 1.0, 20, 30 and 104, proved invisible at every port by the model
   checker, each proof with a control that does not pass (`make formal`, part of `make test`,
-  `runs/mutant_survivors.rst`). For mutant 97 the miter of lane 6 and the proof of the hub hold,
+  `runs/mutant_survivors.rst`). The draw of the mended RTL makes 20, 97 and 104 again as 20, 96
+  and 103, and the proofs pass on it. For mutant 97 the miter of lane 6 and the proof of the hub hold,
   and a probe in the bench's workload run shows lane 6's taint set in every factorization and never
   used, but the proof of the block's command stream is open (see Open). The equivalence checker
   ended undecided on all four, so the model checker stands in for it there.
@@ -108,6 +126,13 @@ review or a failing test. **Outline, fixed with the freeze:** die 386.10 x 193.0
   `tests/formal/README.rst`), so no RTL change is needed.
 
 ### Open
+- The whole sign-off run of the mended design. Its layout leaves clock nets over the 80 ps clock
+  transition limit at SS (89.6 ps on a 108 um trunk, 81.0 ps on a leaf net beside the keep-out),
+  and three flow changes tried against them made it worse (`runs/mended_layout.rst`). An ECO on
+  the routed design is next.
+- Mutant 109 of the mended RTL's draw (the scalar unit's working register loaded in every cycle)
+  survives the bench. The scalar unit bench catches it, but no top-level run reaches an operation
+  that shows it (`tb/README.rst`, `runs/mutant_survivors.rst`).
 - Clock trunks, 91.0% against 95% (pending). The trunk nets that also feed clock gates take the
   signal layers, and holding them to M6-M7 crowds the tracks along the keep-out's edges.
 - Size, 202,295 placed logic cells against about 78,000 planned (pending).
@@ -119,11 +144,11 @@ review or a failing test. **Outline, fixed with the freeze:** die 386.10 x 193.0
   idle state). With free outputs the cover is reached and the control fails, but the proof had no
   answer after 25 minutes, so 97 rests on its lane and hub proofs and the bench probe. It runs in CI
   as its own step within 900 s, listed in `signoff/pending` (`runs/mutant_survivors.rst`).
-- Release 1.1, every target open: hold buffers at most 3,000 (1.0: 10,826), inverters behind the
-  flip-flops at most 6,400 in the synthesized netlist (1.0: 12,801; the planned complement
-  flip-flops reach about 10,996 by a count on 1.0's netlist, `runs/flop_inverters.rst`), placed
-  cells at most 190,000, no HB delay cells in the setup and slew repairs, and the trunk share
-  above. None of the flow changes of the plan is built yet.
+- The leaner tree, scan and flops of the plan, every target open: hold buffers at most 3,000
+  (1.0: 10,826), inverters behind the flip-flops at most 6,400 in the synthesized netlist (1.0:
+  12,801; the planned complement flip-flops reach about 10,996 by a count on 1.0's netlist,
+  `runs/flop_inverters.rst`), placed cells at most 190,000, no HB delay cells in the setup and
+  slew repairs, and the trunk share above. None of the flow changes of the plan is built yet.
 
 ## Using the repository
 
@@ -136,7 +161,7 @@ targets, `make early` gives the placed design to the sign-off command's early ru
 carries it through the clock tree, routing, the repair on the routed wires and fill to the final
 DEF, netlist and GDS. `make route-check`, `make supply-check`, `make timing-check`,
 `make trunk-report`, `make vt-mix`, `make check-routed-floorplan`, `make scan-check` and
-`make equiv` check the routed design, `make clock-slew` reads its register clock-pin slew at TT, `make check-bad-inputs` shows that the layout checks fail on
+`make equiv` check the routed design, `make reset-release-check` holds the constraints to timing the release of `hresetn` into the flop it clears (and fails on constraints that do not), `make clock-slew` reads its register clock-pin slew at TT, `make check-bad-inputs` shows that the layout checks fail on
 broken copies of it, `make handoff` writes the hand-off views, and `make timing-model-check` holds the timing models to the block's own timing. `make signoff` rebuilds the level
 to GDS and runs the whole sign-off and these checks. `.ci/run` runs the test command beside the
 flow through detailed routing and the checks, and ends with a count of passed, open and failed
