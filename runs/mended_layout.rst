@@ -61,6 +61,26 @@ the same with HB cells kept from the tree         95.7 ps at four macro clock bu
 the router's repair with its extra rounds         no change: it repairs no clock net
 ================================================  ==================================================
 
-None of them was kept. The next step is an ECO on the routed design that sizes the drivers of
-the clock nets still over the limit, and a repeater or a wider rule for the 108 um trunk, followed
-by the whole sign-off run in both modes.
+None of them was kept.
+
+A routed ECO, tried on a copy
+-----------------------------
+
+On a copy of the routed database before fill, the drivers of the three clock nets with a pin over
+74 ps at SS (router's extraction) were sized two steps up, and the router placed the changed cells
+and routed their nets again (0 violations, setup +6.6 ps and hold +8.9 ps by the flow's
+extraction):
+
+=========================================================  ==============  ===========
+driver                                                     before          after
+=========================================================  ==============  ===========
+``clkbuf_1_0_0_clk``, BUFx16f to BUFx24 (the 108 um trunk)  90.6 ps         87.0 ps
+``clkbuf_leaf_4_g_lane_2__u_lane__02091_``, BUFx3 to BUFx6f  84.3 ps         under 70 ps
+``clkbuf_0_u_compressor_u_bin_select__0475_``, to BUFx16f    74.9 ps         under 70 ps
+=========================================================  ==============  ===========
+
+Sizing mends the leaf nets but not the trunk, whose slew is mostly its wire. Moving the trunk's
+driver 19 um towards its far load in the same ECO changed nothing, since the router keeps the
+placement of cells that were only moved. The trunk needs a repeater near its far end, whose delay
+the rest of the tree must then match, or a tree built with it. The ECO was not made part of the
+flow, and the whole sign-off run in both modes waits for it.
