@@ -33,14 +33,14 @@ Macro feeders sized up
 ``flow/cts.tcl`` now sizes every buffer that drives a macro clock buffer to at least a BUFx12f (19
 buffers). With the hand-off SPEF the worst clock pins at SS then read:
 
-=====================================================  ========  ==================================
-pin                                                    slew ps   net
-=====================================================  ========  ==================================
-``clkbuf_2_2_0_clk/A``                                 89.6      a 108 um trunk from one BUFx16f
-``g_lane[2].u_lane.g_slot[1].row_value[28]`` CLK       81.0      a BUFx3 with 13 registers whose
-                                                                 net goes round the keep-out
-``clkbuf_leaf_0_u_compressor_u_bin_select__0475_/A``  74.9
-=====================================================  ========  ==================================
+====================================================  ========  ================================
+pin                                                   slew ps   net
+====================================================  ========  ================================
+``clkbuf_2_2_0_clk/A``                                89.6      a 108 um trunk from one BUFx16f
+``g_lane[2].u_lane.g_slot[1].row_value[28]`` CLK      81.0      a BUFx3 with 13 registers whose
+                                                                net goes round the keep-out
+``clkbuf_leaf_0_u_compressor_u_bin_select__0475_/A``  74.9      a BUFx6f
+====================================================  ========  ================================
 
 Both misses lie in the new tree: the release's tree, built for the release netlist, read 75.8 ps
 worst. The DEF of this run (MD5 6428152464e6934d683bad1f7d495827) is what the committed flow
@@ -71,13 +71,13 @@ On a copy of the routed database before fill, the drivers of the three clock net
 and routed their nets again (0 violations, setup +6.6 ps and hold +8.9 ps by the flow's
 extraction):
 
-=========================================================  ==============  ===========
-driver                                                     before          after
-=========================================================  ==============  ===========
-``clkbuf_1_0_0_clk``, BUFx16f to BUFx24 (the 108 um trunk)  90.6 ps         87.0 ps
-``clkbuf_leaf_4_g_lane_2__u_lane__02091_``, BUFx3 to BUFx6f  84.3 ps         under 70 ps
-``clkbuf_0_u_compressor_u_bin_select__0475_``, to BUFx16f    74.9 ps         under 70 ps
-=========================================================  ==============  ===========
+=============================================  ==============  ========  ===========
+driver                                         sized           before    after
+=============================================  ==============  ========  ===========
+``clkbuf_1_0_0_clk`` (the 108 um trunk)        BUFx16f to x24  90.6 ps   87.0 ps
+``clkbuf_leaf_4_g_lane_2__u_lane__02091_``     BUFx3 to x6f    84.3 ps   under 70 ps
+``clkbuf_0_u_compressor_u_bin_select__0475_``  BUFx6f to x16f  74.9 ps   under 70 ps
+=============================================  ==============  ========  ===========
 
 Sizing mends the leaf nets but not the trunk, whose slew is mostly its wire. Moving the trunk's
 driver 19 um towards its far load in the same ECO changed nothing, since the router keeps the
