@@ -82,3 +82,10 @@ reason = "configuration copy and status word index, held while the synchronized 
 scheme = "qualified"
 from = ["u_registers.status_word"]
 reason = "status word held in clk from its capture until the next request, read in hclk on the synchronized acknowledge"
+
+# hresetn is released synchronously to hclk, as AHB-Lite requires, with the budget of the other AHB
+# inputs; the specification's limits give the AHB ports theirs by name and leave this one out
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 1.1]
