@@ -153,3 +153,17 @@ the stream proof, which gave no answer in its 900 s. The test step took 1,221 s,
 684 s and the early run 784 s. The checks after the flow started at 1,172 s, and the last of them,
 the scan check, ended at 1,679 s. For its first 12 minutes the run shared the machine with an
 unrelated proof run of one core.
+
+CI of the mended design
+-----------------------
+
+A fresh clone of commit b633235 (the mended RTL and constraints, the 12-run bench, the reset
+release check and the feeder sizing of the clock tree) ran ``.ci/run`` here from an empty build
+folder, with an empty HOME and no other work on the machine, and passed in 2,078 s (34.6
+minutes): 16 passed, 2 open as listed (trunks; the stream proof of mutant 97, stopped at its
+900 s budget), 0 failed. The flow took 483 s (placement 129 s, the rest 354 s), and the test
+command ended last at 2,074 s, 376 s later than at 0d0dda1, mostly in its model-checker proofs
+(the sequencer's array-read controls took 18 minutes). The clone of the commit before it failed
+the early run, because sign-off's SDC check asked for a budget of ``hresetn``, which the
+configuration now gives. The aim of 30 minutes is missed by 4.6 minutes.
+
