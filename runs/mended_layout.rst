@@ -82,5 +82,11 @@ driver                                         sized           before    after
 Sizing mends the leaf nets but not the trunk, whose slew is mostly its wire. Moving the trunk's
 driver 19 um towards its far load in the same ECO changed nothing, since the router keeps the
 placement of cells that were only moved. The trunk needs a repeater near its far end, whose delay
-the rest of the tree must then match, or a tree built with it. The ECO was not made part of the
-flow, and the whole sign-off run in both modes waits for it.
+the rest of the tree must then match, or a tree built with it.
+
+In a second trial on a copy, the same sizing and a BUFx16f repeater 54 um along the trunk, driving
+only ``clkbuf_2_2_0_clk``, left no clock pin over 70.2 ps at SS (router's extraction), with 0
+router violations. The repeater's delay on that quarter of the tree cost setup and hold, though:
+-14.3 ps of setup (TNS -402 ps) and -0.07 ps of hold by the flow's extraction, before any repair.
+So the trunk needs the repeater with the timing repaired after it, or a tree that is built with
+it. Neither ECO was made part of the flow, and the whole sign-off run in both modes waits for one.
