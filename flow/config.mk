@@ -84,6 +84,11 @@ export TNS_END_PERCENT = 100
 # slack, for the difference between the flow's extraction and sign-off's, and a smaller hold margin
 # than before the route. The hook uses a command of the router's own, so it lives in tools/.
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/route_repair.tcl
+# Clock nets that the routed wires take to 72 ps at SS (the limit is 80) are mended first: a repeater
+# for each sink over 90 um from its driver, a larger driver on any other (flow/clock_repair.tcl).
+export CLOCK_REPAIR_TCL = $(FLOW_DIR)/clock_repair.tcl
+export CLOCK_REPAIR_SLEW = 72
+export CLOCK_REPAIR_REACH = 90
 export ROUTE_SETUP_MARGIN = 5
 export ROUTE_HOLD_MARGIN = 2
 
