@@ -101,7 +101,7 @@ cts-timing: $(ORFS_RESULTS)/4_cts.odb flow/timing.tcl
 # Global route with its repair, antenna repair, detailed route and filler cells, at both corners
 $(ORFS_RESULTS)/5_1_grt.odb: $(ORFS_RESULTS)/4_cts.odb flow/global_route.tcl flow/config.mk
 	$(ORFS_STEP) CORNERS="slow fast" do-5_1_grt
-$(ORFS_RESULTS)/5_2_route.odb: $(ORFS_RESULTS)/5_1_grt.odb tools/route_repair.tcl
+$(ORFS_RESULTS)/5_2_route.odb: $(ORFS_RESULTS)/5_1_grt.odb tools/route_repair.tcl flow/clock_repair.tcl
 	$(ORFS_STEP) CORNERS="slow fast" do-5_2_route
 $(ORFS_RESULTS)/5_route.odb: $(ORFS_RESULTS)/5_2_route.odb
 	$(ORFS_STEP) CORNERS="slow fast" do-5_3_fillcell do-5_route do-5_route.sdc
