@@ -3,9 +3,9 @@ Layout of the mended RTL
 
 The RTL and constraints that mend the five faults of ``runs/interface_faults.rst`` were
 synthesized and laid out again with the release flow (``make final FLOW_THREADS=8``). Timing
-closes as before, but the new clock tree leaves clock nets over the 80 ps clock transition limit
-at SS, so no whole sign-off run was started on it. Each run below took 11 to 16 minutes from
-synthesis or from the clock tree.
+closed as before, but the new clock tree left clock nets over the 80 ps clock transition limit at
+SS. The flow now mends clock nets on the routed wires (last section), and the layout that it builds
+is the one signed off below. Each run took 11 to 16 minutes from synthesis or from the clock tree.
 
 First layout
 ------------
@@ -89,4 +89,47 @@ only ``clkbuf_2_2_0_clk``, left no clock pin over 70.2 ps at SS (router's extrac
 router violations. The repeater's delay on that quarter of the tree cost setup and hold, though:
 -14.3 ps of setup (TNS -402 ps) and -0.07 ps of hold by the flow's extraction, before any repair.
 So the trunk needs the repeater with the timing repaired after it, or a tree that is built with
-it. Neither ECO was made part of the flow, and the whole sign-off run in both modes waits for one.
+it. Neither trial ECO was kept; the next section makes the repeater and the sizing a stage of the
+flow, with the repair after it.
+
+Clock nets mended on the routed wires
+-------------------------------------
+
+The route stage's hook (``tools/route_repair.tcl``) now runs the routed repair, then the clock
+repair of ``flow/clock_repair.tcl``, and the routed repair again when that made an edit. The clock
+repair extracts the routed wires and takes every clock net with a pin at or over 72 ps at SS
+(``CLOCK_REPAIR_SLEW``; the limit is 80): a sink more than 90 um from its driver
+(``CLOCK_REPAIR_REACH``) gets a BUFx16f repeater halfway to it, and any other such net a driver
+two sizes larger. The router places, routes and extracts the edits, and the nets are judged again,
+up to three rounds. The flow of commit 3daf532 (``make final FLOW_THREADS=8``, the stages from the
+netlist on run again, and the first routed repair logged the same figures as the run above) logged one
+round:
+
+=============================================  ==========================================  ==========
+net (router's extraction, SS)                  edit                                        before
+=============================================  ==========================================  ==========
+``clknet_1_0_0_clk``                           ``clkbuf_repeater_0`` at (209.9, 114.8) um  90.6 ps
+                                               drives ``clkbuf_2_2_0_clk/A``, 116 um from
+                                               the driver
+``clknet_leaf_4_g_lane_2__u_lane__02091_``     driver BUFx3 to BUFx6f                      84.3 ps
+``clknet_0_u_compressor_u_bin_select__0475_``  driver BUFx6f to BUFx16f                    74.9 ps
+=============================================  ==========================================  ==========
+
+After the round no clock net had a pin at or over 72 ps, with 0 router violations. The repeater
+delays a quarter of the tree, and setup fell to -16.1 ps (TNS -604.6 ps) with hold +1.2 ps by the
+flow's extraction; the second routed repair brought them to +6.0 ps and +2.4 ps in two rounds.
+
+The routed design (DEF MD5 964222c4141577037bdcf322c65c7b39) then gave:
+
+- Worst clock-net pin at SS with the hand-off SPEF (sign-off's extraction): 70.0 ps at
+  ``clkbuf_6_58_0_clk/A``, against 89.6 ps before. ``make clock-slew``: 0 of 25,772 register
+  clock pins over 60 ps at TT, worst clock-net pin 70.2 ps at SS (router's extraction).
+- ``make timing-check`` (hand-off SPEF): ``func`` setup +13.3 ps at SS and +266.3 ps at FF, hold
+  +12.2 ps at SS and +0.8 ps at FF; ``shift`` hold +12.2 ps at SS and +0.8 ps at FF; no constraint
+  matching nothing and no unconstrained end.
+- ``make route-check``, ``make supply-check``, ``make check-floorplan``,
+  ``make check-routed-floorplan``, ``make scan-check`` (16 chains, 0 mismatches),
+  ``make reset-check``, ``make reset-release-check``, ``make equiv`` (exit 0),
+  ``make timing-model-check`` (SS, TT, FF) and ``make check-bad-inputs``: passed.
+- ``make vt-mix``: 27.3% SLVT of 201,154 instances. ``make trunk-report``: 91.5% of the trunk wire
+  on M6-M7 (pending, as before). ``make hold-classes``: 11,744 hold buffers.
