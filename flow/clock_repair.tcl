@@ -9,7 +9,13 @@
 #   halfway to each such sink, which it then drives; the wire's own
 #   resistance, not the driver, gives such a net its slew (a BUFx24 alone left 87 ps on a 108 um
 #   trunk);
-# - any other such net gets a driver two sizes larger.
+# - any other such net gets a driver two sizes larger;
+# - a net that drives registers alone, whose register clock pins reach CLOCK_REPAIR_SINK_SLEW and
+#   whose farthest register lies more than CLOCK_REPAIR_SPLIT um from its driver, is split in two
+#   along its longer side, each half behind a BUFx12f amid its registers. Such a net's slew is its
+#   wire's, and fill adds to it after this stage: a BUFx24 driving 36 registers up to 58 um away
+#   read 62.6 ps at SS here and 64.7 ps at TT in sign-off, whose limit at register clock pins at TT
+#   is 60 ps (runs/mended_layout.rst).
 # The procedure only edits the netlist and placement; the caller routes and extracts the changed
 # nets and then repairs timing, since the repeater delays the clock of the branch behind it.
 
@@ -81,16 +87,102 @@ proc clock_repair_site {master cx cy} {
     return $best
 }
 
-# Mends the clock nets at or over LIMIT; returns the number of edits.
-proc clock_repair {limit reach} {
+# First free instance name PREFIX_N
+proc clock_repair_name {prefix} {
+    set block [ord::get_db_block]
+    set n 0
+    while {[$block findInst ${prefix}_$n] ne "NULL"} { incr n }
+    return ${prefix}_$n
+}
+
+proc clock_repair_is_register {inst} { regexp {^(SDFH|DFF)} [[$inst getMaster] getName] }
+
+# Register leaf nets whose register clock pins reach SINK_LIMIT and whose farthest register lies
+# more than SPLIT um from the driver: {worst driver net} rows
+proc clock_repair_wide_leaves {sink_limit split} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set rows {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        lassign [clock_repair_centre [$inst getBBox]] dx dy
+        set worst 0
+        set farthest 0
+        set leaf 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {![clock_repair_is_register [$iterm getInst]]} { set leaf 0; break }
+            lassign [clock_repair_centre [$iterm getBBox]] sx sy
+            set farthest [expr {max($farthest, abs($sx - $dx) + abs($sy - $dy))}]
+            set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+            if {$slew > $worst} { set worst $slew }
+        }
+        if {$leaf && $worst >= $sink_limit && $farthest > $split * $dbu} { lappend rows [list $worst $inst $net] }
+    }
+    return $rows
+}
+
+# Splits a register leaf net in two along its longer side, each half behind a new BUFx12f
+proc clock_repair_split {worst driver net} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [clock_repair_centre [$iterm getBBox]] sx sy
+        lappend sinks [list $sx $sy $iterm]
+    }
+    set xs [lsort -integer [lmap sink $sinks { lindex $sink 0 }]]
+    set ys [lsort -integer [lmap sink $sinks { lindex $sink 1 }]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    set sinks [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sinks] / 2}]
+    set parts [list [lrange $sinks 0 [expr {$half - 1}]] [lrange $sinks $half end]]
+    foreach part $parts {
+        set cx 0
+        set cy 0
+        foreach sink $part { set cx [expr {$cx + [lindex $sink 0]}]; set cy [expr {$cy + [lindex $sink 1]}] }
+        set cx [expr {$cx / [llength $part]}]
+        set cy [expr {$cy / [llength $part]}]
+        set site [clock_repair_site $master $cx $cy]
+        if {$site eq ""} { error "clock repair: no free site near ([expr {$cx / $dbu}], [expr {$cy / $dbu}]) um to split [$net getName]" }
+        lassign $site cost x y orient
+        set name [clock_repair_name clkbuf_split]
+        set buffer [odb::dbInst_create $block $master $name]
+        set half_net [odb::dbNet_create $block [string map {clkbuf_ clknet_} $name]]
+        $half_net setSigType CLOCK
+        foreach sink $part {
+            set iterm [lindex $sink 2]
+            $iterm disconnect
+            $iterm connect $half_net
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $half_net
+        $buffer setOrient $orient
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        puts [format "clock repair: %s %.1f ps at its registers: %s at (%.1f, %.1f) um drives %d of its %d registers" \
+            [$net getName] $worst $name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [llength $part] [llength $sinks]]
+    }
+}
+
+# Mends the clock nets at or over LIMIT, and the wide register leaf nets at or over SINK_LIMIT;
+# returns the number of edits.
+proc clock_repair {limit reach sink_limit split} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     set dbu [$block getDefUnits]
     set ladder {BUFx2 BUFx3 BUFx4f BUFx6f BUFx12f BUFx16f BUFx24}
     set edits 0
     set repeaters 0
+    set wide [clock_repair_wide_leaves $sink_limit $split]
+    set wide_nets [lmap row $wide { [lindex $row 2] getName }]
     foreach row [clock_repair_worst $limit] {
         lassign $row worst driver net
+        if {[$net getName] in $wide_nets} continue
         lassign [clock_repair_centre [$driver getBBox]] dx dy
         set sinks {}
         set farthest 0
@@ -112,9 +204,9 @@ proc clock_repair {limit reach} {
                 set site [clock_repair_site $repeater_master $cx $cy]
                 if {$site eq ""} { error "clock repair: no free site near ([expr {$cx / $dbu}], [expr {$cy / $dbu}]) um for a repeater on [$net getName]" }
                 lassign $site cost x y orient
-                set name clkbuf_repeater_$repeaters
+                set name [clock_repair_name clkbuf_repeater]
                 set repeater [odb::dbInst_create $block $repeater_master $name]
-                set repeater_net [odb::dbNet_create $block clknet_repeater_$repeaters]
+                set repeater_net [odb::dbNet_create $block [string map {clkbuf_ clknet_} $name]]
                 $repeater_net setSigType CLOCK
                 # A leaf buffer that the tree stage held amid its registers is dont-touch; only its
                 # input net changes here.
@@ -147,6 +239,11 @@ proc clock_repair {limit reach} {
         $driver swapMaster [$db findMaster $larger]
         puts [format "clock repair: %s %.1f ps, farthest sink %.0f um: %s sized from %s to %s" \
             [$net getName] $worst [expr {double($farthest) / $dbu}] [$driver getName] $master $larger]
+        incr edits
+    }
+    foreach row $wide {
+        clock_repair_split {*}$row
+        incr repeaters
         incr edits
     }
     if {$repeaters} { global_connect }

@@ -89,6 +89,11 @@ export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/route_repair.tcl
 export CLOCK_REPAIR_TCL = $(FLOW_DIR)/clock_repair.tcl
 export CLOCK_REPAIR_SLEW = 72
 export CLOCK_REPAIR_REACH = 90
+# A register leaf net that reaches 60 ps at its register pins at SS, with registers over 40 um from
+# its driver, is split in two: fill, which comes after, adds to such a wire (sign-off's limit at
+# register clock pins is 60 ps at TT).
+export CLOCK_REPAIR_SINK_SLEW = 60
+export CLOCK_REPAIR_SPLIT = 40
 export ROUTE_SETUP_MARGIN = 5
 export ROUTE_HOLD_MARGIN = 2
 
