@@ -20,7 +20,7 @@ clock_repair_extract $clock_spef
 follow_edits
 set clock_edits 0
 for {set round 1} {$round <= 3} {incr round} {
-    set edits [clock_repair $::env(CLOCK_REPAIR_SLEW) $::env(CLOCK_REPAIR_REACH)]
+    set edits [clock_repair $::env(CLOCK_REPAIR_SLEW) $::env(CLOCK_REPAIR_REACH) $::env(CLOCK_REPAIR_SINK_SLEW) $::env(CLOCK_REPAIR_SPLIT)]
     if {!$edits} break
     incr clock_edits $edits
     set result [follow_edits -detailed -extract_args "-ext_model_file $::env(RCX_RULES)"]
