@@ -96,6 +96,9 @@ export CLOCK_REPAIR_SINK_SLEW = 60
 export CLOCK_REPAIR_SPLIT = 40
 export ROUTE_SETUP_MARGIN = 5
 export ROUTE_HOLD_MARGIN = 2
+# After the clock repair the repair aims at 6 ps of hold: on the register behind a split leaf net
+# the flow's extraction read +2.7 ps where sign-off read -0.7 ps at FF.
+export ROUTE_CLOCK_HOLD_MARGIN = 6
 
 # Final report
 # Sign-off extracts and times the layout itself, so the stock metrics are left out.
