@@ -74,6 +74,15 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
     }]
 }
 
+# Parasitics first: the constraints place the port budgets at the registers' mean clock arrival,
+# which they measure when they are read, so the routed wires must be known by then. Read after
+# them, the budgets came from arrivals without wire delay (a reference register at 168.8 ps at FF,
+# where sign-off's is at 197.0 ps), and inputs showed hold misses that sign-off did not.
+if {![info exists ::env(SPEF)] || [catch {read_spef $::env(SPEF)} message]} {
+    puts "FAIL timing check: no parasitics to read ([expr {[info exists ::env(SPEF)] ? $message : {SPEF is not set}}])"
+    exit 1
+}
+
 # Constraints of the mode
 # Sign-off's functional mode holds scan_en low, so the flow's setting that frees it is dropped here.
 set ::env(SIGNOFF_CORNER) $corner
@@ -96,11 +105,6 @@ if {$mode eq "shift"} {
     }
     set_case_analysis 1 $scan_selects
     puts "shift: scan_en held at [llength $scan_selects] scan flop select pins"
-}
-
-if {![info exists ::env(SPEF)] || [catch {read_spef $::env(SPEF)} message]} {
-    puts "FAIL timing check: no parasitics to read ([expr {[info exists ::env(SPEF)] ? $message : {SPEF is not set}}])"
-    exit 1
 }
 
 foreach entry [lsort -unique $unmatched] { fail "sdc: $entry matches nothing" }
