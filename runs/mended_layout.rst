@@ -4,8 +4,11 @@ Layout of the mended RTL
 The RTL and constraints that mend the five faults of ``runs/interface_faults.rst`` were
 synthesized and laid out again with the release flow (``make final FLOW_THREADS=8``). Timing
 closed as before, but the new clock tree left clock nets over the 80 ps clock transition limit at
-SS. The flow now mends clock nets on the routed wires (last section), and the layout that it builds
-is the one signed off below. Each run took 11 to 16 minutes from synthesis or from the clock tree.
+SS. The flow now mends clock nets on the routed wires (sections from *Clock nets mended on the
+routed wires* on). The whole sign-off run of the first layout so mended failed one check, clocks,
+on one leaf net; the layout of main mends that net too, and sign-off's runs of its electrical and
+slack checks pass, but its whole sign-off run has not been made (last section). Each flow run
+took 6 to 16 minutes from synthesis or from the clock tree.
 
 First layout
 ------------
@@ -133,3 +136,101 @@ The routed design (DEF MD5 964222c4141577037bdcf322c65c7b39) then gave:
   ``make timing-model-check`` (SS, TT, FF) and ``make check-bad-inputs``: passed.
 - ``make vt-mix``: 27.3% SLVT of 201,154 instances. ``make trunk-report``: 91.5% of the trunk wire
   on M6-M7 (pending, as before). ``make hold-classes``: 11,744 hold buffers.
+
+Whole sign-off of that layout
+-----------------------------
+
+``signoff run signoff/vaportrail.toml -j 3 --record --out build/signoff`` (sign-off 1.6d) on the
+DEF of MD5 964222c4141577037bdcf322c65c7b39 took 8,212 s and ended SIGNOFF FAIL: 27 checks
+passed and one failed. (A first start of it was killed by the machine's memory limit after 54
+minutes, when two other sign-off and CI runs shared the machine; nothing else ran beside the
+second.)
+
+.. code-block:: text
+
+    PASS  bench        16 of 16 items passed, 3204 s
+    PASS  electrical   13 of 13 items passed, 3655 s
+    PASS  slack        48 of 48 items passed, 3668 s
+    PASS  gatesim      24 of 24 items passed, 6224 s
+    PASS  routing      5 of 5 items passed, 6725 s
+    FAIL  clocks       14 of 16 items passed, 7303 s
+            fail slew/func/TT: 64.696 ps (at most 60), u_compressor.u_coefficient_pipe.imag_0[11]$_DFF_P_/CLK; 16 of 25772 pins over
+            fail slew/shift/TT: 64.696 ps (at most 60), u_compressor.u_coefficient_pipe.imag_0[11]$_DFF_P_/CLK; 16 of 25772 pins over
+    PASS  drc          3 of 3 items passed, 7952 s
+    PASS  mutants      2 of 2 items passed, 8212 s
+    SIGNOFF FAIL vaportrail (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures: setup +13.3 ps at SS and hold +3.2 ps at FF; worst data transition 113.4 ps at SS;
+IR drop VDD 8.76 mV (1.25%) and VSS 11.6 mV (1.66%) and power 300.9 mW at TT (estimates: the SRAM
+views are typical only); 0 router violations and 0 of 212,552 signal nets open; 154,920 cells
+(buffers and ties aside) and 155,993 synthesized; coverage 99.3% of lines and 98.9% of branches;
+mutants 29 of 30 and 17 of 20 in control. The record it wrote into ``runs/signoff.csv`` was not
+kept, since the run did not sign off; the file holds the release's figures.
+
+All 16 pins over belong to one net: ``clkbuf_0_u_compressor_u_coefficient_pipe__0229_``, a BUFx24
+that drives 36 registers of the compressor's coefficient pipe, the farthest 58 um away. The
+router's extraction before fill read 62.6 ps at SS on them, the clock-slew check (after fill,
+router's extraction) under 60 ps at TT, and sign-off 64.7 ps at TT. Its slew is the wire's, which a
+larger driver can not mend.
+
+Wide leaf nets split
+--------------------
+
+The clock repair now also splits a net that drives registers alone, whose register clock pins
+reach 60 ps at SS (``CLOCK_REPAIR_SINK_SLEW``) and whose farthest register lies more than 40 um
+from its driver (``CLOCK_REPAIR_SPLIT``): the registers are halved along the net's longer side and
+each half gets a BUFx12f amid its registers, driven from the old net. On this layout only the
+coefficient-pipe net qualified (``clkbuf_split_0`` at (205.4, 61.6) um and ``clkbuf_split_1`` at
+(204.3, 113.4) um, 18 registers each).
+
+Sign-off's electrical and slack checks on that layout (DEF MD5 687d5c34f5d5fca2fed2d0ae645afcec,
+``signoff run ... --only clocks,slack,electrical``) failed hold at FF by 0.7 ps on one path,
+``u_hub.gathered[34]`` to ``u_compressor.u_coefficient_pipe.imag_0[16]``, a register behind the new
+buffers, where the flow's extraction had read +2.7 ps of hold after the repair. The repair after
+the clock edits therefore aims at 6 ps of hold (``ROUTE_CLOCK_HOLD_MARGIN``); the first repair
+keeps its 2 ps. That run was stopped before its clocks check, which had been superseded.
+
+The same run showed a fault of ``make timing-check``: it read the constraints before the
+parasitics, so the port budgets, which the constraints place at the registers' mean clock arrival
+as measured when they are read, came from arrivals without wire delay (a reference register at
+168.8 ps at FF, where sign-off's was at 197.0 ps). It then read input hold misses of up to -5.2 ps
+(``rpt_ready`` to ``u_report.stage_full``) that sign-off did not have. The check now reads the
+parasitics first.
+
+Layout of main
+--------------
+
+The flow of commit 94510ed (``make final FLOW_THREADS=8``) builds the DEF of MD5
+d2c11fa28142a64886b4e0f39a5b1504. Its route stage logged the same clock edits as above (repeater,
+two sized drivers, the split), 0 router violations, and after the second repair setup +6.1 ps and
+hold +6.3 ps by the flow's extraction.
+
+Sign-off's electrical and slack checks (``signoff run signoff/vaportrail.toml --only
+clocks,slack,electrical -j 3 --out build/signoff-final``, sign-off 1.6d) passed:
+
+.. code-block:: text
+
+    PASS  electrical   13 of 13 items passed, 1044 s
+    PASS  slack        48 of 48 items passed, 1046 s
+
+with setup +14.5 ps at SS (``g_lane[2].u_lane.partial[32]``) and hold +5.5 ps at FF (an input of
+``g_lane[1].u_lane.g_bank[0].u_working``). Its timing output at TT, read by hand, has 0 of 25,806
+register clock pins over 60 ps, the worst at 53.0 ps (``u_hub.group_carry_imaginary[1][27]``).
+
+The project's own checks of that layout:
+
+- ``make timing-check`` (hand-off SPEF): setup +14.5 ps at SS and hold +5.5 ps at FF in both
+  modes, as sign-off reads them; no constraint matching nothing and no unconstrained end.
+- ``make clock-slew``: 0 of 25,772 register clock pins over 60 ps at TT; worst clock-net pin
+  70.3 ps at SS and 58.7 ps at TT (router's extraction).
+- ``make route-check``, ``make supply-check``, ``make check-floorplan``,
+  ``make check-routed-floorplan``, ``make scan-check`` (16 chains, 0 mismatches),
+  ``make reset-check``, ``make reset-release-check``, ``make equiv`` (exit 0), ``make handoff``
+  (abstract read back) and ``make timing-model-check`` (every arc within 5.0 ps at SS, TT and FF):
+  passed.
+- ``make vt-mix``: 27.3% SLVT of 201,186 instances. ``make trunk-report``: 91.5% of the trunk wire
+  on M6-M7 (pending). ``make hold-classes``: 11,772 hold buffers.
+
+Not yet made on this layout: the whole sign-off run in both modes. In the whole run of the layout
+before it every other check passed, and the changes since touch five clock buffers, the repair
+that follows them and the wires of the nets they changed.

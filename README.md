@@ -9,7 +9,7 @@ link. Software configures it over AHB-Lite. The block is one flat level, `vaport
 
 ![Routed layout](runs/vaportrail_routed.png)
 
-The picture shows the routed layout that the flow of main builds (the mended RTL, not signed off) with its signal wires (the power grid on M8-M9 left out): the
+The picture shows the routed layout that the flow of main builds (the mended RTL, not yet signed off as a whole) with its signal wires (the power grid on M8-M9 left out): the
 two macro rows along the north and south edges (lanes 0-3 and 4-7, report buffers at the east
 end), the keep-out for the aging monitor and thermal sensor, and the logic in the band between the
 rows. `runs/vaportrail_placed.png` shows the placement.
@@ -24,12 +24,16 @@ recovery and removal of the flop that `hresetn` clears directly untimed. The RTL
 constraints, the integration notes and *Interface* are mended, and the bench runs `report_data`
 and `bus_rules` and `make reset-release-check` fail on the release and pass now
 (`runs/interface_faults.rst`). The specification's gaps in *Interface* and *Numerics* are closed
-as well. Sign-off's function checks pass on the RTL and bench of commit 02a229d (`make function`, sign-off 1.6d): all 12 bench runs, 99.3% of lines and 98.9% of branches covered, mutants 29 of 30 and 17 of 20 in control (survivors 20, 96, 103 and 109), 15,685 cycles a subband and 302,247 a report, as before. The mended design was laid out again: timing closes (setup +12.2 ps at
-SS, hold +6.5 ps at FF by `make timing-check`) and the own layout checks pass, but its new clock
-tree leaves clock nets over the 80 ps clock transition limit at SS (89.6 ps on a 108 um trunk and
-81.0 ps on a leaf net beside the keep-out, with sign-off's extraction), so the whole sign-off run
-of the mended layout has not been made (`runs/mended_layout.rst`). The flow of main builds that
-layout (DEF MD5 6428152464e6934d683bad1f7d495827). The table below gives release 1.0's figures.
+as well. Sign-off's function checks pass on the RTL and bench of commit 02a229d (`make function`, sign-off 1.6d): all 12 bench runs, 99.3% of lines and 98.9% of branches covered, mutants 29 of 30 and 17 of 20 in control (survivors 20, 96, 103 and 109), 15,685 cycles a subband and 302,247 a report, as before. The flow now mends clock nets on the routed wires (a repeater on a long trunk, larger
+drivers, and a wide register leaf net split in two, `flow/clock_repair.tcl`). The whole sign-off
+run of the first layout so mended (DEF MD5 964222c4141577037bdcf322c65c7b39) passed 27 of its 28
+checks and failed clocks: 16 register clock pins of one leaf net at up to 64.7 ps at TT against
+60. The layout that the flow of main builds (commit 94510ed, DEF MD5
+d2c11fa28142a64886b4e0f39a5b1504) splits that net; on it sign-off's electrical and slack checks
+pass (setup +14.5 ps at SS, hold +5.5 ps at FF, in a run of those checks alone), its timing output
+at TT shows no register clock pin over 60 ps (worst 53.0 ps), and the own layout checks pass, but
+**its whole sign-off run in both modes has not been made**, so the mended design is not signed off
+(`runs/mended_layout.rst`). The table below gives release 1.0's figures, the signed ones.
 
 **Release 1.0.** The release run is `make signoff FLOW_THREADS=8` in a clean checkout of commit
 cb14eed with an empty build folder. The flow rebuilt the routed DEF byte for byte (MD5
@@ -102,11 +106,13 @@ review or a failing test. **Outline, fixed with the freeze:** die 386.10 x 193.0
   `hresetn`, each shown by a run or check that fails on the release (`runs/interface_faults.rst`).
   Each lane asserts that a read and a write never meet on its single-port macros.
 - Constraints by mode, floorplan, power grid, scan chains, clock tree (macro clock pins one stage
-  above the leaves), global and detailed routing, the repair on the routed design, fill, final DEF,
-  netlist and merged GDS.
+  above the leaves), global and detailed routing, the repair on the routed design, the clock-net
+  repair on the routed wires (`flow/clock_repair.tcl`), fill, final DEF, netlist and merged GDS.
 - The whole sign-off run of the release, SIGNOFF PASS (`runs/release.rst`).
 - Timing correlation: the hand-off SPEF equals sign-off's, and the project's timing check reads
-  setup +29.8 ps and hold +4.6 ps as sign-off does (`runs/timing_correlation.rst`).
+  setup +29.8 ps and hold +4.6 ps as sign-off does at the release (`runs/timing_correlation.rst`)
+  and +14.5 ps and +5.5 ps on main's layout, now that it reads the parasitics before the
+  constraints, whose port budgets measure the clock arrivals (`runs/mended_layout.rst`).
 - The hand-off views from the signed layout (`make handoff`): GDS, abstract with the keep-out open
   below M8, netlist, SPEF, timing models and constraints of each mode at SS, TT and FF, trunk
   report and macro power estimates, each read back (`runs/handoff.rst`, `doc/integration.rst`).
@@ -126,18 +132,19 @@ review or a failing test. **Outline, fixed with the freeze:** die 386.10 x 193.0
   `tests/formal/README.rst`), so no RTL change is needed.
 
 ### Open
-- The whole sign-off run of the mended design. Its layout leaves clock nets over the 80 ps clock
-  transition limit at SS (89.6 ps on a 108 um trunk, 81.0 ps on a leaf net beside the keep-out),
-  and three flow changes tried against them made it worse (`runs/mended_layout.rst`). An ECO on
-  the routed design is next.
+- The whole sign-off run of the mended design in both modes, on the layout of main. The run of the
+  layout before it failed only the clock-pin slew at TT, on the leaf net that main's flow now
+  splits; on main's layout sign-off's electrical and slack checks pass, but its clocks check and the
+  rest have not been run as a whole (`runs/mended_layout.rst`). The whole run took 8,212 s
+  (2.3 hours) at -j 3 with nothing else on the machine.
 - Mutant 109 of the mended RTL's draw (the scalar unit's working register loaded in every cycle)
   survives the bench. The scalar unit bench catches it, but no top-level run reaches an operation
   that shows it (`tb/README.rst`, `runs/mutant_survivors.rst`).
 - Clock trunks, 91.0% against 95% (pending). The trunk nets that also feed clock gates take the
   signal layers, and holding them to M6-M7 crowds the tracks along the keep-out's edges.
 - Size, 202,295 placed logic cells against about 78,000 planned (pending).
-- Hold at FF has 4.6 ps to spare, and the SRAM clock pins are not clocked a stage early as
-  planned (`runs/hold_buffers.rst`).
+- Hold at FF has 5.5 ps to spare on main's layout (4.6 ps at the release), and the SRAM clock pins
+  are not clocked a stage early as planned (`runs/hold_buffers.rst`).
 - The route from the keep-out to the safety manager, since the block uses M1 to M7 around it.
 - The stream proof of mutant 97. It held vacuously, because its stubs kept some outputs at a
   constant instead of leaving them free (a cover run of the old stubs never leaves the sequencer's
@@ -158,7 +165,7 @@ the sign-off command's lock, design, bench, coverage and mutants checks (the top
 on the RTL in all its runs). `make place` synthesizes and places
 the design at full size, `make check-floorplan` holds the placement to the floorplan and scan
 targets, `make early` gives the placed design to the sign-off command's early run, and `make final`
-carries it through the clock tree, routing, the repair on the routed wires and fill to the final
+carries it through the clock tree, routing, the repairs of timing and clock nets on the routed wires and fill to the final
 DEF, netlist and GDS. `make route-check`, `make supply-check`, `make timing-check`,
 `make trunk-report`, `make vt-mix`, `make check-routed-floorplan`, `make scan-check` and
 `make equiv` check the routed design, `make reset-release-check` holds the constraints to timing the release of `hresetn` into the flop it clears (and fails on constraints that do not), `make clock-slew` reads its register clock-pin slew at TT, `make check-bad-inputs` shows that the layout checks fail on
