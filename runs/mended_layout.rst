@@ -214,7 +214,8 @@ clocks,slack,electrical -j 3 --out build/signoff-final``, sign-off 1.6d) passed:
     PASS  slack        48 of 48 items passed, 1046 s
 
 with setup +14.5 ps at SS (``g_lane[2].u_lane.partial[32]``) and hold +5.5 ps at FF (an input of
-``g_lane[1].u_lane.g_bank[0].u_working``). Its timing output at TT, read by hand, has 0 of 25,806
+``g_lane[1].u_lane.g_bank[0].u_working``). Its clocks check had not ended when these records were
+written (its audits of the two modes at SS take about half an hour each), so it gave no verdict. Its timing output at TT, read by hand, has 0 of 25,806
 register clock pins over 60 ps, the worst at 53.0 ps (``u_hub.group_carry_imaginary[1][27]``).
 
 The project's own checks of that layout:
