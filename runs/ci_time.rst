@@ -167,3 +167,14 @@ command ended last at 2,074 s, 376 s later than at 0d0dda1, mostly in its model-
 the early run, because sign-off's SDC check asked for a budget of ``hresetn``, which the
 configuration now gives. The aim of 30 minutes is missed by 4.6 minutes.
 
+
+CI of the clock-repaired layout
+-------------------------------
+
+A fresh clone of commit 6c39c3b (the clock repair on the routed wires, the hold margin after it
+and the timing check that reads the parasitics first) ran ``.ci/run`` here from an empty build
+folder with an empty HOME and passed in 2,292 s (38.2 minutes): 16 passed, 2 open as listed
+(mutant-97-stream at its 900 s budget; trunks), 0 failed. Its flow rebuilt main's DEF byte for
+byte (MD5 d2c11fa28142a64886b4e0f39a5b1504): placement 162 s, the rest 574 s. The test command
+ended last at 2,288 s. For its first 25 minutes a run of sign-off's clocks, slack and electrical
+checks shared the machine. The aim of 30 minutes is missed by 8.2 minutes.

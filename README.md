@@ -93,7 +93,7 @@ review or a failing test. **Outline, fixed with the freeze:** die 386.10 x 193.0
 | abstract | pins on their edges, M9 supply, keep-out open | read back: 278 pins west, 172 east, 22 straps a rail on M9, keep-out open below M8 | `make handoff` |
 | scan | 16 domain-pure chains | 15 in clk, 1 in hclk; shift through the final netlist, 0 mismatches | `make scan-check` |
 | reset | no control output unknown after reset | passes from an all-X start | `make reset-check` |
-| CI | routes the design and proves equivalence, near 30 minutes | passed at b633235 in 2,078 s (34.6 minutes), two steps open as listed; 1,698 s at 0d0dda1 | `runs/ci_time.rst` |
+| CI | routes the design and proves equivalence, near 30 minutes | passed at 6c39c3b in 2,292 s (38.2 minutes, a sign-off run beside it), two steps open as listed; 2,078 s at b633235 | `runs/ci_time.rst` |
 
 ### Closed
 - The specification, interface, numerics, compression, microarchitecture, integration notes and
