@@ -72,7 +72,7 @@ its own M9 over the block. It reaches the straps from above instead:
 horizontal straps on the Pad layer cross every ``VDD`` and ``VSS`` strap, and
 V9 vias join them. Neither V9 nor Pad is blocked in the abstract.
 
-In the workload run the block draws 301.1 mW at TT, 95.0 mW of it the macro
+In the workload run the block draws 300.9 mW at TT, 95.0 mW of it the macro
 estimates below, which is about 430 mA on each rail at 0.70 V. The figure is
 an estimate, because the SRAM views are typical only.
 
@@ -91,8 +91,8 @@ from the workload, and with every M9 strap held at the ideal supply:
      - limit
      - left inside the block's share
    * - ``VDD``
-     - 8.79 mV
-     - 1.26%
+     - 8.76 mV
+     - 1.25%
      - 2% (14.0 mV)
      - 5.2 mV
    * - ``VSS``
@@ -135,16 +135,17 @@ block's clock pin this much earlier than to its own flip-flops:
      - TT
      - FF
    * - ``clk``
-     - 328.0 ps
-     - 239.4 ps
-     - 194.8 ps
+     - 329.1 ps
+     - 241.3 ps
+     - 197.0 ps
    * - ``hclk``
-     - 92.2 ps
-     - 67.9 ps
-     - 55.8 ps
+     - 153.9 ps
+     - 117.2 ps
+     - 98.6 ps
 
-The register skew inside the block is 71 ps on ``clk``, and the registers on
-the ports are within 11 ps of the mean.
+The register skew inside the block is 81 ps on ``clk``, and at SS the
+registers on the ports are within 27 ps of the mean on ``clk`` and 8 ps on
+``hclk``.
 
 Resets
 ------
@@ -333,10 +334,10 @@ port's driver. The model writer leaves the derates out of the clock-to-output
 arcs and ends them at the port's driver, so the hand-off scales each of those
 tables by its path's derate and adds the wire to the port, both taken from the
 block's own timing at that corner. Compared with the block's own timing of the
-same paths, every arc of the models is then within 4 ps of the block on the
-optimistic side at every corner (3.9 ps at worst, an early arc of
-``ahb_hrdata`` at TT), and the input setup and hold arcs within 0.1 ps.
-A top timed on the models should allow 4 ps on the clock-to-output arcs,
+same paths, every arc of the models is then within 5 ps of the block on the
+optimistic side at every corner (4.8 ps at worst, the late arc of
+``rpt_data`` at SS), and the input setup and hold arcs within 0.1 ps.
+A top timed on the models should allow 5 ps on the clock-to-output arcs,
 later for setup and earlier for hold. The
 clock tree arcs give the insertion delay without derates, for the top's tree
 builder.
@@ -349,22 +350,19 @@ macro figure inside the models rest on the typical-only SRAM views and are
 estimates. The port-by-port comparison is in the hand-off files
 ``model_check_SS.txt``, ``model_check_TT.txt`` and ``model_check_FF.txt``.
 
-At FF the block has only 4.6 ps of hold to spare inside it (sign-off), so
+At FF the block has only 5.5 ps of hold to spare inside it (sign-off), so
 flat timing at the top should watch hold inside the block first.
 
 Timing correlation
 ~~~~~~~~~~~~~~~~~~
 
-The project's own timing check and the timing views read the hand-off SPEF.
-That file used to come from the router's extraction, which guesses via
-resistance from the via sizes (the kit's technology LEF gives none) and read
-31% more resistance and 9.5% more capacitance than sign-off's extraction. On
-the signed layout the check then read setup +12.1 ps at SS where sign-off
-reads +29.8 ps, almost all of it in wire delay. The SPEF is now written by
-OpenROAD's extractor with the platform's via resistances, as sign-off writes
-its own, and is the same file as sign-off's but for its date. The check
-also times the scan inputs in ``func`` now, as sign-off does. It then reads
-what sign-off reads (ps):
+The project's own timing check and the timing views read the hand-off SPEF,
+which OpenROAD's extractor writes with the platform's via resistances, as
+sign-off writes its own: it is the same file as sign-off's but for its date.
+The check reads the parasitics before the constraints, whose port budgets
+measure the clock arrivals when they are read, and times the scan inputs in
+``func``, as sign-off does. On the signed layout it reads what sign-off
+reads (ps):
 
 .. list-table::
    :header-rows: 1
@@ -378,34 +376,36 @@ what sign-off reads (ps):
      - hold, sign-off
    * - ``func``
      - SS
-     - +29.8
-     - +29.8
-     - +10.2
-     - +10.2
+     - +14.5
+     - +14.5
+     - +12.4
+     - +12.4
    * - ``func``
      - FF
-     - +254.6
-     - +254.0
-     - +4.6
-     - +4.6
+     - +253.1
+     - +253.1
+     - +5.5
+     - +5.5
    * - ``shift``
      - SS
-     - +5,572.5
-     - +6,690.3
-     - +10.2
-     - +10.2
+     - +5,838.4
+     - +6,679.2
+     - +12.4
+     - +12.4
    * - ``shift``
      - FF
-     - +6,405.3
-     - +7,036.0
-     - +4.6
-     - +4.6
+     - +6,569.2
+     - +7,017.6
+     - +5.5
+     - +5.5
 
 In ``shift`` the check holds ``scan_en`` at the scan flops rather than at the
 port, so that it times the clock gates' enables as data, and its setup is
 lower on purpose. A top level that extracts the block's wires itself should
-use the same rules and via resistances, or expect the block to read up to
-about 20 ps worse at SS. The paths, figures and the timing model tests are in
+use the same rules and via resistances: the router's extraction, which guesses
+via resistance from the via sizes (the kit's technology LEF gives none), read
+31% more resistance and 9.5% more capacitance, and setup up to about 20 ps
+worse at SS. The paths, figures and the timing model tests are in
 the run record of the correlation.
 
 Scan
@@ -413,11 +413,11 @@ Scan
 
 The block has 16 scan chains, stitched by location in layout, from
 ``scan_in[c]`` to ``scan_out[c]``. Chains 0 to 14 hold ``clk`` flip-flops
-(1,710 or 1,711 each) and chain 15 holds the 88 ``hclk`` flip-flops, so no
-chain crosses a domain and a full load takes 1,711 shift cycles (17.1 us at
+(1,711 or 1,712 each) and chain 15 holds the 89 ``hclk`` flip-flops, so no
+chain crosses a domain and a full load takes 1,712 shift cycles (17.1 us at
 100 MHz). The kit's scan flip-flop has an inverted output only, so a chain of
-odd length inverts its data: chains 2, 4, 6, 8, 10, 12 and 14 do, the others
-do not. In ``shift`` both clock ports must carry the same 100 MHz test clock
+odd length inverts its data: chains 0, 1, 3, 4, 6, 7, 9, 10, 12, 13 and 15
+do, chains 2, 5, 8, 11 and 14 do not. In ``shift`` both clock ports must carry the same 100 MHz test clock
 and ``scan_en`` must be high. ``scan_en`` also drives the ``SE`` pin of every
 clock gate, so gated registers shift. In functional operation ``scan_en``
 must be held low. ``scan_out`` is tied low in the RTL, so only the stitched
@@ -545,20 +545,19 @@ Open items
    * - item
      - state
    * - clock trunk share
-     - 91.0% of the ``clk`` trunk wire is on M6 and M7, against the target
+     - 91.5% of the ``clk`` trunk wire is on M6 and M7, against the target
        of 95%, with trunk nets defined as in the specification. The trunk
        nets that also feed clock gates take the signal layers, and holding
        them to M6 and M7 (97.4%) crowds the tracks along the keep-out's
        edges, where the lanes' signal nets and the clock then miss timing
        or slew.
    * - hold buffers
-     - 10,826 hold buffers, 86% of them on paths between different leaf
-       branches of the tree (scan shift alone 7,606) and 1,008 at SRAM
-       inputs. The SRAM clock pins arrive within a few picoseconds of the
-       registers feeding them at FF, not a buffer stage early as planned,
-       because each macro's own clock buffer adds back the stage saved.
+     - 11,772 hold buffers, 8,789 of them on scan shift paths and 1,166 at
+       SRAM inputs. At FF the 42 SRAM clock pins arrive from 152.4 to
+       202.2 ps (early arrival) against the registers' mean of 197.0 ps,
+       not a whole buffer stage early as planned.
    * - size
-     - 202,295 placed logic cells against about 78,000 planned (155,464
+     - 201,186 placed logic cells against about 78,000 planned (155,993
        synthesized).
    * - keep-out access
      - the abstract leaves the keep-out open on M1 to M7, but the block uses
@@ -567,9 +566,12 @@ Open items
        before the grid is frozen. No top-level placement in the opening has
        been tried.
    * - hold at FF
-     - 4.6 ps to spare inside the block.
+     - 5.5 ps to spare inside the block.
    * - mutant survivors
-     - four mutants survive the testbench. The model checker proves each of
-       them unable to change a port (``make formal``), a unit testbench also
-       catches one of them, and the equivalence checker's proofs of all four
+     - four mutants survive the testbench (20, 96, 103 and 109 of the
+       current draw). The model checker proves 20 and 103 unable to change a
+       port (``make formal``); for 96 the proofs of lane 6 and of the hub
+       hold, but the proof of the command stream is open; 109 is caught by
+       the scalar unit's testbench but by no top-level run. The equivalence
+       checker's proofs of the first three, as release 1.0's draw made them,
        ended undecided (``runs/mutant_survivors.rst``).

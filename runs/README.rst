@@ -30,7 +30,7 @@ final  release       +29.8   0         +4.6 FF           none short   0        2
 mend   routed        +12.2   0         +6.5 FF           not read     0        202,346        ``mended_layout.rst``
 mend   routed, feed  +6.9    0         +4.5              not read     0        not judged     ``mended_layout.rst``
 mend   clock repair  +13.3   0         +3.2 FF           not read     0        201,154        ``mended_layout.rst``
-mend   split         +14.5   0         +5.5 FF           not read     0        201,186        ``mended_layout.rst``
+mend   split         +14.5   0         +5.5 FF           none short   0        201,186        ``mended_layout.rst``
 =====  ============  ======  ========  ================  ===========  =======  =============  ===========================
 
 The rows ``final`` are the frozen RTL of commit 27a87c4, timed by whole sign-off runs: the first
@@ -44,7 +44,7 @@ release flow (timed by ``make timing-check``) and with the macro feeders sized u
 flow's own extraction); neither was signed off, since clock nets exceed the clock transition limit.
 The row ``clock repair`` is the layout with the clock repair on the routed wires, timed by its whole
 sign-off run, which failed only the clock-pin slew at TT on one leaf net; the row ``split`` is the
-layout of main, with that net split, timed by sign-off's slack check alone.
+layout of main, with that net split, timed by its whole sign-off run in both modes, SIGNOFF PASS.
 
 The flow time of CI, which the design review asks to be recorded, is kept here from the CI runs of each landing.
 The CI run of the landing at commit bc7fbe6 (the flow of commit 86fdc1b, with the routed-timing

@@ -450,7 +450,7 @@ Not checked
   in the sign-off report, while the DEF's matches. The GDS that sign-off read
   is not kept, so we could not compare the two.
 - The trunk report in the hand-off was made by the trunk script as it stood
-  in the work tree, with another engineer's change to how trunk nets are
+  in the work tree, with an uncommitted change to how trunk nets are
   counted, and reads 91.0%. The 92.4% of the pending row comes from the
   committed script. Both miss the 95% target.
 - The SDC files choose their port budgets' reference pins without

@@ -6,9 +6,9 @@ synthesized and laid out again with the release flow (``make final FLOW_THREADS=
 closed as before, but the new clock tree left clock nets over the 80 ps clock transition limit at
 SS. The flow now mends clock nets on the routed wires (sections from *Clock nets mended on the
 routed wires* on). The whole sign-off run of the first layout so mended failed one check, clocks,
-on one leaf net; the layout of main mends that net too, and sign-off's runs of its electrical and
-slack checks pass, but its whole sign-off run has not been made (last section). Each flow run
-took 6 to 16 minutes from synthesis or from the clock tree.
+on one leaf net; the layout of main mends that net too, and its whole sign-off run in both modes
+ends SIGNOFF PASS (last section). Each flow run took 6 to 16 minutes from synthesis or from the
+clock tree.
 
 First layout
 ------------
@@ -93,7 +93,8 @@ router violations. The repeater's delay on that quarter of the tree cost setup a
 -14.3 ps of setup (TNS -402 ps) and -0.07 ps of hold by the flow's extraction, before any repair.
 So the trunk needs the repeater with the timing repaired after it, or a tree that is built with
 it. Neither trial ECO was kept; the next section makes the repeater and the sizing a stage of the
-flow, with the repair after it.
+flow, with the repair after it. The scripts of the three trials are in ``tools/eco_trials/``, and
+run at commit d22f866 on that commit's routed database before fill, outside the flow and CI.
 
 Clock nets mended on the routed wires
 -------------------------------------
@@ -215,8 +216,9 @@ clocks,slack,electrical -j 3 --out build/signoff-final``, sign-off 1.6d) passed:
 
 with setup +14.5 ps at SS (``g_lane[2].u_lane.partial[32]``) and hold +5.5 ps at FF (an input of
 ``g_lane[1].u_lane.g_bank[0].u_working``). Its clocks check had not ended when these records were
-written (its audits of the two modes at SS take about half an hour each), so it gave no verdict. Its timing output at TT, read by hand, has 0 of 25,806
-register clock pins over 60 ps, the worst at 53.0 ps (``u_hub.group_carry_imaginary[1][27]``).
+written (its audits of the two modes at SS take about half an hour each), so it gave no verdict.
+Its timing output at TT, read by hand, had no register clock pin over 60 ps, the worst at 53.0 ps
+(``u_hub.group_carry_imaginary[1][27]``); the whole run below judged the same.
 
 The project's own checks of that layout:
 
@@ -232,6 +234,76 @@ The project's own checks of that layout:
 - ``make vt-mix``: 27.3% SLVT of 201,186 instances. ``make trunk-report``: 91.5% of the trunk wire
   on M6-M7 (pending). ``make hold-classes``: 11,772 hold buffers.
 
-Not yet made on this layout: the whole sign-off run in both modes. In the whole run of the layout
-before it every other check passed, and the changes since touch five clock buffers, the repair
-that follows them and the wires of the nets they changed.
+Whole sign-off of main's layout
+-------------------------------
+
+``signoff run signoff/vaportrail.toml -j 3 --record --out build/signoff`` (sign-off 1.6d), at
+commit b57a13f, whose flow is that of 94510ed, on the DEF of MD5
+d2c11fa28142a64886b4e0f39a5b1504, with nothing else running on the machine, took 9,796 s and
+ended SIGNOFF PASS in both modes at SS, TT and FF. Its verdict lines, times in seconds from the
+start:
+
+.. code-block:: text
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  size         2 of 2 items passed, 60 s
+    PASS  design       14 of 14 items passed, 130 s
+    PASS  structure    7 of 7 items passed, 134 s
+    PASS  grid         7 of 7 items passed, 305 s
+    PASS  placement    4 of 4 items passed, 473 s
+    PASS  equiv        6 of 6 items passed, 511 s
+    PASS  lvs          7 of 7 items passed, 1629 s
+    PASS  crossings    8 of 8 items passed, 1663 s
+    PASS  electrical   13 of 13 items passed, 3424 s
+    PASS  parasitics   3 of 3 items passed, 3435 s
+    PASS  slack        48 of 48 items passed, 3442 s
+    PASS  corners      11 of 11 items passed, 3442 s
+    PASS  bench        16 of 16 items passed, 3655 s
+    PASS  coverage     3 of 3 items passed, 3906 s
+    PASS  macros       15 of 15 items passed, 4896 s
+    PASS  power        4 of 4 items passed, 5302 s
+    PASS  rtl          7 of 7 items passed, 5531 s
+    PASS  ir           2 of 2 items passed, 6597 s
+    PASS  exceptions   3 of 3 items passed, 7811 s
+    PASS  clocks       16 of 16 items passed, 7812 s
+    PASS  constrained  19 of 19 items passed, 7812 s
+    PASS  sdc          23 of 23 items passed, 7812 s
+    PASS  gatesim      24 of 24 items passed, 7827 s
+    PASS  routing      5 of 5 items passed, 8585 s
+    PASS  drc          3 of 3 items passed, 9588 s
+    PASS  mutants      2 of 2 items passed, 9796 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS vaportrail: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures (from its report; power and IR drop are estimates, since the SRAM views are typical
+only):
+
+=====================  ==========================================================================
+item                   figure
+=====================  ==========================================================================
+setup                  +14.5 ps at SS (``g_lane[2].u_lane.stage_5_q[6]`` to ``partial[32]``),
+                       +189.5 ps at TT, +253.1 ps at FF; ``shift`` +6,679.2 ps at SS
+hold                   +5.5 ps at FF, +11.3 ps at TT, +12.4 ps at SS, the same in ``shift``
+recovery, removal      recovery +92.5 ps at SS (``rst_n`` into ``u_report.u_port_gate.u_stage2``);
+                       removal +22.6 ps at FF (``hresetn`` into ``u_registers.u_capture_valid``)
+transition             no pin over at any corner; worst data pin 113.4 ps at SS
+clock pins             0 of 25,772 register clock pins over 60 ps at TT, worst 53.0 ps; register
+                       skew 80.8 ps at SS; port registers within 27.3 ps (``clk``) and 8.2 ps
+                       (``hclk``) of the mean at SS
+clock arrival (mean)   ``clk`` 329.1 ps at SS, 241.3 ps at TT, 197.0 ps at FF; ``hclk`` 153.9,
+                       117.2 and 98.6 ps
+power                  300.9 mW at TT in the workload run, 224.5 mW of it in the macros
+IR drop                VDD 8.76 mV (1.25%), VSS 11.6 mV (1.66%)
+routing                0 router violations, 0 of 212,584 signal nets open, 0 shorts; the DRC deck
+                       passes on its 156 windows
+size                   155,993 synthesized cells, 154,924 of them logic (buffers and ties aside),
+                       25,772 registers; 201,186 placed cells; 65.5% utilization
+function               the 12 bench runs pass; 15,685 cycles a subband and 302,247 a report;
+                       99.3% of lines and 98.9% of branches covered; mutants 29 of 30 and 17 of 20
+                       in control (survivors 20, 96, 103 and 109)
+equivalence            sign-off's equiv (routed netlist to synthesized) and rtl pass; rtl rests
+                       3,775 of 80,472 compare points on 20,000 random cycles, as its note says
+=====================  ==========================================================================
+
+Its record of 15 figures is in ``runs/signoff.csv``. The project's own checks of this layout are
+those of the section above.
