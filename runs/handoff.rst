@@ -456,3 +456,45 @@ Not checked
 - The SDC files choose their port budgets' reference pins without
   parasitics, as the timing check does. We did not check whether sign-off,
   with parasitics, picks the same pins.
+
+Hand-off of main's layout
+-------------------------
+
+``make handoff FLOW_THREADS=4`` built the views of main's signed layout at commit 8813ed5 (the
+hand-off scripts as at b57a13f) from the routed DEF of MD5 d2c11fa28142a64886b4e0f39a5b1504,
+whose SHA-256 (94ed4e05...) is the one in the report of its whole sign-off run, SIGNOFF PASS
+(``runs/mended_layout.rst``). The hand-off GDS is a copy of the GDS that sign-off read: its
+SHA-256 (2e349aa7...) is the one in the same report. The ``MANIFEST``:
+
+.. code-block:: text
+
+    commit 8813ed5bf8b13c922bac6a7288d194023a9dd864
+    routed DEF build/flow/results/final.def MD5 d2c11fa28142a64886b4e0f39a5b1504
+
+    a467bf6f10015bd9124f4f18ab2c64e5    313901552 vaportrail.gds
+    e356e04f41b4b7b2249562aa03165633        72961 vaportrail.lef
+    07000a5309a13522dea5cba9258656b2     42804117 vaportrail.v
+    b9839398adb3e7083eaf2ee50ab59f85    391272682 vaportrail.spef
+    0dde98794ec0d9ad684b4d184dcf36c7      1174359 vaportrail_SS.lib
+    71bcd1d0ec506b05ba05a161a09685a6      1160873 vaportrail_TT.lib
+    4d518ccfebcd863aafca647ce9322e6c      1114669 vaportrail_FF.lib
+
+(the six constraint files, the trunk report, the macro power table, the read-back and the three
+model checks are listed in it too). The abstract read back: 278 pins west and 172 east on M4, 22
+straps a rail on M9, the keep-out open on the implants and M1 to M7, with no cell, wire or via
+below M8 in it and 30 supply shapes of M8 and above over it. The macro power table carries the
+sign-off run's static IR drop (VDD 8.76 mV, 1.25%; VSS 11.6 mV, 1.66%; estimates).
+
+``make timing-model-check`` passed at SS, TT and FF. The largest optimism of a model arc over the
+block, by corner:
+
+======  ===============================  ==========
+corner  arc                              optimism
+======  ===============================  ==========
+SS      ``rpt_data[*]`` late             4.8 ps
+TT      ``rpt_data[*]`` late             2.3 ps
+FF      ``ahb_hrdata[*]`` early          1.3 ps
+======  ===============================  ==========
+
+The input setup and hold arcs are within 0.1 ps at every corner. The 4.8 ps at SS lies under the
+check's 5 ps bound with 0.2 ps to spare, where the release layout's worst arc was 3.9 ps.
