@@ -178,3 +178,14 @@ folder with an empty HOME and passed in 2,292 s (38.2 minutes): 16 passed, 2 ope
 byte (MD5 d2c11fa28142a64886b4e0f39a5b1504): placement 162 s, the rest 574 s. The test command
 ended last at 2,288 s. For its first 25 minutes a run of sign-off's clocks, slack and electrical
 checks shared the machine. The aim of 30 minutes is missed by 8.2 minutes.
+
+CI of the signed layout
+-----------------------
+
+A fresh clone of commit ed77afa (main with the records of its whole sign-off run) ran
+``.ci/run`` here from an empty build folder with an empty HOME, with no other work on the
+machine, and passed in 2,111 s (35.2 minutes): 16 passed, 2 open as listed (mutant-97-stream at
+its 900 s budget; trunks), 0 failed. Its flow rebuilt the signed DEF byte for byte (MD5
+d2c11fa28142a64886b4e0f39a5b1504): placement 122 s, the rest 418 s. The checks after the flow
+started at 1,103 s, and the test command ended last at 2,111 s. The aim of 30 minutes is missed
+by 5.2 minutes.

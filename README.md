@@ -77,7 +77,7 @@ review or a failing test. **Outline, fixed with the freeze:** die 386.10 x 193.0
 | abstract | pins on their edges, M9 supply, keep-out open | read back: 278 pins west, 172 east, 22 straps a rail on M9, keep-out open below M8 | `make handoff` |
 | scan | 16 domain-pure chains | 15 in clk, 1 in hclk; shift through the final netlist, 0 mismatches | `make scan-check` |
 | reset | no control output unknown after reset | passes from an all-X start | `make reset-check` |
-| CI | routes the design and proves equivalence, near 30 minutes | passed at 6c39c3b in 2,292 s (38.2 minutes, a sign-off run beside it), two steps open as listed | `runs/ci_time.rst` |
+| CI | routes the design and proves equivalence, near 30 minutes | passed at ed77afa in 2,111 s (35.2 minutes), the signed DEF rebuilt byte for byte, two steps open as listed | `runs/ci_time.rst` |
 
 ### Closed
 - The specification, interface, numerics, compression, microarchitecture, integration notes and
@@ -131,7 +131,7 @@ review or a failing test. **Outline, fixed with the freeze:** die 386.10 x 193.0
   netlist (1.0: 12,801; the planned complement flip-flops reach about 10,996 by a count on 1.0's
   netlist, `runs/flop_inverters.rst`), placed cells at most 190,000, no HB delay cells in the
   setup and slew repairs, and the trunk share above. None of the flow changes of the plan is built.
-- CI takes 38.2 minutes against the aim of about 30 (`runs/ci_time.rst`).
+- CI takes 35.2 minutes against the aim of about 30 (`runs/ci_time.rst`).
 
 ## Using the repository
 
